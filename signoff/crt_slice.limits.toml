@@ -1,0 +1,31 @@
+# Slice partition, four instances
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Snoop response from slice input pins to slice output pins
+[[goal]]
+figure = "bench_snoop_response_cycles"
+max = 5

@@ -3,7 +3,7 @@ package crt_pkg;
 
   // Size
   localparam int TRACKER_ENTRIES = 40;
-  localparam int READ_SLOTS = 8;
+  localparam int READ_SLOTS = 16;
   localparam int PORTS = 4;
   localparam int SLICES = 4;
 
@@ -48,7 +48,7 @@ package crt_pkg;
 
   // Credits after a link reset
   localparam int SNOOP_CREDITS = 2;
-  localparam int COMPLETION_CREDITS = 4;
+  localparam int COMPLETION_CREDITS = 16;
 
   // Slice hash of a line address
   function automatic logic [1:0] slice_of(input logic [LINE_BITS-1:0] line);

@@ -115,7 +115,7 @@ Port                      Dir   Width   Description
 50:31 ``pasid``, 58:51 ``steering`` and zeros above.
 
 Write tags are the tracker entry numbers (0 to ``TRACKER_ENTRIES``-1). Read
-tags are 48 plus the read slot (48 to 55). A read needs no completion here,
+tags are 48 plus the read slot (48 to 63). A read needs no completion here,
 since its data goes from the fabric to the root complex's completion path.
 
 APB
@@ -154,12 +154,24 @@ accepted into a free buffer of its kind. Each cycle a port offers at most one
 buffered request to the crossbar and sends it when the slice's arbiter picks
 it. The rules are:
 
+- A port offers its oldest buffered request that can be sent now, that is,
+  whose slice has a credit for it. A request that cannot be sent never blocks
+  one that can.
 - Two writes of one port to one slice leave in acceptance order.
-- A write may leave before an older read of its port.
-- A read leaves only after every write that its port accepted before it has
-  been passed by the ordering partition (the read's barrier). Reads of one
-  port may leave in any order.
+- A write may leave before an older read of its port. Reads of one port may
+  leave in any order.
 - A slice's arbiter picks round robin over the ports that offer to it.
+
+A read's barrier is its port's write sequence number at acceptance, that is,
+the number of the next write. The read may issue its fabric read only after
+its port's write pointer has reached the barrier, so that every write that the
+port accepted before it has been passed. The barrier is tracked from
+acceptance on: the top compares it with the write pointer in every cycle up to
+the one in which it launches the read to the slice, and sends the result as
+``xb_met``. The slice compares it with every later pointer value. The pointer
+moves by at most one a cycle, so an equal comparison in any of those cycles
+meets the barrier, and a read accepted with no write outstanding has met it at
+once.
 
 Bit 0 of ``rpN_ready`` is high when a write buffer will be free in the next
 cycle and the port is below its write limit. Bit 1 is high when a read buffer
@@ -170,7 +182,7 @@ Credits between ingress and slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top holds, for each slice, the number of free tracker entries and free read
-slots. A read is sent only to a slice with a free read slot. Of the tracker
+slots (16). A read is sent only to a slice with a free read slot. Of the tracker
 entries, one for each port is reserved for that port's oldest write not yet
 sent. A write is sent when more entries are free than there are unused
 reservations, or when it is its port's oldest unsent write and its port's
@@ -200,7 +212,7 @@ Entry life of a write
 ~~~~~~~~~~~~~~~~~~~~~
 
 A write entry goes through these states. A line is held by the slice while at
-least one live write entry of that line is owned and has not sent its
+least one live write entry of that line is owned and has not sent a releasing
 writeback.
 
 1. **Allocate.** If the line is held, the entry is owned at once ("owned too").
@@ -210,15 +222,19 @@ writeback.
    for a line is outstanding at a time.
 2. **Owned.** When ownership is granted (completion lane 0 with the entry's
    tag), the entry and every entry waiting on it are owned. An owned entry has
-   its data written and reports ready to ``crt_order``.
+   its data written and reports ready to ``crt_order``. A grant at the slice
+   pins in cycle g gives a ready report at ``crt_order``'s pins in cycle g+3 at
+   the earliest.
 3. **Commit.** When the permit for the entry arrives, the entry commits. From
    that cycle its bytes are visible: a snoop of the line waits for its
    writeback. Committed entries enter the writeback queue in commit order.
    Entries that commit in the same cycle enter it in port order.
 4. **Writeback.** The writeback carries the entry's bytes with the byte-valid
-   mask. Its kind is *keep* while another live write entry of the line is owned
-   or waits for the line, and *release* otherwise. After a snoop has taken the
-   line, its kind is *after a snoop*.
+   mask. Its kind is *keep* while any other live write entry of the line
+   exists, including one allocated in cycle 1 or 2 of the slice pipeline in that
+   cycle, and *release* otherwise. A write of the line that arrives after a
+   releasing writeback was sent waits for its writeback-done and then requests
+   ownership. After a snoop has taken the line, the kind is *after a snoop*.
 5. **Free.** The writeback-done completion (lane 1) frees the entry and returns
    its credit.
 
@@ -244,10 +260,10 @@ ready on its own.
 Entry life of a read
 ~~~~~~~~~~~~~~~~~~~~
 
-A read takes one of eight read slots. It waits until every write entry of the
-same line that was live when it was compared in cycle 1 has been freed by its
-writeback-done. It then sends its read request and frees its slot in the same
-cycle. A read never holds a write entry, and a write never waits for a read.
+A read takes one of 16 read slots. It waits until its barrier is met and every
+write entry of the same line that was live when it was compared in cycle 1 has
+been freed by its writeback-done. It then sends its read request and frees its
+slot in the same cycle. A read never holds a write entry, and a write never waits for a read.
 A read and a younger write to the same line may reach the fabric in either
 order, so the read may return either value (the order is free, as PCIe allows
 a posted write to pass a read).
@@ -257,7 +273,9 @@ Ordering partition
 
 ``crt_order`` keeps one write queue for each root port, indexed by write
 sequence number. An arrival report stores the slice and entry of the slot. A
-ready report sets the ready bit of a slice's entry, and a revoke clears it.
+ready report sets the ready bit of a slice's entry. A revoke clears it, and
+wins over a ready report for the same entry in the same cycle. Passing a slot
+clears the ready bit of its entry.
 Each port's oldest slot that has not been passed is its head. In each cycle,
 for each port, the head is passed when it has arrived and either it is merged
 or its entry is ready. A passed slot that is not merged launches a permit
@@ -286,12 +304,14 @@ Cycle   Action
 
 The response is *ownership given up* when the line was held in cycle 3, and
 *line not held* otherwise. ``srsp_wb_count`` is the number of committed writes
-of the line whose writebacks have not been sent in cycle 3. They are sent after
-the response, in commit order, with the kind *after a snoop*. The response never
-carries data. Uncommitted writes of the line lose ownership and request it
-again, one ownership request for the line. A write of the line whose cycle 2
-falls in cycles 1 to 3 of the snoop is not owned too, and requests ownership
-with them.
+of the line whose writebacks are on the data pins in cycle 4 or later. They are
+sent in commit order with the kind *after a snoop*, and a writeback on the pins
+by cycle 3 keeps its kind. The response never carries data. From cycle 3 on no
+entry of the line counts as owned: committed writes keep only their writeback,
+and uncommitted writes request ownership again, one ownership request for the
+line. A write of the line whose cycle 2 falls in cycles 1 to 3 of the snoop is
+not owned too, and requests ownership with them. A revoked entry sends no ready
+report until it is owned again.
 
 The slice returns snoop credits only while it holds a snoop-response credit for
 each, so a response never waits for a credit. It holds at most two snoop
@@ -308,6 +328,12 @@ The tracker relies on the fabric for the following:
   the slice has been delivered.
 - A slice's writebacks of a line reach the home before that slice's later snoop
   response for the line.
+- A read from the slice that holds the line is served like any other, by
+  snooping that slice.
+- The fabric returns no credit while ``lnk_up`` is low, and after it rises it
+  returns the full receive credits of each channel exactly once.
+- For full rate the fabric gives at least 16 request and 16 data credits and
+  returns each within 16 cycles.
 - After ``fabN_lnk_up`` falls, the fabric discards every message of the link
   in both directions, forgets the lines that the slice held, and resets its
   transmit credits to zero. It sends again only with credits that the slice
@@ -338,11 +364,13 @@ Core reset alone
 
 - Both bits of every ``rpN_ready`` are low from the first cycle in which the
   synchronized reset is asserted. Requests taken before are lost.
-- ``fabN_lnk_up`` is low from that cycle until the cycle after the reset
-  ends. Every transmit credit counter is zero after the reset and counts only
-  credits returned after it. In the cycles after the reset ends, each slice
-  returns two snoop credits (as its snoop-response credits allow) and four
-  credits on each completion lane, one a cycle.
+- ``fabN_lnk_up`` is low from the first cycle in which the slice's reset
+  register is asserted, and rises in the first cycle after it is released.
+  Every transmit credit counter is zero after the reset and counts only
+  credits returned after it. From the cycle in which ``lnk_up`` is first high,
+  each slice returns two snoop credits (as its snoop-response credits allow)
+  and 16 credits on each completion lane, one a cycle. No credit is returned
+  while ``lnk_up`` is low.
 - A completion whose tag is not waiting for one is dropped and counted in
   ``ERRORS``.
 - ``CTRL`` returns to its reset value. An APB access to a core-domain register

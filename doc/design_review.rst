@@ -1,0 +1,278 @@
+Design review
+=============
+
+The plan was reviewed before any design work, and again after each change to
+the architecture, by reviewers who had only the requirements and the plan.
+Each row gives a failing case that the review showed, its severity, the fix or
+the reason for none, and the test or run that covers it. Bench runs are named
+by their bench and plusargs, as listed in the verification chapter.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A read was permitted before it reached its slice. With slice 2 out of
+       credits, a read became its port's oldest slot, its permit found no entry
+       and was lost, and the read never issued.
+     - high
+     - Reads take no permit. A read waits in a slice read slot for its barrier
+       (every older write of its port passed) and then issues. Writes are
+       permitted only after their arrival is reported.
+     - Top bench ``+test=order``: read to a slice with no credits while its
+       port has no older write. Message model.
+   * - DR-2
+     - With FIFO ingress and a ready that cannot look at the request, four
+       random heads reach 2.73 slices a cycle, about 151 GB/s.
+     - high
+     - A port's requests for different slices pass each other in the ingress,
+       with one entry a slice reserved for each port's oldest unsent write.
+       The 230 GB/s goal is the no-conflict case, and the random-address run
+       reports its rate against 220 GB/s.
+     - Top bench ``+test=workload`` and ``+test=random``, and the two-port
+       credit deadlock case in ``+test=order``.
+   * - DR-3
+     - A writeback released a line that a younger owned write relied on, so a
+       CPU could see the younger write of another line without the older one.
+     - high
+     - A writeback keeps ownership while any other live write entry of the line
+       exists.
+     - Message model with a CPU observer. Top bench ``+test=snoop``: W5 X, W6 X
+       unmerged, W7 Y with a CPU observer.
+   * - DR-4
+     - Forty entries carry one request a cycle only if an entry lives at most
+       40 cycles, so a read held for memory latency gave 0.44 requests a cycle.
+     - high
+     - The fabric latencies of the throughput figure are stated (10 cycles for
+       a grant and for a writeback-done). A read leaves its slot when it issues.
+     - Top bench ``+test=workload`` at those latencies, ``+test=reads`` at a
+       memory-like latency.
+   * - DR-5
+     - The partition reset register sat behind the root clock gate, so a
+       partition reset while busy, or from power-up with the gate closed, never
+       woke.
+     - high
+     - The reset register and the ungated logic are on the ungated branch,
+       every clock gate is enabled while its reset is asserted, and the
+       minimum reset length counts the gate latch.
+     - Slice bench reset runs from a random start with the root gate closed.
+       Four-state simulation.
+   * - DR-6
+     - A merge in S2 freed the entry allocated in S1 that the next request had
+       already matched, leaving a write in a dead row and leaking a credit.
+     - high
+     - A freed entry is ignored by the request behind it, which also matched
+       the merge target, and returns its credit.
+     - Slice bench ``+test=merge``: three and more consecutive partial writes,
+       more than 40 merges in a row. Pipeline model.
+   * - DR-7
+     - A snoop response with data missed 5 cycles with three committed rows and
+       no data credit.
+     - high
+     - The response carries no data, only the count of writebacks that follow.
+       Snoop credits never exceed snoop-response credits.
+     - Slice bench ``+test=workload``: one to four committed rows and no data
+       credit, counted in ``snoop_response_cycles``.
+   * - DR-8
+     - A core reset alone broke the handshakes: ready stayed high after reset
+       began, credit counters restarted full, and old completions met new tags.
+     - high
+     - Ready falls in the first cycle of the synchronized reset, credit counters
+       start at zero, receivers return full credits after reset, unknown tags
+       are dropped and counted, and the link reset contract of the interface
+       chapter.
+     - Top bench ``+test=reset_core``: core reset at each cycle offset of a
+       root-port and a fabric transfer, access in the first cycle after.
+   * - DR-9
+     - The typical-only SRAM view gives a flat 50 ps hold, so each macro input
+       needed three to six hold buffers.
+     - high
+     - SRAM clock pins are scheduled about 40 ps early, within the skew budget.
+     - Hold-buffer area script at the first clock tree of each partition (not
+       run yet).
+   * - DR-10
+     - 280 + 300 ps of insertion is 609 ps with the 5% late derate, over 595.
+     - medium
+     - 265 + 300 = 565 ps nominal. Insertion measured at the slow corner with
+       the late derate, skew without derates.
+     - Flat clock report script (not run yet).
+   * - DR-11
+     - The crossbar band had its tracks only by counting M2.
+     - medium
+     - The band is sized on M4 and M6 at 65% use, and its repeaters count in
+       the top's size.
+     - Top global-route congestion map at the first top placement.
+   * - DR-12
+     - The slice did not fit 110 x 88 um at 53% once the scan swap was counted.
+     - medium
+     - Slice and die sizes are re-derived from the first synthesis, and
+       utilization is measured after the scan swap.
+     - Floorplan check at each partition floorplan.
+   * - DR-13
+     - The byte-valid SRAM needed two writes a cycle.
+     - medium
+     - The first write writes the byte enables under a full mask, and a merge
+       writes ones under the byte-enable mask.
+     - Slice bench ``+test=merge``: writeback byte enables after allocation and
+       merges.
+   * - DR-14
+     - The locked ``cells`` values are twice the planned sizes, so tuning the
+       entries against them would push to 48.
+     - none
+     - No change. ``TRACKER_ENTRIES`` is tuned against the planned sizes.
+     - Cell counts at the first synthesis.
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SR-1
+     - Port 0's write A and port 1's write B to one line were both owned. B was
+       passed first and, with no younger entry, its writeback released the
+       line while A still relied on it. With only a younger read, the line was
+       kept with no write left to release it.
+     - high
+     - A writeback keeps ownership while any other live write entry of the
+       line exists, older or younger. Reads never count.
+     - Slice bench ``+test=writeback``. Top bench ``+test=snoop``.
+   * - SR-2
+     - A write that reached S2 while a snoop of its line was being decided was
+       owned too, and committed after the slice gave the line up.
+     - high
+     - A write whose S2 falls in cycles 1 to 3 of a snoop of its line is not
+       owned too, and requests ownership with the line's revoked writes.
+     - Slice bench ``+test=snoop``. Top bench ``+test=snoop``.
+   * - SR-3
+     - Reads that could not leave the ingress held writes behind them at the
+       same port, so writes depended on read completions.
+     - high
+     - Separate ready bits and buffers for writes and reads at each root port,
+       read slots apart from the tracker entries, and writes permitted past
+       older reads.
+     - Top bench ``+test=reads``: writes keep flowing while a port's reads wait.
+   * - SR-4
+     - A merge decided after the target's permit had left ``crt_order`` asked
+       for the merged slot to be passed with a target that had already gone,
+       and the port stopped.
+     - high
+     - The entry stays under its oldest slot. ``crt_order`` passes a merged
+       slot without a permit once every older slot of its port has passed,
+       even when the report comes after the target's permit.
+     - Order bench ``+test=merge``. Slice bench ``+test=merge``. Top bench
+       ``+test=merge``.
+   * - SR-5
+     - After a core reset a late grant for an old request matched a reused tag
+       and made a new write owned.
+     - high
+     - A link reset contract: ``fabN_lnk_up`` falls with the reset, and the
+       fabric discards every message of the link and sends again only with
+       credits returned after it rises. The reset lasts long enough for every
+       message in flight to arrive while the slice is in reset.
+     - Top bench ``+test=reset_core``.
+
+Review of the changed plan
+--------------------------
+
+The second review changed the plan. The changed plan was reviewed again in the
+same way, and these are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CR-1
+     - With reads held in the ingress until their barrier, a port that
+       alternates writes and reads took about two reads in 18 cycles.
+     - high
+     - Reads leave the ingress at once and wait for their barrier in one of 16
+       read slots of their slice.
+     - Top bench ``+test=random`` with mixed reads and writes.
+   * - CR-2
+     - A writeback sent in the same cycle as a same-line write's S2 chose
+       release, while the new write became owned too.
+     - high
+     - A writeback keeps ownership while any other live write entry of the line
+       exists, including one in S1 or S2 of that cycle.
+     - Slice bench ``+test=writeback``.
+   * - CR-3
+     - After a snoop gave a line up, a committed write with its writeback still
+       queued kept the line held, so a later write became owned too outside
+       the snoop window.
+     - high
+     - From the snoop decision on, no entry of the line counts as owned.
+     - Slice bench ``+test=snoop``.
+   * - CR-4
+     - Ready bits were never cleared on a pass, so a reused entry inherited a
+       stale ready bit and committed before its grant.
+     - high
+     - Passing a slot clears the ready bit of its entry.
+     - Order bench ``+test=ready``.
+   * - CR-5
+     - A ready report and a revoke of one entry could meet in one cycle with no
+       stated priority.
+     - medium
+     - The revoke wins, and a revoked entry sends no ready report until it is
+       owned again.
+     - Order bench ``+test=revoke``. Slice bench ``+test=snoop``.
+   * - CR-6
+     - A port that kept offering a read with no free read slot never offered
+       its older write, which could deadlock.
+     - high
+     - A port offers its oldest request that can be sent now.
+     - Top bench ``+test=order``.
+   * - CR-7
+     - Four completion credits a lane carry full rate only with a credit loop of
+       four cycles, which nothing bounded.
+     - medium
+     - Sixteen completion credits a lane, and the request and data credits the
+       fabric must give are stated.
+     - Top bench ``+test=workload``.
+   * - CR-8
+     - The cycle in which ``lnk_up`` rises and the first credit returns were
+       loosely stated, which could lose or double a credit.
+     - medium
+     - ``lnk_up`` rises in the first cycle after the slice's reset register is
+       released, credits are returned only while it is high, and the fabric
+       returns its credits once after it rises.
+     - Slice bench ``+test=reset``.
+   * - CR-9
+     - The crossbar word had no reservation bit for the credit mark.
+     - low
+     - None needed. The reservation mark is the separate slice input
+       ``xb_resv``.
+     - Top bench ``+test=order``.
+   * - CR-10
+     - A writeback launched in the snoop's decision cycle had no stated kind and
+       might or might not be counted.
+     - low
+     - Writebacks on the data pins from cycle 4 on are counted and have the kind
+       *after a snoop*.
+     - Slice bench ``+test=snoop``.
+   * - CR-11
+     - A read could issue while its own slice held the line, which the fabric
+       requirements did not allow for.
+     - low
+     - Added as a fabric requirement: such a read is served by snooping the
+       slice.
+     - Message model.

@@ -373,8 +373,10 @@ Core reset alone
   while ``lnk_up`` is low.
 - A completion whose tag is not waiting for one is dropped and counted in
   ``ERRORS``.
-- ``CTRL`` returns to its reset value. An APB access to a core-domain register
-  that is in progress waits for the reset to end and then completes.
+- ``CTRL`` returns to its reset value. An APB access that is in progress when
+  the core reset is asserted still completes. If the core domain had already
+  taken it, a write is then undone by the reset. Otherwise the access is taken
+  in the first cycles after the reset ends.
 
 APB reset alone
 ~~~~~~~~~~~~~~~

@@ -221,7 +221,9 @@ writeback.
    entry. Otherwise it sends an ownership request. Only one ownership request
    for a line is outstanding at a time.
 2. **Owned.** When ownership is granted (completion lane 0 with the entry's
-   tag), the entry and every entry waiting on it are owned. An owned entry has
+   tag), the entry and every entry waiting on it are owned. When a releasing
+   writeback is done, the oldest write that waits for it sends the line's
+   ownership request and the others wait for that one. An owned entry has
    its data written and reports ready to ``crt_order``. A grant at the slice
    pins in cycle g gives a ready report at ``crt_order``'s pins in cycle g+3 at
    the earliest.
@@ -230,9 +232,11 @@ writeback.
    writeback. Committed entries enter the writeback queue in commit order.
    Entries that commit in the same cycle enter it in port order.
 4. **Writeback.** The writeback carries the entry's bytes with the byte-valid
-   mask. Its kind is *keep* while any other live write entry of the line
-   exists, including one allocated in cycle 1 or 2 of the slice pipeline in that
-   cycle, and *release* otherwise. A write of the line that arrives after a
+   mask. Its kind is *keep* while another live write entry of the line is owned
+   (owned, or committed and not yet counted by a snoop response), counting a
+   write that becomes owned too in cycle 2 of the slice pipeline in that same
+   cycle, and *release* otherwise. A write that only waits for the line does
+   not make a writeback *keep*. A write of the line that arrives after a
    releasing writeback was sent waits for its writeback-done and then requests
    ownership. After a snoop has taken the line, the kind is *after a snoop*.
 5. **Free.** The writeback-done completion (lane 1) frees the entry and returns
@@ -303,15 +307,22 @@ Cycle   Action
 ======= =============================================================================
 
 The response is *ownership given up* when the line was held in cycle 3, and
-*line not held* otherwise. ``srsp_wb_count`` is the number of committed writes
+*line not held* otherwise. The decision in cycle 3 takes a permit captured at
+the slice input in cycle 2 as committed: its write is counted in
+``srsp_wb_count`` and written back with the kind *after a snoop*. ``srsp_wb_count`` is the number of committed writes
 of the line whose writebacks are on the data pins in cycle 4 or later. They are
 sent in commit order with the kind *after a snoop*, and a writeback on the pins
 by cycle 3 keeps its kind. The response never carries data. From cycle 3 on no
 entry of the line counts as owned: committed writes keep only their writeback,
 and uncommitted writes request ownership again, one ownership request for the
 line. A write of the line whose cycle 2 falls in cycles 1 to 3 of the snoop is
-not owned too, and requests ownership with them. A revoked entry sends no ready
-report until it is owned again.
+not owned too, and requests ownership with them. These writes follow the
+allocation rule: while the line has an ownership request outstanding or a
+releasing writeback that is not done, they wait for it, and only otherwise the
+oldest of them sends the line's one ownership request. A revoked entry sends no
+ready report until it is owned again, and a revoke also cancels a ready report
+that the slice has not yet sent. A writeback of kind *after a snoop* may leave
+in the same cycle as its response.
 
 The slice returns snoop credits only while it holds a snoop-response credit for
 each, so a response never waits for a credit. It holds at most two snoop

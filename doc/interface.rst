@@ -27,8 +27,8 @@ Port                      Dir   Width   Description
 ``pclk``                  in    1       APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``               in    1       APB reset, active low, asynchronous to ``pclk``
 ``scan_en``               in    1       scan shift enable, held low in functional mode
-``scan_in``               in    48      scan chain inputs
-``scan_out``              out   48      scan chain outputs, driven low before stitching
+``scan_in``               in    78      scan chain inputs
+``scan_out``              out   78      scan chain outputs, driven low before stitching
 ========================= ===== ======= ==================================================
 
 Root port N (N = 0 to 3)
@@ -212,7 +212,7 @@ Entry life of a write
 ~~~~~~~~~~~~~~~~~~~~~
 
 A write entry goes through these states. A line is held by the slice while at
-least one live write entry of that line is owned and has not sent a releasing
+least one live write entry of that line is owned and has not sent its
 writeback.
 
 1. **Allocate.** If the line is held, the entry is owned at once ("owned too").
@@ -233,7 +233,7 @@ writeback.
    Entries that commit in the same cycle enter it in port order.
 4. **Writeback.** The writeback carries the entry's bytes with the byte-valid
    mask. Its kind is *keep* while another live write entry of the line is owned
-   (owned, or committed and not yet counted by a snoop response), counting a
+   (owned, or committed and not yet written back), counting a
    write that becomes owned too in cycle 2 of the slice pipeline in that same
    cycle, and *release* otherwise. A write that only waits for the line does
    not make a writeback *keep*. A write of the line that arrives after a

@@ -195,9 +195,11 @@ partition.
 
 Scan uses the kit's ``SDFH`` flip-flops, swapped in after synthesis and
 stitched by location after global placement. Chains stay inside one partition
-and one clock domain and hold at most about 600 flip-flops: eight in a slice,
-four in ``crt_order`` and twelve in the top (eleven on ``clk``, one on
-``pclk``), 48 in all at the top's scan ports. The clock gates take ``scan_en``
+and one clock domain and hold at most about 600 flip-flops. The first
+synthesis gave about 7,900 flip-flops in a slice, 780 in ``crt_order`` and
+10,100 in the top, so a slice has 14 chains, ``crt_order`` four and the top 18
+(17 on ``clk``, one on ``pclk``), 78 in all at the top's scan ports. A slice
+uses bits 14s to 14s+13, ``crt_order`` bits 56 to 59 and the top bits 60 to 77. The clock gates take ``scan_en``
 on their test-enable pin.
 
 Floorplan

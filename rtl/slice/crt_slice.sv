@@ -89,8 +89,8 @@ module crt_slice
 
   // Scan
   input  logic                       scan_en,
-  input  logic [7:0]                 scan_in,
-  output logic [7:0]                 scan_out
+  input  logic [13:0]                scan_in,
+  output logic [13:0]                scan_out
 );
 
   localparam int ENTRIES = TRACKER_ENTRIES;
@@ -142,6 +142,15 @@ module crt_slice
     payload_of[30:21] = header[HDR_TAG_LSB +: 10];
     payload_of[50:31] = header[HDR_PASID_LSB +: 20];
     payload_of[58:51] = header[HDR_STEERING_LSB +: 8];
+  endfunction
+
+  // Select one line of the entries
+  function automatic logic [LINE_BITS-1:0] pick_line(input logic [ENTRIES-1:0] onehot,
+                                                     input logic [ENTRIES-1:0][LINE_BITS-1:0] lines);
+    pick_line = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      pick_line = pick_line | (lines[i] & {LINE_BITS{onehot[i]}});
+    end
   endfunction
 
   // Register the reset at the pin
@@ -235,11 +244,23 @@ module crt_slice
       srsp_crd_q <= fab_srsp_crd;
     end
     snp_cap_tag <= fab_snp_tag;
-    snp_cap_line <= fab_snp_line;
     cmp_cap_tag <= fab_cmp_tag;
     prm_cap_slice <= prm_slice;
     prm_cap_entry <= prm_entry;
     pointer_q <= wr_pointer;
+  end
+
+  // Load the snoop line, or else the line of the next writeback head
+  // The snoop comparator checks the writeback kind in cycles without a snoop, so the
+  // register holds the head's line whenever snp_cap_valid is low.
+  logic [LINE_BITS-1:0] next_head_line;
+
+  always_ff @(posedge clk) begin
+    if (fab_snp_valid) begin
+      snp_cap_line <= fab_snp_line;
+    end else begin
+      snp_cap_line <= next_head_line;
+    end
   end
 
   // Return completion credits
@@ -296,9 +317,7 @@ module crt_slice
   assign leader = req_pending | req_out | release_out;
 
   // Read slot state
-  logic [READ_SLOTS-1:0][LINE_BITS-1:0] slot_line;
   logic [READ_SLOTS-1:0][1:0]           slot_port;
-  logic [READ_SLOTS-1:0][BE_BITS-1:0]   slot_be;
   logic [READ_SLOTS-1:0][ENTRIES-1:0]   slot_wait;
   logic [READ_SLOTS-1:0][SEQ_BITS-1:0]  slot_barrier;
   logic [READ_SLOTS-1:0] slot_met;
@@ -350,11 +369,10 @@ module crt_slice
   end
 
   // Write the fields of a taken read slot
+  // The read's line and byte enables are kept in the memories at the slot's row.
   for (genvar s = 0; s < READ_SLOTS; s++) begin : g_slot
     logic                 slot_clk;
-    logic [LINE_BITS-1:0] line_q;
     logic [1:0]           port_q;
-    logic [BE_BITS-1:0]   be_q;
     logic [SEQ_BITS-1:0]  barrier_q;
 
     crt_clock_gate u_slot_gate (
@@ -365,15 +383,11 @@ module crt_slice
     );
 
     always_ff @(posedge slot_clk) begin
-      line_q <= cap_line;
       port_q <= cap_port;
-      be_q <= cap_be;
       barrier_q <= cap_seq;
     end
 
-    assign slot_line[s] = line_q;
     assign slot_port[s] = port_q;
-    assign slot_be[s] = be_q;
     assign slot_barrier[s] = barrier_q;
   end
 
@@ -410,7 +424,6 @@ module crt_slice
   logic [DATA_BITS-1:0] s2_data;
   logic [BE_BITS-1:0]   s2_be;
   logic [LINE_BITS-1:0] s2_line;
-  logic [PAYLOAD_BITS-1:0] s2_payload;
   logic                 snp2_valid;
   logic [LINE_BITS-1:0] snp2_line;
 
@@ -442,7 +455,6 @@ module crt_slice
     s2_data <= cap_data;
     s2_be <= cap_be;
     s2_line <= cap_line;
-    s2_payload <= payload_of(cap_hdr);
   end
 
   // Decode the completions and permits
@@ -459,6 +471,7 @@ module crt_slice
   logic [PORTS-1:0]    permit_lane;
   logic [PORTS-1:0][TAG_BITS-1:0] permit_entry;
   logic [ENTRIES-1:0]  permit_vec;
+  logic [PORTS-1:0][ENTRIES-1:0] permit_lane_vec;
 
   assign grant_tag = cmp_cap_tag[TAG_BITS-1:0];
   assign done_tag = cmp_cap_tag[2*TAG_BITS-1:TAG_BITS];
@@ -481,9 +494,8 @@ module crt_slice
     for (int k = 0; k < PORTS; k++) begin
       permit_lane[k] = prm_cap_valid[k] & (prm_cap_slice[2*k +: 2] == slice_id);
       permit_entry[k] = prm_cap_entry[TAG_BITS*k +: TAG_BITS];
-      if (permit_lane[k]) begin
-        permit_vec = permit_vec | decode_entry(permit_entry[k]);
-      end
+      permit_lane_vec[k] = permit_lane[k] ? decode_entry(permit_entry[k]) : '0;
+      permit_vec = permit_vec | permit_lane_vec[k];
     end
   end
 
@@ -509,6 +521,7 @@ module crt_slice
   logic               arrival;
   logic [ENTRIES-1:0] arrival_vec;
   logic               window;
+  logic               s2_line_match;
   logic [ENTRIES-1:0] arrival_leader_vec;
   logic [TAG_BITS-1:0] arrival_leader;
   logic               arrival_held;
@@ -521,10 +534,11 @@ module crt_slice
 
   assign arrival = s2_valid & s2_write & ~merge;
   assign arrival_vec = arrival ? decode_entry(s2_entry) : '0;
-  assign window = (snp_cap_valid & (s2_line == snp_cap_line)) | s2_window2 | s2_window3;
+  assign s2_line_match = s2_line == snp_cap_line;
+  assign window = (snp_cap_valid & s2_line_match) | s2_window2 | s2_window3;
   assign arrival_leader_vec = same_line & leader;
   assign arrival_leader = encode_entry(arrival_leader_vec);
-  assign arrival_held = |(same_line & owned & ~release_out);
+  assign arrival_held = |(same_line & owned & ~wb_sent);
   assign arrival_lost = arrival & window;
   assign arrival_wait = arrival & ~window & |arrival_leader_vec;
   assign arrival_owned = arrival & ~window & ~|arrival_leader_vec & arrival_held;
@@ -575,7 +589,7 @@ module crt_slice
   assign snoop_set = snp3_valid ? snp3_hit & live : '0;
   assign committed_now = committed | permit_vec;
   assign snoop_counted = snoop_set & committed_now & ~wb_sent;
-  assign snoop_held = |(snoop_set & owned & ~release_out);
+  assign snoop_held = |(snoop_set & owned & ~wb_sent);
   assign snoop_lose = snoop_set & owned;
   assign snoop_elect = (snoop_set & ~committed_now & (owned | lost))
                      | ((arrival & s2_window3) ? arrival_vec : '0);
@@ -649,44 +663,64 @@ module crt_slice
 
   // Pick the writeback and its kind
   logic [ENTRIES-1:0]   head_vec;
-  logic [LINE_BITS-1:0] head_line;
-  logic [ENTRIES-1:0]   head_match;
-  logic [ENTRIES-1:0]   other_vec;
+  logic [ENTRIES-1:0]   head_others;
+  logic [TAG_BITS-1:0]  wb_head_next;
+  logic [TAG_BITS-1:0]  head_link;
+  logic                 wb_ready;
+  logic                 read_issue;
   logic                 wb_issue;
+  logic                 wb_keep;
   logic [1:0]           wb_kind;
   logic [ENTRIES-1:0]   wb_issue_vec;
   logic [CREDIT_BITS-1:0] dat_credits;
 
   assign head_vec = decode_entry(wb_head);
-  assign head_line = entry_line[wb_head];
-  assign other_vec = live & ~head_vec;
 
-  crt_slice_match u_writeback_match (
-    .line       (head_line),
-    .entry_line (entry_line),
-    .valid      (other_vec),
-    .hit        (head_match)
-  );
+  always_comb begin
+    head_link = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_link = head_link | (wb_next[e] & {TAG_BITS{head_vec[e]}});
+    end
+  end
 
-  // Hold writebacks in snoop cycles 2 and 3, so that every writeback that
-  // the response does not count reaches the pins before it.
-  assign wb_issue = (wb_count != '0) & (dat_credits != '0) & ~snp2_valid & ~snp3_valid;
+  // Hold writebacks in snoop cycles 1 to 3. In cycle 1 the snoop comparator is busy,
+  // and a writeback that the response does not count must reach the pins by cycle 3.
+  assign wb_ready = (wb_count != '0) & (dat_credits != '0) & ~snp_cap_valid & ~snp2_valid & ~snp3_valid;
+  assign wb_issue = wb_ready & ~read_issue;
   assign wb_issue_vec = wb_issue ? head_vec : '0;
+
+  // Keep the line while another write of it is owned or becomes owned too in S2
+  assign head_others = snoop_hit & owned & ~wb_sent & ~head_vec;
+  assign wb_keep = |head_others | (arrival_owned & s2_line_match);
 
   always_comb begin
     if (|(head_vec & snooped)) begin
       wb_kind = WB_SNOOPED;
-    end else if (|head_match || (allocate && cap_line == head_line)) begin
+    end else if (wb_keep) begin
       wb_kind = WB_KEEP;
     end else begin
       wb_kind = WB_RELEASE;
     end
   end
 
+  // Find the head of the next cycle
+  always_comb begin
+    if (wb_issue) begin
+      wb_head_next = (wb_count == TAG_BITS'(1)) ? push_first : head_link;
+    end else if (wb_count == '0) begin
+      wb_head_next = push_first;
+    end else begin
+      wb_head_next = wb_head;
+    end
+  end
+
+  assign next_head_line = pick_line(decode_entry(wb_head_next), entry_line);
+
   // Pick the fabric request
   logic [CREDIT_BITS-1:0] req_credits;
   logic               own_any;
   logic               read_any;
+  logic               read_turn;
   logic               last_was_own;
   logic               choose_own;
   logic               request_issue;
@@ -702,13 +736,15 @@ module crt_slice
   end
 
   assign own_any = |req_pending;
-  assign read_any = |slot_ready;
+  // Let a read use the memory read port only when no writeback wants it, or in turn
+  assign read_any = |slot_ready & (~wb_ready | read_turn);
   assign choose_own = own_any & (~read_any | ~last_was_own);
   assign request_issue = (req_credits != '0) & (own_any | read_any);
+  assign read_issue = request_issue & ~choose_own;
   assign own_issue_vec = (request_issue & choose_own) ? lowest_entry(req_pending) : '0;
   assign own_issue_entry = encode_entry(lowest_entry(req_pending));
   assign read_issue_slot = first_slot(slot_ready);
-  assign read_issue_vec = (request_issue & ~choose_own) ? READ_SLOTS'(1) << read_issue_slot : '0;
+  assign read_issue_vec = read_issue ? READ_SLOTS'(1) << read_issue_slot : '0;
 
   // Pick the ready report
   // Every ready report waits while a snoop is in cycles 1 to 3, so that none can reach
@@ -789,6 +825,25 @@ module crt_slice
     end
   end
 
+  // Link the pushed entries behind the tail and behind each other
+  // The tail and the entries of the lanes are distinct, so the writes are merged by OR.
+  logic [ENTRIES-1:0]                tail_write;
+  logic [ENTRIES-1:0]                link_write;
+  logic [ENTRIES-1:0][TAG_BITS-1:0]  link_data;
+
+  assign tail_write = (push_count != '0 && wb_count != '0) ? decode_entry(wb_tail) : '0;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      link_write[e] = tail_write[e];
+      link_data[e] = push_first & {TAG_BITS{tail_write[e]}};
+      for (int k = 0; k < PORTS; k++) begin
+        link_write[e] = link_write[e] | (link_valid[k] & permit_lane_vec[k][e]);
+        link_data[e] = link_data[e] | (link_value[k] & {TAG_BITS{link_valid[k] & permit_lane_vec[k][e]}});
+      end
+    end
+  end
+
   // Update the writeback queue
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -799,17 +854,10 @@ module crt_slice
     if (push_count != '0) begin
       wb_tail <= push_last;
     end
-    if (wb_issue) begin
-      wb_head <= (wb_count == TAG_BITS'(1)) ? push_first : wb_next[wb_head];
-    end else if (wb_count == '0) begin
-      wb_head <= push_first;
-    end
-    if (push_count != '0 && wb_count != '0) begin
-      wb_next[wb_tail] <= push_first;
-    end
-    for (int k = 0; k < PORTS; k++) begin
-      if (link_valid[k]) begin
-        wb_next[permit_entry[k]] <= link_value[k];
+    wb_head <= wb_head_next;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (link_write[e]) begin
+        wb_next[e] <= link_data[e];
       end
     end
   end
@@ -860,6 +908,7 @@ module crt_slice
       snoop_outstanding <= '0;
       fab_snp_crd <= 1'b0;
       last_was_own <= 1'b0;
+      read_turn <= 1'b0;
     end else begin
       req_credits <= req_credits + CREDIT_BITS'(req_crd_q) - CREDIT_BITS'(request_issue);
       dat_credits <= dat_credits + CREDIT_BITS'(dat_crd_q) - CREDIT_BITS'(wb_issue);
@@ -869,10 +918,24 @@ module crt_slice
       if (request_issue) begin
         last_was_own <= choose_own;
       end
+      if (read_issue) begin
+        read_turn <= 1'b0;
+      end else if (wb_issue) begin
+        read_turn <= 1'b1;
+      end
     end
   end
 
   // Report arrivals, readiness and freed credits
+  logic [1:0] done_port;
+
+  always_comb begin
+    done_port = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      done_port = done_port | (entry_port[e] & {2{done_vec[e]}});
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       arr_valid <= 1'b0;
@@ -893,8 +956,8 @@ module crt_slice
     arr_merged <= merge;
     arr_ready <= arrival_owned;
     rdy_entry <= encode_entry(ready_pick_vec);
-    crd_wr_resv <= {entry_resv[done_tag], s2_resv};
-    crd_wr_port <= {entry_port[done_tag], s2_port};
+    crd_wr_resv <= {|(entry_resv & done_vec), s2_resv};
+    crd_wr_port <= {done_port, s2_port};
     err_lane <= ~(cmp_cap_valid[0] & ~grant_ok);
     err_tag <= (cmp_cap_valid[0] & ~grant_ok) ? grant_tag : done_tag;
   end
@@ -912,14 +975,22 @@ module crt_slice
   end
 
   // Write the memories in S2
-  logic [TAG_BITS-1:0] write_row;
-  logic [TAG_BITS-1:0] payload_row;
+  // A write uses its entry's row (the target's for a merge). A read keeps its line in data
+  // memory 0 and its byte enables in the mask memory, at its slot's row.
+  logic [TAG_BITS-1:0]  write_row;
+  logic [TAG_BITS-1:0]  store_row;
   logic [BE_BITS*8-1:0] s2_bit_mask;
   logic                 s2_store;
+  logic                 s2_read;
+  logic [63:0]          line_store_data;
+  logic [63:0]          line_store_mask;
 
   assign s2_store = s2_valid & s2_write;
+  assign s2_read = s2_valid & ~s2_write;
   assign write_row = merge ? merge_entry : s2_entry;
-  assign payload_row = s2_write ? s2_entry : TAG_BITS'(READ_TAG_BASE) | TAG_BITS'(s2_slot);
+  assign store_row = s2_write ? write_row : TAG_BITS'(READ_TAG_BASE) | TAG_BITS'(s2_slot);
+  assign line_store_data = s2_write ? s2_data[63:0] : 64'(s2_line);
+  assign line_store_mask = s2_bit_mask[63:0] | {64{~s2_write}};
 
   always_comb begin
     for (int b = 0; b < DATA_BITS; b++) begin
@@ -937,21 +1008,35 @@ module crt_slice
   logic [TAG_BITS-1:0]  rq1_entry;
   logic [SLOT_BITS-1:0] rq1_slot;
   logic [TAG_BITS-1:0]  payload_read_row;
+  logic [TAG_BITS-1:0]  memory_read_row;
   logic [DATA_BITS-1:0] wb_data;
   logic [BE_BITS-1:0]   wb_mask;
   logic [PAYLOAD_BITS-1:0] request_payload;
 
   assign payload_read_row = choose_own ? own_issue_entry : TAG_BITS'(READ_TAG_BASE) | TAG_BITS'(read_issue_slot);
+  assign memory_read_row = read_issue ? TAG_BITS'(READ_TAG_BASE) | TAG_BITS'(read_issue_slot) : wb_head;
 
-  for (genvar k = 0; k < DATA_BITS / 64; k++) begin : g_data
+  crt_sram_64x64 u_data_line (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .read_enable   (wb_issue | read_issue),
+    .read_address  (memory_read_row),
+    .read_data     (wb_data[63:0]),
+    .write_enable  ((s2_store & |s2_be[7:0]) | s2_read),
+    .write_address (store_row),
+    .write_data    (line_store_data),
+    .write_mask    (line_store_mask)
+  );
+
+  for (genvar k = 1; k < DATA_BITS / 64; k++) begin : g_data
     crt_sram_64x64 u_data (
       .clk           (clk),
       .scan_en       (scan_en),
       .read_enable   (wb_issue),
-      .read_address  (wb_head),
+      .read_address  (memory_read_row),
       .read_data     (wb_data[64*k +: 64]),
       .write_enable  (s2_store & |s2_be[8*k +: 8]),
-      .write_address (write_row),
+      .write_address (store_row),
       .write_data    (s2_data[64*k +: 64]),
       .write_mask    (s2_bit_mask[64*k +: 64])
     );
@@ -960,14 +1045,20 @@ module crt_slice
   crt_sram_64x64 u_mask (
     .clk           (clk),
     .scan_en       (scan_en),
-    .read_enable   (wb_issue),
-    .read_address  (wb_head),
+    .read_enable   (wb_issue | read_issue),
+    .read_address  (memory_read_row),
     .read_data     (wb_mask),
-    .write_enable  (s2_store),
-    .write_address (write_row),
+    .write_enable  (s2_valid),
+    .write_address (store_row),
     .write_data    (s2_be | {BE_BITS{merge}}),
     .write_mask    (s2_be | {BE_BITS{~merge}})
   );
+
+  // Write the payload in S1 at the picked entry or slot. A write that merges leaves it in
+  // its own row, which is freed in S2 and never read.
+  logic [TAG_BITS-1:0] payload_row;
+
+  assign payload_row = cap_write ? entry_pick : TAG_BITS'(READ_TAG_BASE) | TAG_BITS'(slot_pick);
 
   crt_sram_64x64 u_payload (
     .clk           (clk),
@@ -975,9 +1066,9 @@ module crt_slice
     .read_enable   (request_issue),
     .read_address  (payload_read_row),
     .read_data     (request_payload),
-    .write_enable  (s2_valid & ~merge),
+    .write_enable  (cap_valid),
     .write_address (payload_row),
-    .write_data    (s2_payload),
+    .write_data    (payload_of(cap_hdr)),
     .write_mask    ({PAYLOAD_BITS{1'b1}})
   );
 
@@ -992,7 +1083,7 @@ module crt_slice
     end
     wb1_kind <= wb_kind;
     wb1_tag <= wb_head;
-    wb1_line <= head_line;
+    wb1_line <= snp_cap_line;
     rq1_own <= choose_own;
     rq1_entry <= own_issue_entry;
     rq1_slot <= read_issue_slot;
@@ -1035,13 +1126,33 @@ module crt_slice
     .gated_clk   (req_clk)
   );
 
+  // Select the line and port of the request with AND-OR trees
+  logic [ENTRIES-1:0]    rq1_entry_vec;
+  logic [READ_SLOTS-1:0] rq1_slot_vec;
+  logic [LINE_BITS-1:0]  rq1_line;
+  logic [1:0]            rq1_port;
+
+  assign rq1_entry_vec = rq1_own ? decode_entry(rq1_entry) : '0;
+  assign rq1_slot_vec = rq1_own ? '0 : READ_SLOTS'(1) << rq1_slot;
+
+  always_comb begin
+    rq1_line = pick_line(rq1_entry_vec, entry_line) | (wb_data[LINE_BITS-1:0] & {LINE_BITS{~rq1_own}});
+    rq1_port = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      rq1_port = rq1_port | (entry_port[e] & {2{rq1_entry_vec[e]}});
+    end
+    for (int s = 0; s < READ_SLOTS; s++) begin
+      rq1_port = rq1_port | (slot_port[s] & {2{rq1_slot_vec[s]}});
+    end
+  end
+
   always_ff @(posedge req_clk) begin
     fab_req_op <= rq1_own ? REQ_OWN : REQ_READ;
     fab_req_tag <= rq1_own ? rq1_entry : TAG_BITS'(READ_TAG_BASE) | TAG_BITS'(rq1_slot);
-    fab_req_line <= rq1_own ? entry_line[rq1_entry] : slot_line[rq1_slot];
-    fab_req_port <= rq1_own ? entry_port[rq1_entry] : slot_port[rq1_slot];
+    fab_req_line <= rq1_line;
+    fab_req_port <= rq1_port;
     fab_req_payload <= request_payload;
-    fab_req_be <= rq1_own ? '0 : slot_be[rq1_slot];
+    fab_req_be <= rq1_own ? '0 : wb_mask;
   end
 
   // Report activity and keep the root gate open
@@ -1075,6 +1186,7 @@ module crt_slice
       assert ((permit_vec & ~(live & owned & ~committed)) == '0);
       assert (32'(wb_count) + 32'(push_count) <= ENTRIES);
       assert (!(wb_issue && s2_store && write_row == wb_head));
+      assert (!(wb_issue && read_issue));
       assert (!snp3_valid || srsp_credits != '0);
       assert (!req_crd_q || req_credits != '1);
       assert (!dat_crd_q || dat_credits != '1);

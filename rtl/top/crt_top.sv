@@ -8,8 +8,8 @@ module crt_top
   input  logic                        pclk,
   input  logic                        presetn,
   input  logic                        scan_en,
-  input  logic [47:0]                 scan_in,
-  output logic [47:0]                 scan_out,
+  input  logic [77:0]                 scan_in,
+  output logic [77:0]                 scan_out,
 
   // Root port 0
   input  logic                        rp0_valid,
@@ -376,12 +376,12 @@ module crt_top
     .wr_pointer       (wr_pointer),
     .busy             (order_busy),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[35:32]),
-    .scan_out         (scan_out[35:32])
+    .scan_in          (scan_in[59:56]),
+    .scan_out         (scan_out[59:56])
   );
 
   // Tie the top's own chains until stitching
-  assign scan_out[47:36] = '0;
+  assign scan_out[77:60] = '0;
 
   // APB slave
   logic        request;
@@ -500,8 +500,8 @@ module crt_top
     .err_lane          (err_lane[0]),
     .err_tag           (err_tag[0]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[7:0]),
-    .scan_out          (scan_out[7:0])
+    .scan_in           (scan_in[13:0]),
+    .scan_out          (scan_out[13:0])
   );
 
   // Slice 1
@@ -569,8 +569,8 @@ module crt_top
     .err_lane          (err_lane[1]),
     .err_tag           (err_tag[1]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[15:8]),
-    .scan_out          (scan_out[15:8])
+    .scan_in           (scan_in[27:14]),
+    .scan_out          (scan_out[27:14])
   );
 
   // Slice 2
@@ -638,8 +638,8 @@ module crt_top
     .err_lane          (err_lane[2]),
     .err_tag           (err_tag[2]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[23:16]),
-    .scan_out          (scan_out[23:16])
+    .scan_in           (scan_in[41:28]),
+    .scan_out          (scan_out[41:28])
   );
 
   // Slice 3
@@ -707,8 +707,8 @@ module crt_top
     .err_lane          (err_lane[3]),
     .err_tag           (err_tag[3]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[31:24]),
-    .scan_out          (scan_out[31:24])
+    .scan_in           (scan_in[55:42]),
+    .scan_out          (scan_out[55:42])
   );
 
 endmodule

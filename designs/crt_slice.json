@@ -1,0 +1,63 @@
+{
+  "top": "crt_slice",
+  "files": [
+    "rtl/common/crt_pkg.sv",
+    "rtl/common/crt_clock_gate.sv",
+    "rtl/common/crt_sram_64x64.sv",
+    "rtl/slice/crt_slice_match.sv",
+    "rtl/slice/crt_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "crt_slice_tb",
+    "files": [
+      "tb/crt_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=conflict",
+      "+test=merge",
+      "+test=snoop_rows",
+      "+test=writeback_kind",
+      "+test=snoop_arrival",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2 +gate_open"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/crt_ref_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/crt_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,24 @@
+# Abstract and timing model of a placed partition, one corner a session
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)/$level
+set corner $::env(FLOW_CORNER)
+set letters [dict get {slow SS typical TT fast FF} $corner]
+set_thread_count $::env(FLOW_THREADS)
+
+# Load this corner's views alone
+foreach lib [concat $::env(FLOW_LIBS_$letters) $::env(FLOW_MACRO_LIBS_SS)] {
+  read_liberty $lib
+}
+read_db $build/3_3_place.odb
+source $platform/setRC.tcl
+
+# Read the constraints, which drive every input but the clock
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Write the views
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

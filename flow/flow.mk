@@ -1,0 +1,138 @@
+# Physical flow of the three levels
+
+FLOW_DIR := flow
+FLOW_BUILD := build/flow
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_KIT := $(FLOW_HOME)/platforms/asap7
+FLOW_NLDM := $(FLOW_KIT)/lib/NLDM
+FLOW_THREADS ?= 8
+FLOW_STAGE := python3 $(FLOW_DIR)/stage.py
+OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+OPENROAD_PYTHON := openroad -no_init -no_splash -exit -python
+export FLOW_HOME FLOW_DIR FLOW_BUILD FLOW_THREADS
+
+# Cell views: RVT first, then LVT and SLVT
+FLOW_VTS := RVT LVT SLVT
+FLOW_LIB_DIR := $(FLOW_BUILD)/lib
+flow_cell_libs = $(foreach vt,$(FLOW_VTS),$(foreach group,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(FLOW_LIB_DIR)/asap7sc7p5t_$(group).lib) $(FLOW_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export FLOW_LIBS_SS := $(call flow_cell_libs,SS)
+export FLOW_LIBS_FF := $(call flow_cell_libs,FF)
+export FLOW_LIBS_TT := $(call flow_cell_libs,TT)
+FLOW_LIB_FILES := $(filter $(FLOW_LIB_DIR)/%,$(FLOW_LIBS_SS) $(FLOW_LIBS_FF) $(FLOW_LIBS_TT))
+
+$(FLOW_LIB_DIR)/%.lib: $(FLOW_NLDM)/%.lib.gz
+	@mkdir -p $(dir $@)
+	zcat $< > $@.tmp && mv $@.tmp $@
+
+# Synthesis settings
+export FLOW_PERIOD_PS := 1111
+export FLOW_GATE_MIN := 4
+export FLOW_CORE_MARGIN := 1.08
+export FLOW_MACRO_HALO_X := 0.6
+export FLOW_MACRO_HALO_Y := 0.54
+export FLOW_PLACE_DENSITY := 0.62
+export FLOW_PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* DFF* DHL* DLL*
+export FLOW_SEQ_LIB := $(FLOW_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export FLOW_ABC_LIBS := $(filter %_RVT_SS_nldm_211120.lib %_RVT_SS_nldm_220122.lib %_LVT_SS_nldm_211120.lib %_LVT_SS_nldm_220122.lib,$(FLOW_LIBS_SS))
+export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*
+FLOW_COMMON_RTL := rtl/common/crt_pkg.sv $(filter-out rtl/common/crt_pkg.sv,$(wildcard rtl/common/*.sv))
+
+# Levels
+FLOW_RTL_crt_slice := $(FLOW_COMMON_RTL) $(wildcard rtl/slice/*.sv)
+FLOW_RTL_crt_order := $(FLOW_COMMON_RTL) $(wildcard rtl/order/*.sv)
+FLOW_RTL_crt_top := $(FLOW_COMMON_RTL) $(wildcard rtl/slice/*.sv) $(wildcard rtl/order/*.sv) $(wildcard rtl/top/*.sv)
+FLOW_BLACKBOXES_crt_top := crt_slice crt_order
+FLOW_TOP_LAYER_crt_slice := M6
+FLOW_TOP_LAYER_crt_order := M6
+FLOW_TOP_LAYER_crt_top := M7
+FLOW_PDN_crt_slice := $(FLOW_DIR)/pdn_partition.tcl
+FLOW_PDN_crt_order := $(FLOW_DIR)/pdn_partition.tcl
+FLOW_PDN_crt_top := $(FLOW_DIR)/pdn_top.tcl
+FLOW_MACROS_crt_slice := fakeregfile_64x64
+FLOW_MACROS_crt_order := fakeregfile_128x64
+FLOW_LEFS_crt_top := $(FLOW_BUILD)/crt_slice/crt_slice.lef $(FLOW_BUILD)/crt_order/crt_order.lef
+flow_corner_libs_crt_top = $(FLOW_BUILD)/crt_slice/crt_slice_$(1).lib $(FLOW_BUILD)/crt_order/crt_order_$(1).lib
+FLOW_VIEWS_crt_top := $(FLOW_LEFS_crt_top) $(call flow_corner_libs_crt_top,slow) $(call flow_corner_libs_crt_top,fast)
+
+# Stage targets of one level
+define flow_level
+$(1)_DIR := $(FLOW_BUILD)/$(1)
+$(1)_STAMPS := $(FLOW_BUILD)/$(1)/stamps
+$(1)_ENV := FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_RTL="$(FLOW_RTL_$(1))" FLOW_BLACKBOXES="$(FLOW_BLACKBOXES_$(1))" \
+  FLOW_MACRO_LEFS="$(foreach m,$(FLOW_MACROS_$(1)),$(FLOW_KIT)/lef/$(m).lef) $(FLOW_LEFS_$(1))" \
+  FLOW_MACRO_LIBS="$(FLOW_NLDM)/fakeregfile_64x64.lib $(FLOW_NLDM)/fakeregfile_128x64.lib" \
+  FLOW_MACRO_LIBS_SS="$(foreach m,$(FLOW_MACROS_$(1)),$(FLOW_NLDM)/$(m).lib) $(call flow_corner_libs_$(1),slow)" \
+  FLOW_MACRO_LIBS_FF="$(foreach m,$(FLOW_MACROS_$(1)),$(FLOW_NLDM)/$(m).lib) $(call flow_corner_libs_$(1),fast)" \
+  FLOW_PDN_GRID=$(FLOW_PDN_$(1)) FLOW_TOP_LAYER=$(FLOW_TOP_LAYER_$(1)) FLOW_SDC=$(FLOW_DIR)/sdc/$(1).func.sdc FLOW_SHIFT_SDC=$(FLOW_DIR)/sdc/$(1).shift.sdc
+$(1)_ENV_NAMES := FLOW_TOP_LAYER FLOW_LEVEL FLOW_RTL FLOW_BLACKBOXES FLOW_MACRO_LEFS FLOW_MACRO_LIBS_SS FLOW_MACRO_LIBS_FF FLOW_PERIOD_PS FLOW_GATE_MIN FLOW_CORE_MARGIN FLOW_DONT_USE FLOW_MACRO_HALO_X FLOW_MACRO_HALO_Y FLOW_PLACE_DENSITY FLOW_PLACE_DONT_USE
+$(1)_SETUP := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/stage.py $(FLOW_LIB_FILES) $(FLOW_VIEWS_$(1))
+
+.PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-pdn flow-$(1)-gpl flow-$(1)-stitch flow-$(1)-place flow-$(1)-report flow-$(1)
+
+flow-$(1)-synth: $(FLOW_LIB_FILES)
+	@mkdir -p $$($(1)_DIR)
+	$$($(1)_ENV) $(FLOW_STAGE) --name 1_synth --dir $$($(1)_DIR) --outputs 1_synth.v \
+	  --inputs $(FLOW_DIR)/synth.tcl $$(FLOW_RTL_$(1)) $(FLOW_DIR)/stage.py --env $$($(1)_ENV_NAMES) \
+	  -- sh -c 'yosys -c $(FLOW_DIR)/synth.tcl && python3 $(FLOW_DIR)/cell_count.py $$($(1)_DIR)/1_synth.v $$($(1)_DIR)/1_synth_cells.txt'
+
+flow-$(1)-floorplan: flow-$(1)-synth
+	$$($(1)_ENV) $(FLOW_STAGE) --name 2_1_floorplan --dir $$($(1)_DIR) --outputs 2_1_floorplan.odb \
+	  --inputs $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/levels/$(1).tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/1_synth.sha --env $$($(1)_ENV_NAMES) -- $(OPENROAD) $(FLOW_DIR)/floorplan.tcl
+	$$($(1)_ENV) $(FLOW_STAGE) --name 2_2_scan_swap --dir $$($(1)_DIR) --outputs 2_2_scan_swap.odb \
+	  --inputs $(FLOW_DIR)/scan_swap.py --after $$($(1)_STAMPS)/2_1_floorplan.sha \
+	  -- $(OPENROAD_PYTHON) $(FLOW_DIR)/scan_swap.py $$($(1)_DIR)/2_1_floorplan.odb $$($(1)_DIR)/2_2_scan_swap.odb
+
+flow-$(1)-pdn: flow-$(1)-floorplan
+	$$($(1)_ENV) $(FLOW_STAGE) --name 2_3_pdn --dir $$($(1)_DIR) --outputs 2_3_pdn.odb \
+	  --inputs $(FLOW_DIR)/pdn.tcl $(FLOW_PDN_$(1)) $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/2_2_scan_swap.sha --env $$($(1)_ENV_NAMES) -- $(OPENROAD) $(FLOW_DIR)/pdn.tcl
+
+flow-$(1)-gpl: flow-$(1)-pdn
+	$$($(1)_ENV) $(FLOW_STAGE) --name 3_1_gpl --dir $$($(1)_DIR) --outputs 3_1_gpl.odb \
+	  --inputs $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/2_3_pdn.sha --env $$($(1)_ENV_NAMES) -- $(OPENROAD) $(FLOW_DIR)/global_place.tcl
+
+flow-$(1)-stitch: flow-$(1)-gpl
+	$$($(1)_ENV) $(FLOW_STAGE) --name 3_2_scan_stitch --dir $$($(1)_DIR) --outputs 3_2_scan_stitch.odb \
+	  --inputs $(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/levels/$(1).scan --after $$($(1)_STAMPS)/3_1_gpl.sha \
+	  -- $(OPENROAD_PYTHON) $(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/levels/$(1).scan $$($(1)_DIR)/3_1_gpl.odb $$($(1)_DIR)/3_2_scan_stitch.odb
+
+flow-$(1)-place: flow-$(1)-stitch
+	$$($(1)_ENV) $(FLOW_STAGE) --name 3_3_place --dir $$($(1)_DIR) --outputs 3_3_place.odb \
+	  --inputs $(FLOW_DIR)/place.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/3_2_scan_stitch.sha --env $$($(1)_ENV_NAMES) -- $(OPENROAD) $(FLOW_DIR)/place.tcl
+
+flow-$(1)-report: flow-$(1)-place
+	$$($(1)_ENV) $(FLOW_STAGE) --name 3_4_report --dir $$($(1)_DIR) --outputs 3_place_timing.txt \
+	  --inputs $(FLOW_DIR)/report.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $(FLOW_DIR)/sdc/$(1).shift.sdc $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/3_3_place.sha --env $$($(1)_ENV_NAMES) -- $(OPENROAD) $(FLOW_DIR)/report.tcl
+
+flow-$(1): flow-$(1)-report
+endef
+
+$(foreach level,crt_slice crt_order crt_top,$(eval $(call flow_level,$(level))))
+
+# CI runs the slice through global placement
+.PHONY: flow-ci
+flow-ci: flow-crt_slice-gpl
+
+# Abstract and timing models of a placed partition, one session a corner
+define flow_abstract
+.PHONY: flow-$(1)-abstract
+flow-$(1)-abstract: flow-$(1)-place
+	$$($(1)_ENV) FLOW_CORNER=slow $(FLOW_STAGE) --name 4_1_abstract_slow --dir $$($(1)_DIR) --outputs $(1).lef $(1)_slow.lib \
+	  --inputs $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/sdc/$(1).func.sdc --after $$($(1)_STAMPS)/3_3_place.sha \
+	  -- $(OPENROAD) $(FLOW_DIR)/abstract.tcl
+	$$($(1)_ENV) FLOW_CORNER=typical $(FLOW_STAGE) --name 4_2_abstract_typical --dir $$($(1)_DIR) --outputs $(1)_typical.lib \
+	  --inputs $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/sdc/$(1).func.sdc --after $$($(1)_STAMPS)/3_3_place.sha \
+	  -- $(OPENROAD) $(FLOW_DIR)/abstract.tcl
+	$$($(1)_ENV) FLOW_CORNER=fast $(FLOW_STAGE) --name 4_3_abstract_fast --dir $$($(1)_DIR) --outputs $(1)_fast.lib \
+	  --inputs $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/sdc/$(1).func.sdc --after $$($(1)_STAMPS)/3_3_place.sha \
+	  -- $(OPENROAD) $(FLOW_DIR)/abstract.tcl
+endef
+
+$(foreach level,crt_slice crt_order,$(eval $(call flow_abstract,$(level))))
+
+# The top places the partitions' abstracts
+flow-crt_top-synth: flow-crt_slice-abstract flow-crt_order-abstract

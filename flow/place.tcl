@@ -1,0 +1,27 @@
+# Repair and detailed placement
+source $::env(FLOW_DIR)/setup.tcl
+open_stage $build/3_2_scan_stitch.odb
+set ::flow_scan_free 1
+read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(FLOW_PLACE_DONT_USE)
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then buffer long wires
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+
+# Legalize before timing repair
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup at the slow corner with both corners loaded
+repair_timing -setup -setup_margin 0 -max_passes 200 -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build/3_3_place.odb

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Landing checks
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+# Check the tools
+for tool in signoff yosys openroad verilator python3; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "ci: $tool not found"
+    exit 1
+  fi
+done
+
+# Start from an empty build folder
+mkdir -p build
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+failed=0
+passed=0
+
+run_step() {
+  local name=$1
+  shift
+  echo "ci: $name"
+  if "$@" >"$out/$name.log" 2>&1; then
+    tail -n 3 "$out/$name.log"
+    echo "ci: $name passed"
+    passed=$((passed + 1))
+  else
+    tail -n 40 "$out/$name.log"
+    echo "ci: $name FAILED"
+    failed=$((failed + 1))
+  fi
+}
+
+# Benches, design rules and mutants at every level
+for level in crt_slice crt_order crt_top; do
+  run_step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/signoff-$level"
+done
+
+# Slice flow through global placement
+run_step flow-slice make flow-ci
+
+# Constraints and taps before routing
+run_step early-crt_slice signoff run signoff/crt_slice.toml --early build/flow/crt_slice/3_gpl.odb --out "$out/early-crt_slice"
+run_step early-crt_order signoff run signoff/crt_order.toml --early build/flow/crt_order/1_synth.v --out "$out/early-crt_order"
+run_step early-crt_top signoff run signoff/crt_top.toml --early build/flow/crt_top/1_synth.v --out "$out/early-crt_top"
+
+# Floorplan and scan targets
+run_step floorplan-slice python3 scripts/check_floorplan.py crt_slice
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

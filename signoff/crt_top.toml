@@ -1,0 +1,90 @@
+include = "signoff/crt_top.limits.toml"
+design = "designs/crt_top.json"
+
+[files]
+synth = "build/flow/crt_top/1_synth.v"
+odb = "build/flow/crt_top/3_3_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/crt_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/crt_top.shift.sdc"]
+
+# Partitions, placed as abstracts
+[[macro]]
+name = "crt_slice"
+lef = "build/flow/crt_slice/crt_slice.lef"
+lib = { slow = "build/flow/crt_slice/crt_slice_slow.lib", typical = "build/flow/crt_slice/crt_slice_typical.lib", fast = "build/flow/crt_slice/crt_slice_fast.lib" }
+
+[[macro]]
+name = "crt_order"
+lef = "build/flow/crt_order/crt_order.lef"
+lib = { slow = "build/flow/crt_order/crt_order_slow.lib", typical = "build/flow/crt_order/crt_order_typical.lib", fast = "build/flow/crt_order/crt_order_fast.lib" }
+
+# Register files inside the partitions
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin, joins the clock gates' test enables to scan_en and stitches the chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, synchronized by two flops in the clock root"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "asynchronous APB reset, synchronized by two flops in the clock root"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are links of the scan chains and the resets are held inactive"
+
+# APB request to the core registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request"]
+reason = "request of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_data"]
+reason = "held from before the request rises until the acknowledge returns"
+
+# Core acknowledge back to the APB slave
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge"]
+reason = "acknowledge of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
+reason = "held while the acknowledge is high"

@@ -18,7 +18,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "bench": {
     "top": "crt_order_tb",
@@ -35,7 +35,8 @@
       "+test=full_rate",
       "+test=offsets",
       "+test=merge",
-      "+test=reset"
+      "+test=reset +seed=4",
+      "+test=reset +seed=5 +gate_open +verilator+rand+reset+2 +verilator+seed+9"
     ]
   },
   "spec": "doc/interface.rst",

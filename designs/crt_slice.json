@@ -18,7 +18,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "bench": {
     "top": "crt_slice_tb",
@@ -30,14 +30,17 @@
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=1",
+      "+test=workload +seed=2 +gate_open",
       "+test=conflict",
       "+test=merge",
       "+test=snoop_rows",
       "+test=writeback_kind",
       "+test=snoop_arrival",
-      "+test=reset +seed=1",
-      "+test=reset +seed=2 +gate_open"
+      "+test=findings",
+      "+test=reset",
+      "+test=reset +seed=3 +gate_open +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/interface.rst",

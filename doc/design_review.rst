@@ -27,8 +27,8 @@ First review of the plan
      - Reads take no permit. A read waits in a slice read slot for its barrier
        (every older write of its port passed) and then issues. Writes are
        permitted only after their arrival is reported.
-     - Top bench ``+test=order``: read to a slice with no credits while its
-       port has no older write. Message model.
+     - Top bench ``+test=review``: read to a slice with no free read slot
+       while its port has no older write. Message model.
    * - DR-2
      - With FIFO ingress and a ready that cannot look at the request, four
        random heads reach 2.73 slices a cycle, about 151 GB/s.
@@ -38,23 +38,23 @@ First review of the plan
        The 230 GB/s goal is the no-conflict case, and the random-address run
        reports its rate against 220 GB/s.
      - Top bench ``+test=workload`` and ``+test=random``, and the two-port
-       credit deadlock case in ``+test=order``.
+       credit deadlock case in ``+test=review``.
    * - DR-3
      - A writeback released a line that a younger owned write relied on, so a
        CPU could see the younger write of another line without the older one.
      - high
      - A writeback keeps ownership while any other live write entry of the line
        exists.
-     - Message model with a CPU observer. Top bench ``+test=snoop``: W5 X, W6 X
-       unmerged, W7 Y with a CPU observer.
+     - Message model with a CPU observer. Top bench ``+test=review``: W5 X,
+       W6 X unmerged, W7 Y with CPU reads of Y and then X.
    * - DR-4
      - Forty entries carry one request a cycle only if an entry lives at most
        40 cycles, so a read held for memory latency gave 0.44 requests a cycle.
      - high
      - The fabric latencies of the throughput figure are stated (10 cycles for
        a grant and for a writeback-done). A read leaves its slot when it issues.
-     - Top bench ``+test=workload`` at those latencies, ``+test=reads`` at a
-       memory-like latency.
+     - Top bench ``+test=workload`` at those latencies, and ``+test=read``.
+       A read's memory latency no longer reaches the tracker.
    * - DR-5
      - The partition reset register sat behind the root clock gate, so a
        partition reset while busy, or from power-up with the gate closed, never
@@ -63,24 +63,25 @@ First review of the plan
      - The reset register and the ungated logic are on the ungated branch,
        every clock gate is enabled while its reset is asserted, and the
        minimum reset length counts the gate latch.
-     - Slice bench reset runs from a random start with the root gate closed.
-       Four-state simulation.
+     - Slice bench ``+test=reset`` with the root gate closed and held open, top
+       bench ``+test=idle`` and ``+test=reset_core``. The four-state simulation
+       is not written yet.
    * - DR-6
      - A merge in S2 freed the entry allocated in S1 that the next request had
        already matched, leaving a write in a dead row and leaking a credit.
      - high
      - A freed entry is ignored by the request behind it, which also matched
        the merge target, and returns its credit.
-     - Slice bench ``+test=merge``: three and more consecutive partial writes,
-       more than 40 merges in a row. Pipeline model.
+     - Slice bench ``+test=merge``, top bench ``+test=review``: three to six
+       consecutive partial writes, 45 merges in a row. Pipeline model.
    * - DR-7
      - A snoop response with data missed 5 cycles with three committed rows and
        no data credit.
      - high
      - The response carries no data, only the count of writebacks that follow.
        Snoop credits never exceed snoop-response credits.
-     - Slice bench ``+test=workload``: one to four committed rows and no data
-       credit, counted in ``snoop_response_cycles``.
+     - Slice bench ``+test=snoop_rows`` and ``+test=workload`` (counted in
+       ``snoop_response_cycles``), top bench ``+test=review``.
    * - DR-8
      - A core reset alone broke the handshakes: ready stayed high after reset
        began, credit counters restarted full, and old completions met new tags.
@@ -89,8 +90,8 @@ First review of the plan
        start at zero, receivers return full credits after reset, unknown tags
        are dropped and counted, and the link reset contract of the interface
        chapter.
-     - Top bench ``+test=reset_core``: core reset at each cycle offset of a
-       root-port and a fabric transfer, access in the first cycle after.
+     - Top bench ``+test=reset_core`` (core reset at 45 offsets of a transfer,
+       access in the first cycle after) and ``+test=reset_apb``.
    * - DR-9
      - The typical-only SRAM view gives a flat 50 ps hold, so each macro input
        needed three to six hold buffers.
@@ -121,8 +122,8 @@ First review of the plan
      - medium
      - The first write writes the byte enables under a full mask, and a merge
        writes ones under the byte-enable mask.
-     - Slice bench ``+test=merge``: writeback byte enables after allocation and
-       merges.
+     - Slice bench ``+test=merge``, top bench ``+test=random`` and
+       ``+test=review``: writeback byte enables after allocation and merges.
    * - DR-14
      - The locked ``cells`` values are twice the planned sizes, so tuning the
        entries against them would push to 48.
@@ -150,14 +151,15 @@ Second review of the plan
      - high
      - A writeback keeps ownership while any other live write entry of the
        line exists, older or younger. Reads never count.
-     - Slice bench ``+test=writeback``. Top bench ``+test=snoop``.
+     - Slice bench ``+test=writeback_kind``. Top bench ``+test=review2``.
    * - SR-2
      - A write that reached S2 while a snoop of its line was being decided was
        owned too, and committed after the slice gave the line up.
      - high
      - A write whose S2 falls in cycles 1 to 3 of a snoop of its line is not
        owned too, and requests ownership with the line's revoked writes.
-     - Slice bench ``+test=snoop``. Top bench ``+test=snoop``.
+     - Slice bench ``+test=snoop_arrival``. Top bench ``+test=review2`` (twelve
+       offsets around the snoop).
    * - SR-3
      - Reads that could not leave the ingress held writes behind them at the
        same port, so writes depended on read completions.
@@ -165,7 +167,8 @@ Second review of the plan
      - Separate ready bits and buffers for writes and reads at each root port,
        read slots apart from the tracker entries, and writes permitted past
        older reads.
-     - Top bench ``+test=reads``: writes keep flowing while a port's reads wait.
+     - Top bench ``+test=review2``: writes keep flowing while a port's reads
+       wait.
    * - SR-4
      - A merge decided after the target's permit had left ``crt_order`` asked
        for the merged slot to be passed with a target that had already gone,
@@ -174,8 +177,8 @@ Second review of the plan
      - The entry stays under its oldest slot. ``crt_order`` passes a merged
        slot without a permit once every older slot of its port has passed,
        even when the report comes after the target's permit.
-     - Order bench ``+test=merge``. Slice bench ``+test=merge``. Top bench
-       ``+test=merge``.
+     - Order bench ``+test=merge``, slice bench ``+test=merge``, top bench
+       ``+test=review2`` (nineteen offsets around the permit).
    * - SR-5
      - After a core reset a late grant for an old request matched a reused tag
        and made a new write owned.
@@ -207,40 +210,42 @@ same way, and these are its findings.
      - high
      - Reads leave the ingress at once and wait for their barrier in one of 16
        read slots of their slice.
-     - Top bench ``+test=random`` with mixed reads and writes.
+     - Top bench ``+test=random`` with mixed reads and writes. A
+       mixed-traffic rate at the no-conflict pattern is not measured yet.
    * - CR-2
      - A writeback sent in the same cycle as a same-line write's S2 chose
        release, while the new write became owned too.
      - high
      - A writeback keeps ownership while any other live write entry of the line
        exists, including one in S1 or S2 of that cycle.
-     - Slice bench ``+test=writeback``.
+     - Slice bench ``+test=writeback_kind``.
    * - CR-3
      - After a snoop gave a line up, a committed write with its writeback still
        queued kept the line held, so a later write became owned too outside
        the snoop window.
      - high
      - From the snoop decision on, no entry of the line counts as owned.
-     - Slice bench ``+test=snoop``.
+     - Slice bench ``+test=snoop_arrival``.
    * - CR-4
      - Ready bits were never cleared on a pass, so a reused entry inherited a
        stale ready bit and committed before its grant.
      - high
      - Passing a slot clears the ready bit of its entry.
-     - Order bench ``+test=ready``.
+     - Order bench ``+test=random`` (entries reused after a pass). Both
+       protocol models.
    * - CR-5
      - A ready report and a revoke of one entry could meet in one cycle with no
        stated priority.
      - medium
      - The revoke wins, and a revoked entry sends no ready report until it is
        owned again.
-     - Order bench ``+test=revoke``. Slice bench ``+test=snoop``.
+     - Order bench ``+test=offsets``. Slice bench ``+test=snoop_rows``.
    * - CR-6
      - A port that kept offering a read with no free read slot never offered
        its older write, which could deadlock.
      - high
      - A port offers its oldest request that can be sent now.
-     - Top bench ``+test=order``.
+     - Top bench ``+test=random`` and ``+test=review``.
    * - CR-7
      - Four completion credits a lane carry full rate only with a credit loop of
        four cycles, which nothing bounded.
@@ -261,14 +266,14 @@ same way, and these are its findings.
      - low
      - None needed. The reservation mark is the separate slice input
        ``xb_resv``.
-     - Top bench ``+test=order``.
+     - Top bench ``+test=review`` (reservations in the credit deadlock case).
    * - CR-10
      - A writeback launched in the snoop's decision cycle had no stated kind and
        might or might not be counted.
      - low
      - Writebacks on the data pins from cycle 4 on are counted and have the kind
        *after a snoop*.
-     - Slice bench ``+test=snoop``.
+     - Slice bench ``+test=snoop_rows``.
    * - CR-11
      - A read could issue while its own slice held the line, which the fabric
        requirements did not allow for.
@@ -276,3 +281,44 @@ same way, and these are its findings.
      - Added as a fabric requirement: such a read is served by snooping the
        slice.
      - Message model.
+
+Protocol models
+---------------
+
+The Murphi models found these cases in the specification as it was written.
+Each is a switch in its model that brings the rule back and fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - MC-1
+     - A ready bit stayed set after its permit, so the next write in that entry
+       was permitted before its grant.
+     - high
+     - Passing a slot clears its entry's ready bit (also CR-4).
+     - ``make model`` (both models). Order bench ``+test=random``.
+   * - MC-2
+     - Writes that lost a line at a snoop requested it again while a releasing
+       writeback of the line was not done, so two ownership requests met.
+     - high
+     - They follow the allocation rule and wait for the release.
+     - ``make model`` (message model).
+   * - MC-3
+     - A write that only waited for the line made a writeback *keep*, followed by
+       *line not held*.
+     - high
+     - Only owned writes, committed ones not yet written back among them, make a
+       writeback *keep*.
+     - ``make model`` (message model). Slice bench ``+test=writeback_kind``.
+   * - MC-4
+     - The snoop decision in cycle 3 missed the permit captured in cycle 2, which
+       then committed a write after the line was given up.
+     - high
+     - The decision counts that permit as committed.
+     - ``make model`` (pipeline model).

@@ -11,7 +11,9 @@ except the APB group and ``presetn`` belong to ``clk``. A transfer on a
 valid/ready pair happens in a cycle in which both are high. A credited channel
 moves one message in each cycle in which its valid is high, and the sender may
 raise valid only while it holds a credit for that channel. A credit return is a
-one-cycle pulse that gives back one credit.
+one-cycle pulse that gives back one credit. The fields of every output channel,
+partition outputs included, hold their last value while its valid is low, so
+that the long wires across the die do not toggle without a transfer.
 
 Top-level ports
 ---------------

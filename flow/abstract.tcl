@@ -13,7 +13,8 @@ foreach lib [concat $::env(FLOW_LIBS_$letters) $::env(FLOW_MACRO_LIBS_SS)] {
 read_db $build/3_3_place.odb
 source $platform/setRC.tcl
 
-# Read the constraints, which drive every input but the clock
+# Read the constraints, which then drive every input but the clock
+set ::flow_abstract 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 

@@ -3,11 +3,9 @@ source $::env(FLOW_DIR)/setup.tcl
 read_views
 read_corners
 
-# Read the netlist and its functional constraints
+# Read the netlist
 read_verilog $build/1_synth.v
 link_design $level
-set ::flow_scan_free 1
-read_sdc $::env(FLOW_SDC)
 
 # Set the outline from the level's plan
 source $::env(FLOW_DIR)/levels/$level.tcl

@@ -77,7 +77,7 @@ flow-$(1)-synth: $(FLOW_LIB_FILES)
 
 flow-$(1)-floorplan: flow-$(1)-synth
 	$$($(1)_ENV) $(FLOW_STAGE) --name 2_1_floorplan --dir $$($(1)_DIR) --outputs 2_1_floorplan.odb \
-	  --inputs $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/levels/$(1).tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --inputs $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/levels/$(1).tcl $$($(1)_SETUP) \
 	  --after $$($(1)_STAMPS)/1_synth.sha --env $$($(1)_ENV_NAMES) -- $(OPENROAD) $(FLOW_DIR)/floorplan.tcl
 	$$($(1)_ENV) $(FLOW_STAGE) --name 2_2_scan_swap --dir $$($(1)_DIR) --outputs 2_2_scan_swap.odb \
 	  --inputs $(FLOW_DIR)/scan_swap.py --after $$($(1)_STAMPS)/2_1_floorplan.sha \

@@ -93,25 +93,44 @@ for inst in block.getInsts():
     flops.setdefault(clock, []).append((branch, inst))
 
 # Keep each synchronizer's first stage followed by its second stage
+def next_stage(inst):
+    """Return the flop whose D the first stage drives, through inverters or buffers."""
+    nets = [inst.findITerm("QN").getNet()]
+    for _ in range(3):
+        following = []
+        for net in nets:
+            if net is None:
+                continue
+            for term in net.getITerms():
+                if not term.isInputSignal():
+                    continue
+                load = term.getInst()
+                name = load.getMaster().getName()
+                if name.startswith("SDF") and term.getMTerm().getName() == "D":
+                    return load
+                if name.startswith(("INV", "BUF")):
+                    following.extend(t.getNet() for t in load.getITerms() if t.isOutputSignal())
+        nets = following
+    return None
+
+
 def units_of(members):
-    by_name = {inst.getName(): (branch, inst) for branch, inst in members}
-    units = []
-    taken = set()
+    pairs = {}
     for branch, inst in members:
-        name = inst.getName()
-        if name in taken:
+        if "first_stage" in inst.getName():
+            second = next_stage(inst)
+            if second is None:
+                sys.exit(f"scan_stitch: no second stage behind {inst.getName()}")
+            pairs[inst.getName()] = second
+    seconds = {second.getName() for second in pairs.values()}
+    units = []
+    for branch, inst in members:
+        if inst.getName() in seconds:
             continue
-        if "first_stage" in name:
-            second = name.replace("first_stage", "level_out")
-            if second not in by_name:
-                sys.exit(f"scan_stitch: no second stage {second} for {name}")
-            units.append((branch, [inst, by_name[second][1]]))
-            taken.update({name, second})
-        elif "level_out" in name and name.replace("level_out", "first_stage") in by_name:
-            continue
+        if inst.getName() in pairs:
+            units.append((branch, [inst, pairs[inst.getName()]]))
         else:
             units.append((branch, [inst]))
-            taken.add(name)
     return units
 
 

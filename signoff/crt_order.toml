@@ -13,6 +13,28 @@ sdc = ["flow/sdc/crt_order.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/crt_order.shift.sdc"]
 
+# Partition budgets
+[[timing.port]]
+name = ["arr_*", "rdy_*", "revoke*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
@@ -29,3 +51,7 @@ reason = "the flow swaps every flop for its scan twin, joins the clock gates' te
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+# Activity for power
+[power]
+workload = "test=random,seed=1"

@@ -13,6 +13,49 @@ sdc = ["flow/sdc/crt_slice.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/crt_slice.shift.sdc"]
 
+# Partition budgets, one set for every slice
+[[timing.port]]
+name = ["fab_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["xb_*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["prm_*", "wr_pointer*"]
+modes = ["func"]
+input_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = ["slice_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["arr_*", "rdy_*", "revoke*"]
+modes = ["func"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"

@@ -70,21 +70,21 @@ reason = "in shift the reset synchronizers are links of the scan chains and the 
 # APB request to the core registers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request"]
+from = ["request"]
 reason = "request of the four-phase register handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_data"]
+from = ["request_write", "request_address", "request_data"]
 reason = "held from before the request rises until the acknowledge returns"
 
 # Core acknowledge back to the APB slave
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.acknowledge"]
+from = ["acknowledge"]
 reason = "acknowledge of the four-phase register handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
+from = ["response_data", "response_error"]
 reason = "held while the acknowledge is high"

@@ -73,8 +73,8 @@ module crt_slice_tb;
   logic                       err_lane;
   logic [TAG_BITS-1:0]        err_tag;
   logic                       scan_en;
-  logic [7:0]                 scan_in;
-  logic [7:0]                 scan_out;
+  logic [13:0]                scan_in;
+  logic [13:0]                scan_out;
 
   crt_slice dut (
     .clk               (clk),
@@ -260,6 +260,9 @@ module crt_slice_tb;
   int srsp_credits_to_give;
   bit hold_dat_credits;
   bit hold_all_credits;
+  int dat_credit_pulse_at;
+  int done_hold_tag;
+  int done_hold_until;
   int grant_latency_max;
   int done_latency_max;
   int lane_returned [2];
@@ -1375,7 +1378,8 @@ module crt_slice_tb;
         continue;
       end
       foreach (lane_queue[lane][i]) begin
-        if (lane_queue[lane][i].due <= cycle + 1) begin
+        if (lane_queue[lane][i].due <= cycle + 1 &&
+            !(lane == 1 && lane_queue[lane][i].tag == done_hold_tag && cycle + 1 < done_hold_until)) begin
           pick = i;
           break;
         end
@@ -1403,6 +1407,10 @@ module crt_slice_tb;
     end else if (req_credit_due.size() > 0 && req_credit_due[0] <= cycle) begin
       req = 1'b1;
       void'(req_credit_due.pop_front());
+    end
+    if (hold_dat_credits && cycle + 1 == dat_credit_pulse_at && dat_credit_due.size() > 0) begin
+      dat = 1'b1;
+      void'(dat_credit_due.pop_front());
     end
     if (!hold_dat_credits) begin
       if (dat_credits_to_give > 0) begin
@@ -1830,7 +1838,6 @@ module crt_slice_tb;
 
   // Merge chains, long runs and a merge beside the target's permit
   task automatic test_merge();
-    int ids [$];
     logic [LINE_BITS-1:0] line;
     set_workload();
     generate_on = 1'b0;
@@ -2090,6 +2097,113 @@ module crt_slice_tb;
     return best;
   endfunction
 
+  // Use up the slice's data credits with writebacks of other lines
+  task automatic empty_data_credits(input int base);
+    int fillers;
+    hold_dat_credits = 1'b1;
+    fillers = slice_dat_credits;
+    for (int i = 0; i < fillers; i++) begin
+      void'(accept(1'b1, 3, line_of_slice(base + i), FULL));
+    end
+    for (int n = 0; n < 600 && (slice_dat_credits > 0 || commit_queue.size() > 0); n++) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  // Cases found by the protocol models
+  task automatic test_findings();
+    logic [LINE_BITS-1:0] line;
+    int a;
+    int b;
+    int c;
+    int s0;
+    int earlier;
+    set_workload();
+    generate_on = 1'b0;
+    snoop_percent = 0;
+    race_permits = 1'b0;
+    order_stall_percent = 0;
+
+    // Waiting writes do not make a writeback keep
+    for (int round = 0; round < 3; round++) begin
+      line = line_of_slice(7000 + round);
+      touch_line(line);
+      empty_data_credits(7100 + 20 * round);
+      a = accept(1'b1, 0, line, FULL);
+      for (int n = 0; n < 300 && (req_entry[a] < 0 || ent_permit[req_entry[a]] < 0); n++) begin
+        wait_cycles(1);
+      end
+      wait_cycles(2);
+      dat_credit_pulse_at = cycle + 1;
+      wait_cycles(2 - round);
+      snoop_force_line = line;
+      snoop_force = 1'b1;
+      b = accept(1'b1, 0, line, FULL);
+      wait_cycles(1);
+      s0 = last_snoop_start(line);
+      for (int n = 0; n < 300 && ent_wb[req_entry[a]] < 0; n++) begin
+        wait_cycles(1);
+      end
+      $display("waiting write in snoop cycle %0d, credit in cycle %0d: writeback of A in cycle %0d kind %0d",
+               req_in[b] + 2 - s0, dat_credit_pulse_at - s0, ent_wb[req_entry[a]] - s0, ent_wb_kind[req_entry[a]]);
+      if (req_in[b] + 2 != s0 + 2) begin
+        fail($sformatf("write B reached S2 in snoop cycle %0d, wanted 2", req_in[b] + 2 - s0));
+      end
+      if (ent_wb[req_entry[a]] <= s0 + 3 && ent_wb_kind[req_entry[a]] != WB_RELEASE) begin
+        fail("writeback of A beside a waiting write is not a release");
+      end
+      if (round == 0 && ent_wb[req_entry[a]] > s0 + 3) begin
+        fail("writeback of A did not leave by snoop cycle 3");
+      end
+      hold_dat_credits = 1'b0;
+      dat_credit_pulse_at = -1;
+      drain(600);
+    end
+
+    // Writes that lose the line wait for an unfinished release
+    line = line_of_slice(7500);
+    touch_line(line);
+    a = accept(1'b1, 0, line, FULL);
+    for (int n = 0; n < 300 && (req_entry[a] < 0 || ent_permit[req_entry[a]] < 0); n++) begin
+      wait_cycles(1);
+    end
+    done_hold_tag = req_entry[a];
+    done_hold_until = cycle + 100000;
+    for (int n = 0; n < 300 && ent_wb[req_entry[a]] < 0; n++) begin
+      wait_cycles(1);
+    end
+    if (ent_wb_kind[req_entry[a]] != WB_RELEASE) begin
+      fail("single write of a line does not release it");
+    end
+    b = accept(1'b1, 0, line, FULL);
+    wait_sent(b);
+    wait_cycles(4);
+    snoop_force_line = line;
+    snoop_force = 1'b1;
+    c = accept(1'b1, 1, line, FULL);
+    wait_sent(c);
+    s0 = last_snoop_start(line);
+    earlier = own_requests_of[line];
+    wait_cycles(10);
+    $display("write C in snoop cycle %0d, ownership requests before the writeback-done: %0d", req_in[c] + 2 - s0,
+             own_requests_of[line] - earlier);
+    if (own_requests_of[line] != earlier) begin
+      fail("ownership request for a line whose releasing writeback is not done");
+    end
+    done_hold_until = cycle + 1;
+    wait_cycles(40);
+    if (own_requests_of[line] - earlier != 1) begin
+      fail($sformatf("%0d ownership requests after the release was done, expected 1", own_requests_of[line] - earlier));
+    end
+    if (req_entry[b] < 0 || req_entry[c] < 0 || !ent_ready_rep[req_entry[b]] && ent_permit[req_entry[b]] < 0 ||
+        !ent_ready_rep[req_entry[c]] && ent_permit[req_entry[c]] < 0) begin
+      fail("writes B and C not ready after the grant");
+    end
+    done_hold_tag = -1;
+    drain(600);
+    check_quiet();
+  endtask
+
   // Resets in mid-traffic and after idle, credits and unknown tags
   task automatic test_reset();
     int first;
@@ -2202,6 +2316,9 @@ module crt_slice_tb;
     generate_on = 1'b0;
     hold_dat_credits = 1'b0;
     hold_all_credits = 1'b0;
+    dat_credit_pulse_at = -1;
+    done_hold_tag = -1;
+    done_hold_until = 0;
     snoop_force = 1'b0;
     snoop_force_line = '0;
     set_workload();
@@ -2231,6 +2348,7 @@ module crt_slice_tb;
       "writeback_kind": test_writeback_kind();
       "snoop_arrival":  test_snoop_arrival();
       "reset":          test_reset();
+      "findings":       test_findings();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

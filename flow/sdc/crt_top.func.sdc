@@ -25,6 +25,12 @@ if {![info exists ::flow_scan_free]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
+# Drive the clock port too, except for the timing models, which must not count the driver into
+# every arc
+if {![info exists ::flow_abstract]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+}
+
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -55,6 +55,7 @@ module crt_order
   logic [READY_BITS-1:0]           ready_used;
   logic [PORTS*READY_BITS-1:0]     port_used;
   logic [PORTS-1:0]                pending;
+  logic                            check_enable;
 
   // Register the reset at the pin
   always_ff @(posedge clk) begin
@@ -106,6 +107,7 @@ module crt_order
       .clk            (clk),
       .gated_clk      (gated_clk),
       .reset          (reset),
+      .check_enable   (check_enable),
       .scan_en        (scan_en),
       .arrival_valid  (arrival_valid[p]),
       .arrival_seq    (arrival_seq[SEQ_BITS*p +: SEQ_BITS]),
@@ -167,35 +169,38 @@ module crt_order
     end
   end
 
+  // Arm the checks once the pin reset and its register agree
+  assign check_enable = rst_n & ~reset;
+
   // Tie off scan until stitching
   assign scan_out = '0;
 
   // Check one arrival a port a cycle
   for (genvar p = 0; p < PORTS; p++) begin : g_check_port
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (!check_enable)
       (port_hit[SLICES*p +: SLICES] & (port_hit[SLICES*p +: SLICES] - 1'b1)) == '0);
   end
 
   // Check ready reports
   for (genvar s = 0; s < SLICES; s++) begin : g_check_slice
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (!check_enable)
       !rdy_valid[s] || rdy_entry[TAG_BITS*s +: TAG_BITS] < TAG_BITS'(TRACKER_ENTRIES));
   end
 
   // Check that permits take distinct, unrevoked ready bits
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!check_enable)
     (ready_used & revoke) == '0);
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!check_enable)
     (ready_used & ready_set) == '0);
   for (genvar p = 0; p < PORTS; p++) begin : g_check_used
     for (genvar q = p + 1; q < PORTS; q++) begin : g_other
-      assert property (@(posedge clk) disable iff (reset)
+      assert property (@(posedge clk) disable iff (!check_enable)
         (port_used[READY_BITS*p +: READY_BITS] & port_used[READY_BITS*q +: READY_BITS]) == '0);
     end
   end
 
   // Check that a closed root gate holds only idle state
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!check_enable)
     root_enable || !busy_next);
 
 endmodule

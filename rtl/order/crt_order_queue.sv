@@ -5,6 +5,7 @@ module crt_order_queue
   input  logic                                     clk,
   input  logic                                     gated_clk,
   input  logic                                     reset,
+  input  logic                                     check_enable,
   input  logic                                     scan_en,
 
   // Arrival of one of this port's writes
@@ -179,16 +180,17 @@ module crt_order_queue
   // Report stored or arriving slots
   assign pending = (|arrived) | arrival_valid;
 
-  // Check the arrival against the queue
-  assert property (@(posedge clk) disable iff (reset)
+  // Check the arrival against the queue. The checks wait for the pin reset as well,
+  // because the registered reset holds a random value until the first edge.
+  assert property (@(posedge clk) disable iff (!check_enable)
     !arrival_valid || !arrived[arrival_seq]);
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!check_enable)
     !arrival_valid || (arrival_seq - head_seq) != {SEQ_BITS{1'b1}});
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!check_enable)
     !arrival_valid || arrival_entry < TAG_BITS'(TRACKER_ENTRIES));
 
   // Check the head row
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!check_enable)
     !head_arrived || head_entry < TAG_BITS'(TRACKER_ENTRIES));
 
 endmodule

@@ -314,7 +314,18 @@ module crt_slice
   logic [ENTRIES-1:0] lost;
   logic [ENTRIES-1:0] leader;
 
-  assign leader = req_pending | req_out | release_out;
+  // Mark a releasing writeback from its stage register, one cycle after the issue, so that
+  // the kind decision stays off the release flops. The bypass keeps the entry a leader in
+  // the cycle between.
+  logic                 wb1_valid;
+  logic [1:0]           wb1_kind;
+  logic [TAG_BITS-1:0]  wb1_tag;
+  logic [ENTRIES-1:0]   wb1_release_vec;
+  logic [ENTRIES-1:0]   releasing;
+
+  assign wb1_release_vec = (wb1_valid && wb1_kind == WB_RELEASE) ? decode_entry(wb1_tag) : '0;
+  assign releasing = release_out | wb1_release_vec;
+  assign leader = req_pending | req_out | releasing;
 
   // Read slot state
   logic [READ_SLOTS-1:0][1:0]           slot_port;
@@ -467,6 +478,7 @@ module crt_slice
   logic                done_ok;
   logic                done_release;
   logic [ENTRIES-1:0]  wait_on_grant;
+  logic [ENTRIES-1:0]  done_group;
   logic [ENTRIES-1:0]  wait_on_done;
   logic [PORTS-1:0]    permit_lane;
   logic [PORTS-1:0][TAG_BITS-1:0] permit_entry;
@@ -477,15 +489,15 @@ module crt_slice
   assign done_tag = cmp_cap_tag[2*TAG_BITS-1:TAG_BITS];
   assign grant_vec = cmp_cap_valid[0] ? decode_entry(grant_tag) & req_out : '0;
   assign done_vec = cmp_cap_valid[1] ? decode_entry(done_tag) & wb_sent : '0;
-  assign done_release_vec = done_vec & release_out;
+  assign done_release_vec = done_vec & releasing;
   assign grant_ok = |grant_vec;
   assign done_ok = |done_vec;
   assign done_release = |done_release_vec;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      wait_on_grant[e] = grant_ok & waiting[e] & (wait_on[e] == grant_tag);
-      wait_on_done[e] = done_release & waiting[e] & (wait_on[e] == done_tag);
+      wait_on_grant[e] = grant_ok & waiting[e] & ~done_group[e] & (wait_on[e] == grant_tag);
+      wait_on_done[e] = done_release & waiting[e] & ~done_group[e] & (wait_on[e] == done_tag);
     end
   end
 
@@ -668,6 +680,7 @@ module crt_slice
   logic [TAG_BITS-1:0]  head_link;
   logic                 wb_ready;
   logic                 read_issue;
+  logic                 read_port;
   logic                 wb_issue;
   logic                 wb_keep;
   logic [1:0]           wb_kind;
@@ -686,7 +699,7 @@ module crt_slice
   // Hold writebacks in snoop cycles 1 to 3. In cycle 1 the snoop comparator is busy,
   // and a writeback that the response does not count must reach the pins by cycle 3.
   assign wb_ready = (wb_count != '0) & (dat_credits != '0) & ~snp_cap_valid & ~snp2_valid & ~snp3_valid;
-  assign wb_issue = wb_ready & ~read_issue;
+  assign wb_issue = wb_ready & ~read_port;
   assign wb_issue_vec = wb_issue ? head_vec : '0;
 
   // Keep the line while another write of it is owned or becomes owned too in S2
@@ -720,7 +733,6 @@ module crt_slice
   logic [CREDIT_BITS-1:0] req_credits;
   logic               own_any;
   logic               read_any;
-  logic               read_turn;
   logic               last_was_own;
   logic               choose_own;
   logic               request_issue;
@@ -736,9 +748,10 @@ module crt_slice
   end
 
   assign own_any = |req_pending;
-  // Let a read use the memory read port only when no writeback wants it, or in turn
-  assign read_any = |slot_ready & (~wb_ready | read_turn);
-  assign choose_own = own_any & (~read_any | ~last_was_own);
+  // Let a read use the memory read port when no writeback wants it, or in a cycle that
+  // was reserved for reads. A reserved cycle also puts the read ahead of an ownership request.
+  assign read_any = |slot_ready & (~wb_ready | read_port);
+  assign choose_own = own_any & (~read_any | (~last_was_own & ~read_port));
   assign request_issue = (req_credits != '0) & (own_any | read_any);
   assign read_issue = request_issue & ~choose_own;
   assign own_issue_vec = (request_issue & choose_own) ? lowest_entry(req_pending) : '0;
@@ -786,7 +799,7 @@ module crt_slice
       req_pending <= live_next & ((req_pending & ~own_issue_vec) | done_leader_vec | snoop_new_vec
                                   | (arrival_request ? arrival_vec : '0));
       req_out <= live_next & ((req_out & ~grant_vec) | own_issue_vec);
-      release_out <= live_next & (release_out | ((wb_kind == WB_RELEASE) ? wb_issue_vec : '0));
+      release_out <= live_next & releasing;
       waiting <= live_next & ((waiting & ~grant_group & ~done_waiters) | (done_waiters & ~done_leader_vec)
                               | snoop_wait_vec
                               | ((arrival_wait & ~arrival_joins_grant & ~arrival_joins_done) ? arrival_vec : '0));
@@ -796,10 +809,24 @@ module crt_slice
   end
 
   // Point the waiters at their leader
+  // The waiters of a finished release are pointed at the new leader one cycle later, from
+  // registers, to keep the election off the wait_on flops. The new leader's request cannot
+  // be granted before then.
+  logic [TAG_BITS-1:0] done_leader_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      done_group <= '0;
+    end else begin
+      done_group <= live_next & done_waiters & ~done_leader_vec;
+    end
+    done_leader_q <= done_leader;
+  end
+
   always_ff @(posedge gated_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (done_waiters[e]) begin
-        wait_on[e] <= done_leader;
+      if (done_group[e]) begin
+        wait_on[e] <= done_leader_q;
       end else if (snoop_wait_vec[e]) begin
         wait_on[e] <= snoop_target;
       end else if (arrival_vec[e]) begin
@@ -908,7 +935,7 @@ module crt_slice
       snoop_outstanding <= '0;
       fab_snp_crd <= 1'b0;
       last_was_own <= 1'b0;
-      read_turn <= 1'b0;
+      read_port <= 1'b0;
     end else begin
       req_credits <= req_credits + CREDIT_BITS'(req_crd_q) - CREDIT_BITS'(request_issue);
       dat_credits <= dat_credits + CREDIT_BITS'(dat_crd_q) - CREDIT_BITS'(wb_issue);
@@ -918,11 +945,7 @@ module crt_slice
       if (request_issue) begin
         last_was_own <= choose_own;
       end
-      if (read_issue) begin
-        read_turn <= 1'b0;
-      end else if (wb_issue) begin
-        read_turn <= 1'b1;
-      end
+      read_port <= ~read_port & wb_issue & |slot_ready;
     end
   end
 
@@ -999,9 +1022,6 @@ module crt_slice
   end
 
   // Read the memories for the writeback and the request
-  logic                 wb1_valid;
-  logic [1:0]           wb1_kind;
-  logic [TAG_BITS-1:0]  wb1_tag;
   logic [LINE_BITS-1:0] wb1_line;
   logic                 rq1_valid;
   logic                 rq1_own;
@@ -1014,7 +1034,7 @@ module crt_slice
   logic [PAYLOAD_BITS-1:0] request_payload;
 
   assign payload_read_row = choose_own ? own_issue_entry : TAG_BITS'(READ_TAG_BASE) | TAG_BITS'(read_issue_slot);
-  assign memory_read_row = read_issue ? TAG_BITS'(READ_TAG_BASE) | TAG_BITS'(read_issue_slot) : wb_head;
+  assign memory_read_row = wb_issue ? wb_head : TAG_BITS'(READ_TAG_BASE) | TAG_BITS'(read_issue_slot);
 
   crt_sram_64x64 u_data_line (
     .clk           (clk),
@@ -1175,12 +1195,16 @@ module crt_slice
                      | fab_req_valid | fab_dat_valid | fab_srsp_valid | fab_snp_crd | err_valid;
 
   // Check the invariants that the pipeline relies on
+  // The checks also wait for the pin reset, because the reset register itself holds a
+  // random value until the first edge after power-up.
   logic [ENTRIES-1:0] requesting;
+  logic               check_enable;
 
   assign requesting = req_pending | req_out;
+  assign check_enable = rst_n & ~reset;
 
   always_ff @(posedge gated_clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       assert (!allocate || !live[entry_pick]);
       assert (!take_slot || !slot_valid[slot_pick]);
       assert ((permit_vec & ~(live & owned & ~committed)) == '0);

@@ -42,10 +42,10 @@ done
 # Slice flow through global placement
 run_step flow-slice make flow-ci
 
-# Constraints and taps before routing
-run_step early-crt_slice signoff run signoff/crt_slice.toml --early build/flow/crt_slice/3_gpl.odb --out "$out/early-crt_slice"
-run_step early-crt_order signoff run signoff/crt_order.toml --early build/flow/crt_order/1_synth.v --out "$out/early-crt_order"
-run_step early-crt_top signoff run signoff/crt_top.toml --early build/flow/crt_top/1_synth.v --out "$out/early-crt_top"
+# Constraints and taps before routing, on each level's most advanced database
+for level in crt_slice crt_order crt_top; do
+  run_step "early-$level" signoff run "signoff/$level.toml" --early "$(cat "build/flow/$level/early_input")" --out "$out/early-$level"
+done
 
 # Floorplan and scan targets
 run_step floorplan-slice python3 scripts/check_floorplan.py crt_slice

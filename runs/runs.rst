@@ -1,0 +1,25 @@
+Runs
+====
+
+One row for each flow run that decided something. Slack is at the slow corner
+(SS, 5% derates, 30 ps setup uncertainty) for setup and at the fast corner for
+hold, with ideal clocks before the clock tree. Overflow and DRC count stay
+empty until a run reaches global and detailed routing.
+
+======== =========== ============ ========= ========= ======== ======== ====== ======= ===================
+Run      Level       RTL commit   Stage     WNS (ps)  TNS (ns) Hold     Over-  DRC     Cell area (um2)
+                                                                (ps)     flow
+======== =========== ============ ========= ========= ======== ======== ====== ======= ===================
+slice-1  crt_slice   ffab61e      placed    -375.9    -125.9   -9.0     not run not run 6,332
+slice-2  crt_slice   2c5c7df      placed    +3.8      0.0      -10.7    not run not run 4,783
+order-2  crt_order   2c5c7df      placed    +4.4      0.0      -14.8    not run not run 896
+======== =========== ============ ========= ========= ======== ======== ====== ======= ===================
+
+Records
+-------
+
+.. toctree::
+
+   slice-1
+   slice-2
+   order-2

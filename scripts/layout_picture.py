@@ -1,0 +1,74 @@
+# Layout picture of a placed level
+import os
+import struct
+import sys
+import zlib
+
+import odb
+
+database_path = sys.argv[1]
+picture_path = sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+
+# Read the database
+database = odb.dbDatabase.create()
+odb.read_db(database, database_path)
+block = database.getChip().getBlock()
+die = block.getDieArea()
+scale = width / die.dx()
+height = max(1, int(die.dy() * scale))
+print(f"layout_picture: {database_path} {die.dx() / 1000:.1f} x {die.dy() / 1000:.1f} um -> {width} x {height} px")
+
+# Shade every standard cell, macros apart
+pixels = bytearray([255] * (width * height * 3))
+macros = []
+cells = []
+for inst in block.getInsts():
+    box = inst.getBBox()
+    if inst.getMaster().isBlock():
+        macros.append(box)
+    else:
+        cells.append(box)
+
+# Draw macros as filled blue boxes with a dark frame
+def fill(x0, y0, x1, y1, color):
+    for y in range(max(0, y0), min(height, y1)):
+        for x in range(max(0, x0), min(width, x1)):
+            pixels[3 * (y * width + x):3 * (y * width + x) + 3] = color
+
+for box in cells:
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = int((die.yMax() - box.yMax()) * scale)
+    y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
+    fill(x0, y0, x1, y1, bytes([185, 185, 195]))
+
+for box in macros:
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = int((box.xMax() - die.xMin()) * scale)
+    y0 = int((die.yMax() - box.yMax()) * scale)
+    y1 = int((die.yMax() - box.yMin()) * scale)
+    fill(x0, y0, x1, y1, bytes([70, 110, 180]))
+    fill(x0, y0, x1, y0 + 1, bytes([20, 30, 60]))
+    fill(x0, y1 - 1, x1, y1, bytes([20, 30, 60]))
+    fill(x0, y0, x0 + 1, y1, bytes([20, 30, 60]))
+    fill(x1 - 1, y0, x1, y1, bytes([20, 30, 60]))
+
+# Mark the pins in red
+for bterm in block.getBTerms():
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            x = int((box.xMin() - die.xMin()) * scale)
+            y = int((die.yMax() - box.yMax()) * scale)
+            fill(x - 1, y - 1, x + 2, y + 2, bytes([200, 30, 30]))
+
+# Write the PNG
+rows = b"".join(b"\x00" + bytes(pixels[3 * width * y:3 * width * (y + 1)]) for y in range(height))
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+with open(picture_path, "wb") as picture:
+    picture.write(b"\x89PNG\r\n\x1a\n")
+    picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    picture.write(chunk(b"IDAT", zlib.compress(bytes(rows), 9)))
+    picture.write(chunk(b"IEND", b""))
+print(f"layout_picture: wrote {picture_path}")

@@ -11,7 +11,7 @@ Run      Level       RTL commit   Stage     WNS (ps)  TNS (ns) Hold     Over-  D
                                                                 (ps)     flow
 ======== =========== ============ ========= ========= ======== ======== ====== ======= ===================
 slice-1  crt_slice   ffab61e      placed    -375.9    -125.9   -9.0     not run not run 6,332
-slice-2  crt_slice   2c5c7df      placed    +3.8      0.0      -10.7    not run not run 4,783
+slice-2  crt_slice   f57e6ad      placed    +3.8      0.0      -10.7    not run not run 4,783
 order-2  crt_order   2c5c7df      placed    +4.4      0.0      -14.8    not run not run 896
 ======== =========== ============ ========= ========= ======== ======== ====== ======= ===================
 

@@ -224,7 +224,7 @@ writeback.
    for a line is outstanding at a time.
 2. **Owned.** When ownership is granted (completion lane 0 with the entry's
    tag), the entry and every entry waiting on it are owned. When a releasing
-   writeback is done, the oldest write that waits for it sends the line's
+   writeback is done, one write that waits for it (the lowest entry number) sends the line's
    ownership request and the others wait for that one. An owned entry has
    its data written and reports ready to ``crt_order``. A grant at the slice
    pins in cycle g gives a ready report at ``crt_order``'s pins in cycle g+3 at
@@ -321,7 +321,7 @@ line. A write of the line whose cycle 2 falls in cycles 1 to 3 of the snoop is
 not owned too, and requests ownership with them. These writes follow the
 allocation rule: while the line has an ownership request outstanding or a
 releasing writeback that is not done, they wait for it, and only otherwise the
-oldest of them sends the line's one ownership request. A revoked entry sends no
+one with the lowest entry number sends the line's one ownership request. A revoked entry sends no
 ready report until it is owned again, and a revoke also cancels a ready report
 that the slice has not yet sent. A writeback of kind *after a snoop* may leave
 in the same cycle as its response.
@@ -394,7 +394,8 @@ Core reset alone
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-The APB slave returns to idle and ``apb_pready`` is low. An access in progress
+The APB slave returns to idle and ``apb_pready`` is low. The core domain takes
+no register access while the APB reset is asserted. An access in progress
 is abandoned: a write may or may not have taken effect, and the core domain is
 not otherwise disturbed. The first access after ``presetn`` rises completes
 normally.

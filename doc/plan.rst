@@ -58,7 +58,10 @@ conflict check compares the request's line and the snoop's line with every
 live entry in one cycle. Nothing else is on that path: the free entry is picked
 in the cycle before, and the merge, ownership and wait decisions are made one
 cycle later from the registered compare results. A write entry stores its
-data, byte-valid mask and payload at its row of the slice's memories.
+data, byte-valid mask and payload at its row of the slice's memories. A read
+slot keeps its line and byte enables in rows 48 to 63 of the first data memory
+and the mask memory, so reads and writebacks share one memory read port and
+take turns when both wait.
 
 Ordering partition
 ~~~~~~~~~~~~~~~~~~

@@ -520,18 +520,36 @@ module crt_slice
   logic [ENTRIES-1:0] merge_vec;
   logic               merge;
   logic               s2_partial;
+  logic               s2_follows;
+  logic               newest_same_port;
+  logic               newest_valid;
+  logic [TAG_BITS-1:0] newest_entry;
+  logic [SEQ_BITS-1:0] newest_seq;
 
   assign same_line = s2_hit & live;
-  assign merge_entry = last_entry[s2_port];
-  assign merge_vec = decode_entry(merge_entry);
-  assign s2_partial = ~&s2_be;
-  assign merge = s2_valid & s2_write & s2_partial & merge_enable_q & last_valid[s2_port]
-               & (SEQ_BITS'(last_seq[s2_port] + 1'b1) == s2_seq)
+  assign merge = s2_valid & s2_write & s2_partial & merge_enable_q & s2_follows
                & |(merge_vec & same_line & ~committed);
+
+  // Find the newest write of the S1 request's port, as the port registers will hold it in S2
+  // The merge target and its sequence check are registered from S1, which keeps the port
+  // select, the decode and the increment off the merge decision.
+  assign newest_same_port = s2_valid & s2_write & (s2_port == cap_port);
+  assign newest_entry = newest_same_port ? (merge ? merge_entry : s2_entry) : last_entry[cap_port];
+  assign newest_seq = newest_same_port ? s2_seq : last_seq[cap_port];
+  assign newest_valid = newest_same_port
+                      | (last_valid[cap_port] & ~(done_ok & last_entry[cap_port] == done_tag));
+
+  always_ff @(posedge gated_clk) begin
+    merge_entry <= newest_entry;
+    merge_vec <= decode_entry(newest_entry);
+    s2_follows <= newest_valid & (SEQ_BITS'(newest_seq + 1'b1) == cap_seq);
+    s2_partial <= ~&cap_be;
+  end
 
   // Decide ownership of an arriving write
   logic               arrival;
   logic [ENTRIES-1:0] arrival_vec;
+  logic [ENTRIES-1:0] s2_store_vec;
   logic               window;
   logic               s2_line_match;
   logic [ENTRIES-1:0] arrival_leader_vec;
@@ -545,7 +563,8 @@ module crt_slice
   logic               arrival_joins_done;
 
   assign arrival = s2_valid & s2_write & ~merge;
-  assign arrival_vec = arrival ? decode_entry(s2_entry) : '0;
+  assign s2_store_vec = (s2_valid & s2_write) ? decode_entry(s2_entry) : '0;
+  assign arrival_vec = merge ? '0 : s2_store_vec;
   assign s2_line_match = s2_line == snp_cap_line;
   assign window = (snp_cap_valid & s2_line_match) | s2_window2 | s2_window3;
   assign arrival_leader_vec = same_line & leader;
@@ -774,7 +793,7 @@ module crt_slice
   logic [ENTRIES-1:0] live_next;
   logic [ENTRIES-1:0] free_vec;
 
-  assign free_vec = ((merge ? decode_entry(s2_entry) : '0) | done_vec);
+  assign free_vec = ((merge ? s2_store_vec : '0) | done_vec);
   assign live_next = allocate_vec | (live & ~free_vec);
 
   always_ff @(posedge gated_clk) begin
@@ -823,13 +842,14 @@ module crt_slice
     done_leader_q <= done_leader;
   end
 
+  // Load the S2 entry's leader whether or not it merges, since a merged entry is freed.
   always_ff @(posedge gated_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (done_group[e]) begin
         wait_on[e] <= done_leader_q;
       end else if (snoop_wait_vec[e]) begin
         wait_on[e] <= snoop_target;
-      end else if (arrival_vec[e]) begin
+      end else if (s2_store_vec[e]) begin
         wait_on[e] <= arrival_leader;
       end
     end
@@ -973,16 +993,42 @@ module crt_slice
       crd_rd_valid <= |read_issue_vec;
       err_valid <= (cmp_cap_valid[0] & ~grant_ok) | (cmp_cap_valid[1] & ~done_ok);
     end
+  end
+
+  // Hold the report fields while their valid is low
+  logic arrival_clk;
+
+  crt_clock_gate u_arrival_gate (
+    .clk         (gated_clk),
+    .enable      (s2_valid & s2_write),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
     arr_port <= s2_port;
     arr_seq <= s2_seq;
     arr_entry <= merge ? merge_entry : s2_entry;
     arr_merged <= merge;
     arr_ready <= arrival_owned;
-    rdy_entry <= encode_entry(ready_pick_vec);
-    crd_wr_resv <= {|(entry_resv & done_vec), s2_resv};
-    crd_wr_port <= {done_port, s2_port};
-    err_lane <= ~(cmp_cap_valid[0] & ~grant_ok);
-    err_tag <= (cmp_cap_valid[0] & ~grant_ok) ? grant_tag : done_tag;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (|ready_candidates) begin
+      rdy_entry <= encode_entry(ready_pick_vec);
+    end
+    if (done_ok) begin
+      crd_wr_resv[1] <= |(entry_resv & done_vec);
+      crd_wr_port[3:2] <= done_port;
+    end
+    if (merge) begin
+      crd_wr_resv[0] <= s2_resv;
+      crd_wr_port[1:0] <= s2_port;
+    end
+    if ((cmp_cap_valid[0] & ~grant_ok) | (cmp_cap_valid[1] & ~done_ok)) begin
+      err_lane <= ~(cmp_cap_valid[0] & ~grant_ok);
+      err_tag <= (cmp_cap_valid[0] & ~grant_ok) ? grant_tag : done_tag;
+    end
   end
 
   // Send the snoop response from a flop in cycle 4
@@ -992,6 +1038,19 @@ module crt_slice
     end else begin
       fab_srsp_valid <= snp3_valid;
     end
+  end
+
+  // Hold the response fields by a clock gate, to keep the count path free of a hold mux
+  logic srsp_clk;
+
+  crt_clock_gate u_srsp_gate (
+    .clk         (gated_clk),
+    .enable      (snp3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (srsp_clk)
+  );
+
+  always_ff @(posedge srsp_clk) begin
     fab_srsp_tag <= snp3_tag;
     fab_srsp_rsp <= snoop_held ? RSP_GIVEN_UP : RSP_INVALID;
     fab_srsp_wb_count <= snoop_wb_count;

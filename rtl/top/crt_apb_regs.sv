@@ -4,6 +4,7 @@ module crt_apb_regs
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        apb_reset_n,
 
   // Crossing from the APB domain
   input  logic                        request,
@@ -43,6 +44,7 @@ module crt_apb_regs
   localparam logic [9:0] ADDR_ERRLOG = 10'h009;
 
   logic request_sync;
+  logic apb_running;
   logic access;
 
   // Synchronize the request
@@ -52,8 +54,18 @@ module crt_apb_regs
     .level_out (request_sync)
   );
 
-  // Serve a request once, and never during reset
-  assign access = request_sync & ~acknowledge & rst_n;
+  // Follow the APB reset
+  // The core side takes no access while the APB reset is asserted. The APB side's request
+  // register is only cleared once that reset has passed its own synchronizer, so without this
+  // a request flop that powers up high could write CTRL after the core reset ends.
+  crt_sync #(.WIDTH(1)) u_apb_reset_sync (
+    .clk       (clk),
+    .level_in  (apb_reset_n),
+    .level_out (apb_running)
+  );
+
+  // Serve a request once, and never during either reset
+  assign access = request_sync & ~acknowledge & rst_n & apb_running;
 
   // Follow the handshake
   // A reset may only lower the acknowledge, after the request has fallen, so the APB side never sees a cut pulse.

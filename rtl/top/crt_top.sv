@@ -416,6 +416,7 @@ module crt_top
   crt_apb_regs u_apb_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .apb_reset_n     (presetn),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),

@@ -13,6 +13,7 @@ Run      Level       RTL commit   Stage     WNS (ps)  TNS (ns) Hold     Over-  D
 slice-1  crt_slice   ffab61e      placed    -375.9    -125.9   -9.0     not run not run 6,332
 slice-2  crt_slice   f57e6ad      placed    +3.8      0.0      -10.7    not run not run 4,783
 order-2  crt_order   2c5c7df      placed    +4.4      0.0      -14.8    not run not run 896
+top-1    crt_top     f57e6ad      placed    +2.7      0.0      -6.5     not run not run 6,677
 ======== =========== ============ ========= ========= ======== ======== ====== ======= ===================
 
 Records
@@ -23,3 +24,4 @@ Records
    slice-1
    slice-2
    order-2
+   top-1

@@ -113,9 +113,19 @@ endef
 
 $(foreach level,crt_slice crt_order crt_top,$(eval $(call flow_level,$(level))))
 
-# CI runs the slice through global placement
-.PHONY: flow-ci
-flow-ci: flow-crt_slice-gpl
+# CI runs the slice through global placement and stitching, and synthesizes the other levels
+.PHONY: flow-ci flow-early-inputs
+flow-ci: flow-crt_slice-stitch flow-crt_order-synth flow-crt_top-synth
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-early-inputs
+
+# Name each level's most advanced database for the early sign-off run
+flow-early-inputs:
+	@for level in crt_slice crt_order crt_top; do \
+	  for file in 3_3_place.odb 3_2_scan_stitch.odb 1_synth.v; do \
+	    if [ -f $(FLOW_BUILD)/$$level/$$file ]; then echo $(FLOW_BUILD)/$$level/$$file > $(FLOW_BUILD)/$$level/early_input; break; fi; \
+	  done; \
+	  echo "flow: early input of $$level: $$(cat $(FLOW_BUILD)/$$level/early_input 2>/dev/null)"; \
+	done
 
 # Abstract and timing models of a placed partition, one session a corner
 define flow_abstract
@@ -135,4 +145,4 @@ endef
 $(foreach level,crt_slice crt_order,$(eval $(call flow_abstract,$(level))))
 
 # The top places the partitions' abstracts
-flow-crt_top-synth: flow-crt_slice-abstract flow-crt_order-abstract
+flow-crt_top-floorplan: flow-crt_slice-abstract flow-crt_order-abstract

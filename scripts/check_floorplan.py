@@ -238,6 +238,31 @@ def trace_clock(term, cache):
     return None
 
 
+def reach(net):
+    """Return the scan inputs and the ports that a net reaches, through buffers that repair added."""
+    sinks = []
+    ports = set()
+    pending = [net]
+    visited = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in visited:
+            continue
+        visited.add(current.getName())
+        ports.update(bterm.getName() for bterm in current.getBTerms())
+        for term in current.getITerms():
+            if not term.isInputSignal():
+                continue
+            inst = term.getInst()
+            master = inst.getMaster().getName()
+            pin = term.getMTerm().getName()
+            if (master.startswith("SDF") and pin == "SI") or (master.startswith("DLL") and pin == "D"):
+                sinks.append(term)
+            elif master.startswith(("BUF", "HB")):
+                pending.extend(t.getNet() for t in inst.getITerms() if t.isOutputSignal())
+    return sinks, ports
+
+
 def check_scan(level, block, chains, max_length):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("DFF", "SDF"))]
     plain = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("DFF")]
@@ -256,19 +281,11 @@ def check_scan(level, block, chains, max_length):
             length = 0
             last = None
             domains = set()
-            while True:
-                sinks = [t for t in net.getITerms() if t.getMTerm().getName() in ("SI", "D")
-                         and t.getInst().getMaster().getName().startswith(("SDF", "DLL"))
-                         and (t.getMTerm().getName() == "SI" or t.getInst().getMaster().getName().startswith("DLL"))]
+            ends = False
+            while net is not None:
+                sinks, ports = reach(net)
                 if not sinks:
-                    # Step through a buffer that repair put on the chain
-                    repeaters = [t.getInst() for t in net.getITerms() if t.isInputSignal()
-                                 and t.getInst().getMaster().getName().startswith(("BUF", "HB"))]
-                    outputs = [t.getNet() for inst in repeaters for t in inst.getITerms() if t.isOutputSignal() and t.getNet()]
-                    onward = [o for o in outputs if not any(b.getName().startswith("scan_out") for b in o.getBTerms())]
-                    if len(repeaters) == 1 and onward:
-                        net = onward[0]
-                        continue
+                    ends = f"scan_out[{bit}]" in ports
                     break
                 inst = sinks[0].getInst()
                 if inst.getMaster().getName().startswith("SDF"):
@@ -281,13 +298,6 @@ def check_scan(level, block, chains, max_length):
                     net = inst.findITerm("QN").getNet()
                 else:
                     net = inst.findITerm("Q").getNet()
-                if net is None:
-                    break
-            ends = any(b.getName() == f"scan_out[{bit}]" for b in net.getBTerms()) if net is not None else False
-            if not ends and net is not None:
-                buffers = [t.getInst() for t in net.getITerms() if t.isInputSignal() and t.getInst().getMaster().getName().startswith("BUF")]
-                ends = any(b.getName() == f"scan_out[{bit}]" for buf in buffers
-                           for b in (buf.findITerm("Y").getNet().getBTerms() if buf.findITerm("Y").getNet() else []))
             traced += 1
             check(ends, f"chain {bit} runs from scan_in[{bit}] to scan_out[{bit}]")
             check(0 < length <= max_length, f"chain {bit} holds {length} flops, at most {max_length}")

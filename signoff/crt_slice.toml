@@ -33,7 +33,7 @@ input_ns = [0.0, 0.62]
 [[timing.port]]
 name = ["slice_id*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = ["arr_*", "rdy_*", "revoke*"]
@@ -72,3 +72,8 @@ reason = "the flow swaps every flop for its scan twin, joins the clock gates' te
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the free clock branch to the root-gated one"
+
+[[allow]]
+what = "constant_output"
+names = ["fab_req_op[1]"]
+reason = "the high bit of the request opcode, whose codes are 0 (ownership) and 1 (read)"

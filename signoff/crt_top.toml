@@ -88,3 +88,8 @@ reason = "acknowledge of the four-phase register handshake"
 scheme = "qualified"
 from = ["response_data", "response_error"]
 reason = "held while the acknowledge is high"
+
+[[allow]]
+what = "constant_output"
+names = ["fab*_req_op[1]"]
+reason = "the high bit of the request opcode, whose codes are 0 (ownership) and 1 (read)"

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/macros.tcl
 # Partition row along the north edge, with the crossbar band below it
 set row {u_slice0 u_slice1 u_order u_slice2 u_slice3}
 set edge 5.4
-set north_gap 3.24
+set north_gap 4.32
 set channel 10.8
 set band 116.64
 
@@ -22,7 +22,7 @@ foreach inst $row {
   set row_height [expr {max($row_height, $height)}]
 }
 set die_width [expr {ceil((2 * $edge + $row_width) / 0.054) * 0.054}]
-set die_height [expr {ceil(($north_gap + $row_height + $band) / 0.27) * 0.27}]
+set die_height [expr {ceil(($north_gap + $row_height + $band) / 4.32) * 4.32}]
 
 proc place_level_macros {} {
   global row edge north_gap channel die_height column

@@ -53,8 +53,8 @@ set fabric_in [get_ports {fab_req_crd fab_dat_crd fab_srsp_crd fab_snp_valid fab
 set_input_delay {*}$outside -max 500 $fabric_in
 set_input_delay {*}$outside -min 0 $fabric_in
 
-# Slice number, tied to a constant at the top
-set_input_delay {*}$outside -max 0 [get_ports slice_id*]
+# Slice number, tied to a constant at the top, so it arrives early in the cycle
+set_input_delay {*}$outside -max 10 [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 
 # Reset and control from top registers

@@ -23,6 +23,10 @@ if {![info exists ::flow_abstract]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 }
 
+# Hold the high bit of each slice's request opcode at 0. The slices tie it low, since the
+# opcodes are 0 and 1, so their timing models carry no arc to it.
+set_case_analysis 0 [get_pins {u_slice*/fab_req_op[1]}]
+
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -38,6 +38,7 @@
       "+test=writeback_kind",
       "+test=snoop_arrival",
       "+test=findings",
+      "+test=reservations",
       "+test=reset",
       "+test=reset +seed=3 +gate_open +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+3"

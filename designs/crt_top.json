@@ -54,6 +54,8 @@
       "+test=read",
       "+test=review",
       "+test=review2",
+      "+test=review3",
+      "+test=mixed",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=regs"

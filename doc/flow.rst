@@ -32,7 +32,9 @@ scripts, its constraints, the RTL, the cell views, the settings that it reads fr
 the environment, or the result of the stage before it. ``flow/stage.py`` keeps a
 SHA-256 digest of these inputs in ``build/flow/LEVEL/stamps/`` and skips the stage
 while the digest and the outputs are unchanged. File dates are not used, so a build
-folder that is restored beside a fresh checkout stays valid.
+folder that is restored beside a fresh checkout stays valid. A stage holds a lock on its
+level's folder while it runs, so a second make of the same level waits for it and
+then finds the stage done.
 
 Every OpenROAD session runs with ``FLOW_THREADS`` threads (8 by default). To run a
 second level beside a first one, give it ``FLOW_THREADS=4``. Logs and stage times
@@ -48,20 +50,20 @@ Stages
 ------
 
 Each stage saves a database in ``build/flow/LEVEL/``. The times are those of the
-slice on the 8-thread run with 6,188 flip-flops.
+slice on an 8-thread run with 6,238 flip-flops.
 
 ============== ==================== =================================== ===== ================================================
 Stage          Script               Output                              Time  Work
 ============== ==================== =================================== ===== ================================================
 1 synthesis    ``synth.tcl``        ``1_synth.v``                       18 s  Yosys with read_slang, mapping at SS
-2.1 floorplan  ``floorplan.tcl``    ``2_1_floorplan.odb``               13 s  outline, register files, pins
+2.1 floorplan  ``floorplan.tcl``    ``2_1_floorplan.odb``               14 s  outline, register files, pins
 2.2 scan swap  ``scan_swap.py``     ``2_2_scan_swap.odb``               1 s   every flop to its scan twin
-2.3 power grid ``pdn.tcl``          ``2_3_pdn.odb``                     29 s  taps, end caps, grid
-3.1 placement  ``global_place.tcl`` ``3_1_gpl.odb``                     214 s timing-driven global placement
+2.3 power grid ``pdn.tcl``          ``2_3_pdn.odb``                     32 s  taps, end caps, grid
+3.1 placement  ``global_place.tcl`` ``3_1_gpl.odb``                     267 s timing-driven global placement
 3.2 stitching  ``scan_stitch.py``   ``3_2_scan_stitch.odb``             2 s   chains by location
-3.3 repair     ``place.tcl``        ``3_3_place.odb``                   118 s repair_design, detailed placement, repair_timing
-3.4 report     ``report.tcl``       ``3_place_timing.txt``              32 s  setup at SS, hold at FF, both modes
-4 views        ``abstract.tcl``     ``LEVEL.lef``, ``LEVEL_CORNER.lib`` 42 s  one session for each corner
+3.3 repair     ``place.tcl``        ``3_3_place.odb``                   127 s repair_design, detailed placement, repair_timing
+3.4 report     ``report.tcl``       ``3_place_timing.txt``              35 s  setup at SS, hold at FF, both modes
+4 views        ``abstract.tcl``     ``LEVEL.lef``, ``LEVEL_CORNER.lib`` 41 s  one session for each corner
 ============== ==================== =================================== ===== ================================================
 
 Synthesis
@@ -93,9 +95,9 @@ ties and macros.
 ============= =========== ========== =========== ============ ======
 Level         Logic cells Flip-flops Clock gates LVT / RVT    SLVT
 ============= =========== ========== =========== ============ ======
-``crt_slice`` 26,499      6,188      156         76% / 24%    0%
-``crt_order`` 6,424       778        5           88% / 12%    0%
-``crt_top``   23,381      10,064     22          57% / 43%    0%
+``crt_slice`` 26,697      6,238      160         76% / 24%    0%
+``crt_order`` 6,335       778        5           88% / 12%    0%
+``crt_top``   23,408      10,066     22          57% / 43%    0%
 ============= =========== ========== =========== ============ ======
 
 Constraints
@@ -140,7 +142,8 @@ Port group                           Input       Output
 Root ports (``rp*``)                 500 ps      555 ps
 Fabric channels (``fab*``)           450 ps      555 ps
 APB (``apb_*``, against ``pclk``)    4,000 ps    4,000 ps
-Scan and the rest                    445 ps      445 ps
+Scan and the rest (core chains)      445 ps      445 ps
+APB scan chain (bit 77, ``pclk``)    4,000 ps    4,000 ps
 Every core port in ``shift``         4,000 ps    4,000 ps
 ==================================== =========== ===========
 
@@ -218,14 +221,16 @@ Slice partition
 
 The slice is 103.68 um high, so that the row of partitions and the 116.64 um
 crossbar band below it make a die of about 3:1. Its width follows from the area
-after the scan swap. With the current RTL, the standard cells take 4,358 um2 once
+after the scan swap. With the current RTL, the standard cells take 4,389 um2 once
 every flop is a scan flop, and the ten register files 2,341 um2. Taps and end caps
-add about 0.7% of the core. For 53% the core must be 6,699 / 0.523 = 12,809 um2,
-which gives a core 126.2 um wide in the 101.52 um core height. With the 1.08 um
+add about 0.7% of the core. For 53% the core must be 6,729 / 0.523 = 12,867 um2,
+which gives a core 126.7 um wide in the 101.52 um core height. With the 1.08 um
 margins and the width rounded up to the 0.432 um grid, the outline is
-128.74 um x 103.68 um, and the utilization after the swap and the taps is 52.9%.
+129.17 um x 103.68 um, and the utilization after the swap and the taps is 52.9%.
 The height was chosen at the first synthesis, when the slice held 7,900 flip-flops,
 and it would otherwise have needed 170 um of width at the planned 90 um.
+``flow/levels/crt_slice.tcl`` repeats this computation at every floorplan, so the
+width follows the RTL while the height stays fixed.
 
 The eight data register files stand in one row across the middle, in word order
 from west to east (``u_data_line`` holds word 0, ``g_data[k]`` word k). Each one
@@ -244,10 +249,10 @@ Ordering partition
 ~~~~~~~~~~~~~~~~~~
 
 The ordering partition is 60.48 um wide, which holds the four queue columns of
-12.8 um and the margins. Its height follows from the area: 867 um2 of scan cells and
+12.8 um and the margins. Its height follows from the area: 855 um2 of scan cells and
 1,124 um2 of register files, with taps and end caps at about 1.3% of the core, give
-a core of 3,779 um2 for 54% and an outline of 60.48 um x 66.96 um. The utilization
-after the swap and the taps is 53.9%.
+a core of 3,754 um2 for 54% and an outline of 60.48 um x 66.69 um. The utilization
+after the swap and the taps is 53.8%.
 
 The four queues stand in a row along the north edge, one for each root port in port
 order, pins facing west into their channels. The logic sits between the row and the
@@ -260,10 +265,11 @@ Top level
 
 The top's outline is computed from the partitions' abstracts. The partitions stand
 in one row along the north edge in the order ``u_slice0``, ``u_slice1``,
-``u_order``, ``u_slice2``, ``u_slice3``, 3.24 um below the edge and 10.8 um apart,
+``u_order``, ``u_slice2``, ``u_slice3``, 4.32 um below the edge and 10.8 um apart,
 so no plain channel is wider than 12 um. Each one is moved onto a grid of 0.432 um by
 4.32 um, which all routing layers and rows share. The crossbar band of 116.64 um is
-below the row. With the current views the die is 629.6 um x 223.56 um.
+below the row, and the die height is rounded up to the same 4.32 um grid. With the
+current views the die is 631.2 um x 224.64 um, about 2.8:1.
 
 Root-port pins are on the south edge in port order from west to east, each group
 below its slice's column. Each slice's fabric pins are on the north edge above it.
@@ -295,9 +301,9 @@ builds the chains that ``flow/levels/LEVEL.scan`` lists:
 ========== ======== ================ ==========================================
 Level      Chains   Scan bits        Clock
 ========== ======== ================ ==========================================
-Slice      8        0 to 7           ``clk``
+Slice      14       0 to 13          ``clk``
 Ordering   4        0 to 3           ``clk``
-Top        12       36 to 47         ``clk`` on 36 to 46, ``pclk`` on 47
+Top        18       60 to 77         ``clk`` on 60 to 76, ``pclk`` on 77
 ========== ======== ================ ==========================================
 
 The flops of each clock are split into strips of equal length from west to east, one
@@ -326,9 +332,15 @@ and no hold repair has been run.
 ============= ============ ========= ============ ============== ======
 Level         Setup WNS    TNS       Hold WNS     Shift setup    SLVT
 ============= ============ ========= ============ ============== ======
-``crt_slice`` +3.8 ps      0         -10.7 ps     +4,752 ps      0.6%
-``crt_order`` +4.4 ps      0         -14.8 ps     +5,571 ps      0.0%
+``crt_slice`` +4.9 ps      0         -10.7 ps     +4,764 ps      0.5%
+``crt_order`` +18.7 ps     0         -15.8 ps     +5,527 ps      0.0%
+``crt_top``   +6.0 ps      0         -6.5 ps      +947 ps        0.3%
 ============= ============ ========= ============ ============== ======
+
+The top is timed with the partitions' timing models, which were written from their
+placed databases with ideal clocks, so its figures leave out the paths inside the
+partitions. The chains are 446 flops long in the slice, 195 in the ordering partition
+and at most 589 at the top, with 66 on the APB chain.
 
 Checking the floorplan
 ----------------------
@@ -344,5 +356,4 @@ and no pin lies above it, and that every chain runs from its ``scan_in`` to its
 ``scan_out`` on one clock with no more than the planned flops. It prints a line for
 each check and exits with 1 when one fails or when a file it needs is missing.
 
-With the current RTL the slice fails the chain length: 6,188 flops in 8 chains make
-chains of 774 flops against about 600.
+All three levels pass it with the current RTL.

@@ -90,20 +90,24 @@ Writeback contents           A writeback must carry the oldest open write of the
 Writeback kind               *Keep* and *release* need a line that the home sees held. A
                              release ends the hold. *After a snoop* needs a response that
                              announced it, and exactly as many come as were announced.
+Held fields                  The request, data and snoop-response fields of every slice link
+                             keep their last value in each cycle in which their valid is low.
 Visibility                   A port's write becomes visible when it, or a later write of its
                              port, is written back, or when a later read of its port is
                              issued. A CPU read of a line must find every such write of that
                              line in memory.
 Ownership requests           One ownership request for a line at a time, without byte
                              enables, and with the payload of an open write of the stated
-                             port.
+                             port. Never for a line that the home sees held, and never
+                             before the writeback-done of the line's last release.
 Reads                        A read request must match an accepted read of its port (line,
                              byte enables and payload) and a read slot tag. It must come at
                              least two cycles after the writeback-done of every same-line
                              write that was surely live in the slice when the read arrived:
                              its own port's older writes and the writes that the fabric had
                              already seen.
-Snoop responses              *Ownership given up* only for a line that the home sees held, no
+Snoop responses              *Ownership given up* only for a line that the home sees held,
+                             *line not held* only for a line that it does not, no
                              writeback count with *line not held*, no more writebacks than
                              open writes, and at most five cycles from pins to pins. The
                              directed cases also require *ownership given up* where the
@@ -126,12 +130,11 @@ End of run                   Every accepted write has reached memory, every read
                              every announced writeback has come, and ``STATUS`` reads zero.
 ============================ =================================================================
 
-The last writeback of a line can be *keep* when an older entry of the line is
-still live, committed and waiting for its writeback-done. The home then still
-sees the line held while the slice has forgotten it. The bench therefore
-accepts an ownership request, or a *line not held* response, for a line that
-the home sees held, and counts them. A *keep* or *release* writeback of a line
-that the home does not see held always fails.
+A committed entry whose writeback has left no longer counts as owned for the
+writeback kind, so the last writeback of a line is always a *release* or
+follows a snoop. The home's view of a line is therefore exact, and an
+ownership request or a *line not held* response for a line that the home sees
+held fails.
 
 Where the specification leaves the order free, the bench accepts every
 allowed outcome:
@@ -207,7 +210,26 @@ reset_apb     ``+test=reset_apb``          APB reset in each of nine ``pclk`` cy
                                            cycles of a register read and write.
 regs          ``+test=regs``               Every register, reserved bits, unmapped           DR-8
                                            addresses, port enable, merge enable, clock
-                                           gates held open, dropped completions.
+                                           gates held open, dropped completions. Each
+                                           ``CTRL`` write is read back, with
+                                           ``gate_enable`` written 0 and then 1.
+review3       ``+test=review3``            Four ports writing to one slice, which must       DR-1, DR-2, DR-6
+                                           take 12 to 18 of each port's first 60 writes
+                                           (round robin). One port filling a slice with
+                                           held writes takes exactly 37 entries, and each
+                                           other port then gets one on its reservation.
+                                           Two ports' interleaved partial writes behind
+                                           an older entry, one writeback each. A partial
+                                           write that must not merge into another port's
+                                           write in the entry that its predecessor freed.
+                                           Writes waiting for the releases of two lines
+                                           wake only on their own line's writeback-done.
+                                           Each case runs in all four slices.
+mixed         ``+test=mixed``              Four ports at full rate, writes and reads in      DR-4
+                                           turn, distinct lines, the four ports' oldest
+                                           requests in four different slices in every
+                                           cycle. Prints ``FIGURE mixed_gbps`` over the
+                                           accepted requests 400 to 3000 of 3200.
 ============= ============================ ================================================= =====================
 
 Every run starts with both resets at their minimum lengths (16 ``clk`` and 4
@@ -218,21 +240,22 @@ Results
 -------
 
 The table gives the last runs on the RTL, built with Verilator 5.046 and run
-with ``+period_ns=1.111``. All ten runs together took 3.0 seconds.
+with ``+period_ns=1.111``. All twelve runs together took 2.6 seconds.
 
 ============= ======== ===========================================================
 Run           Result   Figures and notes
 ============= ======== ===========================================================
 workload      pass     ``throughput_gbps`` 230.4 over 2,200 requests (188 to 799 ns)
 idle          pass     idle window 249 to 3,027 ns
-random-1      pass     ``random_gbps`` 147.1, 461 merged writebacks, 71 snoops given
-                       up, 39 writebacks after a snoop
-random-2      pass     ``random_gbps`` 131.4, with completion delays and withheld
+random-1      pass     ``random_gbps`` 147.3
+random-2      pass     ``random_gbps`` 135.6, with completion delays and withheld
                        data credits
 read          pass     ``read_gbps`` 149.6
 review        pass
 review2       pass
-reset_core    pass     52 core resets, grants dropped at the link reset
+review3       pass
+mixed         pass     ``mixed_gbps`` 230.4 over 2,600 requests, half of them reads
+reset_core    pass     grants dropped at the link reset
 reset_apb     pass
 regs          pass
 ============= ======== ===========================================================
@@ -248,6 +271,218 @@ snoop response, a writeback count, a dropped writeback after a snoop, a ready
 bit that hides a transfer, an extra completion credit, a ready bit high in
 reset, an APB read bit, a read's line, a dropped writeback, a link that falls
 alone, a request's port and dropped *keep* writebacks. Each one failed at
-least one run with the matching message. A *release* turned into *keep* is no
-longer caught, because the bench accepts a line left held, as described under
-Checks.
+least one run with the matching message. Since the kind check is strict again, a
+*release* turned into *keep* fails as an ownership request or a *line not
+held* response for a line that the home sees held.
+
+Partition benches
+-----------------
+
+The partition benches ``crt_slice_tb`` and ``crt_order_tb`` drive one
+partition through its ports. Both check that every output channel holds its
+fields while its valid is low, and both drive random values into the fields
+of every input channel whose valid is low, which the partition must ignore.
+
+The slice bench has these directed runs besides its random traffic:
+
+- ``findings`` covers the protocol-model findings. A waiting write in snoop
+  cycle 2 leaves the writeback a *release* (F3). Writes that lose a line wait
+  for its unfinished release (F2). A permit at the slice pins in snoop cycle 1
+  and in cycle 2 is answered *ownership given up* with its writeback *after a
+  snoop* and no new ownership request (F4). A write in a reused entry whose
+  grant comes 20 cycles late neither reports ready nor writes back before it
+  (F1).
+- ``reservations`` fills all 40 entries with held grants, the last four on the
+  four ports' reservations. It then frees entry 15 alone and sends a write on
+  port 0's reservation in the cycle of the writeback-done, so that entry 15
+  holds a reserved write whose credit must come back marked with port 0.
+
+The ordering bench adds to ``offsets`` a ready report that reaches an idle
+partition before its slot arrives (the slot must pass within three cycles of
+its arrival), and an entry reused right after its permit whose new ready report
+comes 20 cycles later (no permit before it).
+
+Mutants left alive
+------------------
+
+Each mutant below changes nothing that the specification lets a testbench
+observe through the ports, so no test is written for it.
+
+============================================ ====================================================
+Mutant                                       Reason
+============================================ ====================================================
+slice ``link_data`` bit 4 stuck at 0         Entry numbers reach only 39, and a permit for a
+                                             higher number selects no entry, so the bit is 0.
+slice ``root_enable`` stuck at 1             A root clock gate held open changes no output.
+slice ``~gate_enable_q`` stuck at 0          The gate then closes when idle although
+                                             ``gate_enable`` is clear, which no output shows.
+slice ``|revoke`` stuck at 0 in the gate     Each revoke comes with snoop stages that keep the
+                                             gate open for the cycles that follow.
+slice data memory ``write_enable`` stuck 1   The write mask is the byte enables, so a write
+                                             without enabled bytes in the bank changes no bit.
+order ``|rdy_valid`` stuck at 0 in ``busy``  ``busy`` then rises one cycle later, and the
+                                             specification gives no cycle for ``busy``.
+order ``ctrl_gate_enable`` stuck in the gate A gate that closes when idle changes no output.
+top data memory ``write_enable`` stuck 1     Only the memory's clock gate opens more often.
+top ``REQS1`` bit 29 stuck at 0              The counter needs 2\ :sup:`29` requests to set it.
+top ``u_order.root_enable`` stuck at 1       A root clock gate held open changes no output.
+============================================ ====================================================
+
+Project checks
+--------------
+
+Four scripts in ``scripts/`` cover targets that the sign-off command does not
+measure. Each one takes a level name, prints its progress, ends with a line
+``PASS`` or ``FAIL`` and exits with 1 on a failure. A missing tool, database,
+netlist or model, an unparsed line, a crash or a time-out also ends in ``FAIL``.
+You run them from the project root, for example:
+
+.. code-block:: sh
+
+   python3 scripts/scan_shift_sim.py crt_slice
+
+The scripts that read a database start themselves again inside
+``openroad -python``. Their work files go to ``build/scripts/``.
+
+================================ ==============================================================
+Script                           What it checks
+================================ ==============================================================
+``scripts/fourstate_sim.py``     A four-state simulation in Icarus Verilog. Both resets are held
+                                 for their minimum length (16 ``clk`` and 4 ``pclk`` cycles) with
+                                 every other input at 0. From the first falling edge after each
+                                 reset ends, every control output must be 0 or 1 on every
+                                 falling edge of its clock, for 48 ``clk`` and 8 ``pclk``
+                                 cycles. A partition runs twice, with its ``ctrl_*`` inputs at
+                                 0 and at 1.
+``scripts/scan_shift_sim.py``    Writes the stitched netlist from ``3_3_place.odb`` (else
+                                 ``3_2_scan_stitch.odb``), holds ``scan_en`` high and shifts a
+                                 random pattern into every ``scan_in``. Each ``scan_out`` must
+                                 give the pattern back after the chain's length, inverted when
+                                 ``3_2_scan_chains.txt`` says so, for 64 bits past the
+                                 longest chain.
+``scripts/slvt_share.py``        The share of SLVT cells (masters ending in ``_SL``) among the
+                                 standard cells of ``3_3_place.odb``, against the
+                                 specification's 28%.
+``scripts/hold_buffer_area.py``  The area of the hold buffers over the standard-cell area of
+                                 the level's most advanced database, against the
+                                 specification's 10%.
+================================ ==============================================================
+
+Tap, fill and decap cells and macros are left out of every count and area.
+
+Control outputs
+~~~~~~~~~~~~~~~
+
+The four-state check covers valids, readies, credits, link state, busy and error
+flags. The data fields of each channel are not checked, since they may hold any
+value while their valid is low.
+
+============= ==================================================================================
+Level         Control outputs
+============= ==================================================================================
+``crt_top``   ``rpN_ready``, ``fabN_req_valid``, ``fabN_dat_valid``, ``fabN_srsp_valid``,
+              ``fabN_snp_crd``, ``fabN_cmp_crd``, ``fabN_lnk_up``, ``apb_pready``,
+              ``apb_pslverr``
+``crt_slice`` ``crd_wr_valid``, ``crd_rd_valid``, ``arr_valid``, ``rdy_valid``, ``revoke``, the
+              fabric valids and credits, ``fab_lnk_up``, ``busy``, ``err_valid``
+``crt_order`` ``prm_valid``, ``wr_pointer``, ``busy``
+============= ==================================================================================
+
+``wr_pointer`` is checked with the control outputs because the top compares it
+with the read barriers in every cycle.
+
+Models
+~~~~~~
+
+The simulations read the kit's cell models from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell`` in place, including its
+``ICGx1_ASAP7_75t_R``, and take the register files from ``tb/models``. The kit
+ships RVT models only, so each LVT and SLVT cell is simulated by a generated
+wrapper around its RVT twin in ``build/scripts/``.
+
+Icarus 13.0 does not read the RTL of ``crt_slice`` and ``crt_top``. It rejects
+variable indices into packed arrays in ``crt_slice.sv`` and ``crt_ingress.sv``.
+``fourstate_sim.py`` then simulates the synthesized netlists ``1_synth.v``,
+and at the top it reads the partitions' netlists with it. ``crt_order`` is
+simulated from its RTL with the assertions left out (``-gno-assertions``).
+Gate-level X propagation is more pessimistic than RTL, so an unknown found in
+a netlist still needs a look at its cause. In the top's scan simulation the
+partitions stand in as empty modules, because the top's chain list holds only
+its own chains.
+
+Hold buffers
+~~~~~~~~~~~~
+
+``repair_timing -hold`` names its buffers ``hold`` followed by a number, and
+reports them as ``Inserted N hold buffers``. The script fails when no log up to
+the measured database shows a hold repair, and when the logs report hold
+buffers but none carries the name.
+
+Showing a failure
+~~~~~~~~~~~~~~~~~
+
+Each check was run once on a bad input, which you can repeat with these
+options.
+
+================================ ================================================ ===============================
+Script                           Bad input                                        Result
+================================ ================================================ ===============================
+``fourstate_sim.py``             ``crt_order --drop-reset busy``: a copy of       ``busy`` unknown for two cycles
+                                 ``crt_order.sv`` without the reset of ``busy``   after the reset, FAIL
+``fourstate_sim.py``             ``crt_slice --drop-reset fab_lnk_up``: the flop  ``fab_lnk_up`` unknown in every
+                                 behind the port takes its own output as D        check, FAIL
+``scan_shift_sim.py``            ``crt_order --cut-chain 1``: the ``SI`` pin      65 wrong bits, FAIL
+                                 halfway along chain 1 is cut
+``scan_shift_sim.py``            ``crt_order --flip-inversion 2``                 65 wrong bits, FAIL
+``slvt_share.py``                ``crt_slice --limit 0.3``                        FAIL
+``hold_buffer_area.py``          every level as it is placed now                  FAIL, no hold repair has run
+``hold_buffer_area.py``          a trial hold repair on a copy of the ordering    FAIL
+                                 partition with ``--limit 0.2``
+================================ ================================================ ===============================
+
+Results
+~~~~~~~
+
+The scripts were last run on the placed databases of runs slice-3, order-2 and
+top-2, at commit 9dfacba. Clocks are still ideal, and no level has had its
+hold repaired.
+
+=============== ============================ ============================ =========================
+Script          ``crt_slice``                ``crt_order``                ``crt_top``
+=============== ============================ ============================ =========================
+four-state      pass (netlist)               pass (RTL)                   pass (netlists)
+scan shift      pass, 14 chains              pass, 4 chains               pass, 18 chains
+SLVT share      pass, 0.53%                  pass, 0.00%                  pass, 0.37%
+hold buffers    fail, no hold repair yet     fail, no hold repair yet     fail, no hold repair yet
+=============== ============================ ============================ =========================
+
+The four-state simulation of the top first failed on the RTL before commit
+9dfacba: all four ``rpN_ready`` outputs stayed unknown after the reset, because the
+core reset ended before the APB reset had passed its synchronizer and cleared
+the APB bridge's ``request`` flop, so the core side took a request of unknown
+value and the ``port_enable`` registers an unknown write. In silicon a
+``request`` flop that powers up high could have written ``CTRL``. Since commit
+9dfacba the core side takes no access while its synchronized APB reset is
+asserted, and the simulation passes.
+
+A trial ``repair_timing -hold`` on a copy of the placed ordering partition,
+with ideal clocks, inserted 33 ``BUFx2`` hold buffers for 35 endpoints, 0.27%
+of the cell area. The figure only shows the script at work. The flow's own
+hold repair after the clock tree will decide the real value.
+
+Mutants not yet answered
+------------------------
+
+The last ``signoff run --only lock,design,bench,mutants`` at commit 9dfacba
+passed the mutant bars at every level, with these survivors that no test
+catches yet and that the section above does not explain. Each still needs a
+better test.
+
+=========== ===================================================================================
+Level       Survivor
+=========== ===================================================================================
+crt_slice   ``read_port`` inverted (the turn of reads and writebacks on the shared read port)
+crt_slice   ``s2_valid && !s2_write`` stuck at 1 in the read slot's wait mask
+crt_top     ``last_valid`` of slice 0 inverted (the newest write of a port, for merges)
+crt_top     ``s2_port == p`` stuck at 1 in slice 2's ``last_entry``
+=========== ===================================================================================

@@ -14,6 +14,8 @@ slice-1  crt_slice   ffab61e      placed    -375.9    -125.9   -9.0     not run 
 slice-2  crt_slice   f57e6ad      placed    +3.8      0.0      -10.7    not run not run 4,783
 order-2  crt_order   2c5c7df      placed    +4.4      0.0      -14.8    not run not run 896
 top-1    crt_top     f57e6ad      placed    +2.7      0.0      -6.5     not run not run 6,677
+slice-3  crt_slice   9dfacba      placed    +4.9      0.0      -10.7    not run not run 4,827
+top-2    crt_top     9dfacba      placed    +1.4      0.0      -6.4     not run not run 6,690
 ======== =========== ============ ========= ========= ======== ======== ====== ======= ===================
 
 Records
@@ -25,3 +27,4 @@ Records
    slice-2
    order-2
    top-1
+   slice-3-top-2

@@ -118,6 +118,7 @@ module crt_order_tb;
   bit auto_ready;
   int active_ports;
   int stale_entry [SLICES];
+  bit early_ready [SLICES][ENTRIES];
 
   // Event counts
   int count_permits;
@@ -126,6 +127,7 @@ module crt_order_tb;
   int count_revokes;
   int count_revoke_in_flight;
   int count_stale_checked;
+  int count_early_ready;
   int count_wraps;
   int max_latency;
 
@@ -133,6 +135,10 @@ module crt_order_tb;
   task automatic fail(input string text);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    if (errors > 40) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
   endtask
 
   function automatic int random_range(input int low, input int high);
@@ -198,6 +204,7 @@ module crt_order_tb;
         entry_permitted[k][e] = 1'b0;
         entry_free_at[k][e] = -1;
         entry_unreported[k][e] = 0;
+        early_ready[k][e] = 1'b0;
       end
     end
   endtask
@@ -304,7 +311,7 @@ module crt_order_tb;
       if (k != slot_slice[p][s] || e != slot_entry[p][s]) begin
         fail($sformatf("port %0d permit names slice %0d entry %0d, expected slot %0d at slice %0d entry %0d",
                        p, k, e, s, slot_slice[p][s], slot_entry[p][s]));
-      end else if (!entry_ready[k][e] || entry_ready_cycle[k][e] < slot_report[p][s]) begin
+      end else if (!entry_ready[k][e] || entry_ready_cycle[k][e] < slot_report[p][s] && !early_ready[k][e]) begin
         fail($sformatf("port %0d permit for slot %0d (slice %0d entry %0d) while the entry is not ready",
                        p, s, k, e));
       end
@@ -321,7 +328,34 @@ module crt_order_tb;
       count_permits++;
       entry_ready[k][e] = 1'b0;
       entry_permitted[k][e] = 1'b1;
+      early_ready[k][e] = 1'b0;
     end
+  endtask
+
+  // Check that each permit lane holds its fields while its valid is low
+  logic [2*PORTS-1:0]        last_prm_slice;
+  logic [TAG_BITS*PORTS-1:0] last_prm_entry;
+  bit                        prm_fields_known;
+  int                        held_field_checks;
+
+  task automatic check_held_fields();
+    if (in_reset || cycle <= reset_rise_cycle + 1) begin
+      prm_fields_known = 1'b0;
+    end else if (prm_fields_known) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (!prm_valid[p]) begin
+          held_field_checks++;
+          if (prm_slice[2*p +: 2] !== last_prm_slice[2*p +: 2] ||
+              prm_entry[TAG_BITS*p +: TAG_BITS] !== last_prm_entry[TAG_BITS*p +: TAG_BITS]) begin
+            fail($sformatf("port %0d permit fields change while prm_valid is low", p));
+          end
+        end
+      end
+    end else begin
+      prm_fields_known = 1'b1;
+    end
+    last_prm_slice = prm_slice;
+    last_prm_entry = prm_entry;
   endtask
 
   // Check the write pointers against the model
@@ -418,9 +452,12 @@ module crt_order_tb;
           if (slot_permit[p][entry_owner[k][e]] >= 0) begin
             count_merged_after_permit++;
           end
-        end else begin
-          entry_ready[k][e] = arr_ready[k];
-          entry_ready_cycle[k][e] = arr_ready[k] ? cycle : -1;
+        end else if (arr_ready[k]) begin
+          entry_ready[k][e] = 1'b1;
+          entry_ready_cycle[k][e] = cycle;
+        end else if (!early_ready[k][e]) begin
+          entry_ready[k][e] = 1'b0;
+          entry_ready_cycle[k][e] = -1;
         end
       end
       if (rdy_valid[k]) begin
@@ -608,6 +645,19 @@ module crt_order_tb;
         end
       end
     end
+    // Drive junk in the fields of idle lanes, which the partition must ignore
+    for (int k = 0; k < SLICES; k++) begin
+      if (!next_arr_valid[k]) begin
+        next_arr_port[2*k +: 2] = 2'($urandom_range(3));
+        next_arr_seq[SEQ_BITS*k +: SEQ_BITS] = SEQ_BITS'($urandom_range(127));
+        next_arr_entry[TAG_BITS*k +: TAG_BITS] = TAG_BITS'($urandom_range(63));
+        next_arr_merged[k] = 1'($urandom_range(1));
+        next_arr_ready[k] = 1'($urandom_range(1));
+      end
+      if (!next_rdy_valid[k]) begin
+        next_rdy_entry[TAG_BITS*k +: TAG_BITS] = TAG_BITS'($urandom_range(63));
+      end
+    end
     arr_valid <= next_arr_valid;
     arr_port <= next_arr_port;
     arr_seq <= next_arr_seq;
@@ -622,13 +672,13 @@ module crt_order_tb;
   // Hold every input idle
   task automatic drive_idle();
     arr_valid <= '0;
-    arr_port <= '0;
-    arr_seq <= '0;
-    arr_entry <= '0;
-    arr_merged <= '0;
-    arr_ready <= '0;
+    arr_port <= 8'($urandom());
+    arr_seq <= 28'($urandom());
+    arr_entry <= 24'($urandom());
+    arr_merged <= 4'($urandom());
+    arr_ready <= 4'($urandom());
     rdy_valid <= '0;
-    rdy_entry <= '0;
+    rdy_entry <= 24'($urandom());
     revoke <= '0;
   endtask
 
@@ -674,6 +724,7 @@ module crt_order_tb;
 
   // Cycle process
   always @(posedge clk) begin
+    check_held_fields();
     if (in_reset) begin
       if (cycle >= reset_fall_cycle + 3 && prm_valid != '0) begin
         fail("permit launched during reset");
@@ -895,6 +946,61 @@ module crt_order_tb;
     end
     drain(200);
     check_idle();
+
+    // Reuse an entry right after its permit and hold the new slot's ready report back
+    for (int k = 0; k < SLICES; k++) begin
+      int p;
+      int first;
+      int second;
+      int ready_at;
+      p = k;
+      first = created[p];
+      void'(create_slot(p, k, 1'b0, 1'b1, 0, 3));
+      drain(40);
+      wait_cycles(8);
+      second = created[p];
+      void'(create_slot(p, k, 1'b0, 1'b0, 0, 3));
+      if (slot_entry[p][second] != 3 || slot_entry[p][first] != 3) begin
+        fail("the second slot did not reuse entry 3");
+      end
+      wait_cycles(2);
+      ready_at = cycle + 20;
+      ready_queue[k].push_back(timed(k, 3, ready_at));
+      drain(60);
+      if (slot_permit[p][second] >= 0 && slot_permit[p][second] < ready_at) begin
+        fail($sformatf("slice %0d reused entry 3 permitted in cycle %0d before its ready report in cycle %0d", k,
+                       slot_permit[p][second], ready_at));
+      end
+    end
+
+    // Ready reports that reach an idle partition before their slot arrives
+    for (int k = 0; k < SLICES; k++) begin
+      int p;
+      int abs;
+      int e;
+      p = (k + 1) % PORTS;
+      e = 5 + k;
+      wait_cycles(10);
+      if (busy) begin
+        fail("busy high before a ready report to an idle partition");
+      end
+      early_ready[k][e] = 1'b1;
+      @(negedge clk);
+      rdy_valid[k] = 1'b1;
+      rdy_entry[TAG_BITS*k +: TAG_BITS] = TAG_BITS'(e);
+      @(posedge clk);
+      #(period_ns * 0.1 * 1ns);
+      rdy_valid[k] = 1'b0;
+      wait_cycles(12);
+      abs = created[p];
+      void'(create_slot(p, k, 1'b0, 1'b0, 0, e));
+      drain(40);
+      if (slot_permit[p][abs] < 0 || slot_permit[p][abs] - slot_report[p][abs] > 3) begin
+        fail($sformatf("slice %0d entry %0d ready before its arrival was not permitted within 3 cycles of the arrival", k, e));
+      end
+      count_early_ready++;
+    end
+    check_idle();
   endtask
 
   // Merged slots with reports before and after the target's permit
@@ -1033,6 +1139,9 @@ module crt_order_tb;
     count_revokes = 0;
     count_revoke_in_flight = 0;
     count_stale_checked = 0;
+    count_early_ready = 0;
+    held_field_checks = 0;
+    prm_fields_known = 1'b0;
     count_wraps = 0;
     max_latency = 0;
     in_reset = 1'b1;

@@ -104,6 +104,8 @@ package crt_ref_pkg;
     bit response_of_line[line_t];
     int count_requests_while_held;
     int count_clean_not_held;
+    int release_tag[line_t];
+    int count_release_waits;
     int wb_count_of_line[line_t];
     int written_of_line[line_t];
 
@@ -135,6 +137,7 @@ package crt_ref_pkg;
       snooped_writebacks.delete();
       ownership_requests.delete();
       snoop_open.delete();
+      release_tag.delete();
       for (int s = 0; s < SLICES; s++) begin
         for (int t = 0; t < 64; t++) begin
           tag_awaits_grant[s][t] = 0;
@@ -215,9 +218,14 @@ package crt_ref_pkg;
       if (ownership_requests.exists(line) && ownership_requests[line] > 0) begin
         fail($sformatf("slice %0d sent a second ownership request for line %h", slice, line));
       end
-      // A line left held by keep writebacks may be requested again
+      // A held line is never requested again, and a release must be done first
       if (held.exists(line) && held[line]) begin
         count_requests_while_held++;
+        fail($sformatf("slice %0d requested ownership of line %h, which it holds", slice, line));
+      end
+      if (release_tag.exists(line)) begin
+        fail($sformatf("slice %0d requested ownership of line %h before the writeback-done of its release (tag %0d)",
+                       slice, line, release_tag[line]));
       end
       foreach (pending_writes[port][i]) begin
         if (!found && pending_writes[port][i].line == line && pending_writes[port][i].payload == payload) begin
@@ -355,6 +363,7 @@ package crt_ref_pkg;
         end
         if (kind == WB_RELEASE) begin
           held[line] = 0;
+          release_tag[line] = tag;
         end
       end else if (kind == WB_SNOOPED) begin
         if (!(snooped_writebacks.exists(line) && snooped_writebacks[line] > 0)) begin
@@ -398,6 +407,13 @@ package crt_ref_pkg;
     // Deliver a writeback-done
     function void writeback_done(int slice, int tag);
       foreach (tag_writeback[slice][tag][i]) begin
+        line_t line = tag_writeback[slice][tag][i].line;
+        if (release_tag.exists(line) && release_tag[line] == tag) begin
+          release_tag.delete(line);
+          count_release_waits++;
+        end
+      end
+      foreach (tag_writeback[slice][tag][i]) begin
         tag_writeback[slice][tag][i].done = 1;
         tag_writeback[slice][tag][i].done_cycle = now_cycle;
       end
@@ -425,13 +441,13 @@ package crt_ref_pkg;
       if (cycles > 5) begin
         fail($sformatf("slice %0d snoop response for line %h took %0d cycles", slice, line, cycles));
       end
-      // A line that keep writebacks left clean may be answered as not held
       if (response && !was_held) begin
         fail($sformatf("slice %0d gave up line %h, which the home does not see held", slice, line));
       end
       if (!response && was_held) begin
         held[line] = 0;
         count_clean_not_held++;
+        fail($sformatf("slice %0d answered line not held for line %h, which it holds", slice, line));
       end
       response_of_line[line] = response;
       if (!response && wb_count != 0) begin

@@ -262,6 +262,8 @@ module crt_slice_tb;
   bit hold_all_credits;
   int dat_credit_pulse_at;
   int done_hold_tag;
+  bit grant_hold;
+  bit grant_release [logic [LINE_BITS-1:0]];
   int done_hold_until;
   int grant_latency_max;
   int done_latency_max;
@@ -1364,6 +1366,7 @@ module crt_slice_tb;
       logic [LINE_BITS-1:0] line;
       line = pending_lines[i];
       if (home_pending[line] >= 0 && !home_inflight[line] && cycle >= home_grant_at[line] &&
+          (!grant_hold || grant_release.exists(line)) &&
           home_snoop[line] < 0 && home_after[line] == 0) begin
         home_inflight[line] = 1'b1;
         lane_queue[0].push_back('{tag: home_pending[line], due: cycle});
@@ -1551,6 +1554,82 @@ module crt_slice_tb;
     end
   endtask
 
+  // Check that the fields of every output channel hold while its valid is low
+  typedef struct packed {
+    logic [1:0]                resv;
+    logic [3:0]                port;
+    logic [1:0]                arr_port;
+    logic [SEQ_BITS-1:0]       arr_seq;
+    logic [TAG_BITS-1:0]       arr_entry;
+    logic                      arr_merged;
+    logic                      arr_ready;
+    logic [TAG_BITS-1:0]       rdy_entry;
+    logic [1:0]                req_op;
+    logic [TAG_BITS-1:0]       req_tag;
+    logic [LINE_BITS-1:0]      req_line;
+    logic [1:0]                req_port;
+    logic [PAYLOAD_BITS-1:0]   req_payload;
+    logic [BE_BITS-1:0]        req_be;
+    logic [1:0]                dat_kind;
+    logic [TAG_BITS-1:0]       dat_tag;
+    logic [LINE_BITS-1:0]      dat_line;
+    logic [DATA_BITS-1:0]      dat_data;
+    logic [BE_BITS-1:0]        dat_be;
+    logic [SNOOP_TAG_BITS-1:0] srsp_tag;
+    logic                      srsp_rsp;
+    logic [WB_COUNT_BITS-1:0]  srsp_wb_count;
+    logic                      err_lane;
+    logic [TAG_BITS-1:0]       err_tag;
+  } fields_t;
+  fields_t last_fields;
+  bit      fields_known;
+  int      held_field_checks;
+
+  task automatic check_held_fields();
+    fields_t now;
+    now = '{crd_wr_resv, crd_wr_port, arr_port, arr_seq, arr_entry, arr_merged, arr_ready, rdy_entry, fab_req_op,
+            fab_req_tag, fab_req_line, fab_req_port, fab_req_payload, fab_req_be, fab_dat_kind, fab_dat_tag,
+            fab_dat_line, fab_dat_data, fab_dat_be, fab_srsp_tag, fab_srsp_rsp, fab_srsp_wb_count, err_lane, err_tag};
+    if (in_reset || cycle <= reset_rise_cycle + 2) begin
+      fields_known = 1'b0;
+    end else if (fields_known) begin
+      held_field_checks++;
+      for (int i = 0; i < 2; i++) begin
+        if (!crd_wr_valid[i] && (now.resv[i] !== last_fields.resv[i] || now.port[2*i +: 2] !== last_fields.port[2*i +: 2])) begin
+          fail($sformatf("entry credit lane %0d fields change while crd_wr_valid is low", i));
+        end
+      end
+      if (!arr_valid && {now.arr_port, now.arr_seq, now.arr_entry, now.arr_merged, now.arr_ready} !==
+                        {last_fields.arr_port, last_fields.arr_seq, last_fields.arr_entry, last_fields.arr_merged,
+                         last_fields.arr_ready}) begin
+        fail("arrival report fields change while arr_valid is low");
+      end
+      if (!rdy_valid && now.rdy_entry !== last_fields.rdy_entry) begin
+        fail("rdy_entry changes while rdy_valid is low");
+      end
+      if (!fab_req_valid && {now.req_op, now.req_tag, now.req_line, now.req_port, now.req_payload, now.req_be} !==
+                            {last_fields.req_op, last_fields.req_tag, last_fields.req_line, last_fields.req_port,
+                             last_fields.req_payload, last_fields.req_be}) begin
+        fail("request fields change while fab_req_valid is low");
+      end
+      if (!fab_dat_valid && {now.dat_kind, now.dat_tag, now.dat_line, now.dat_data, now.dat_be} !==
+                            {last_fields.dat_kind, last_fields.dat_tag, last_fields.dat_line, last_fields.dat_data,
+                             last_fields.dat_be}) begin
+        fail("data fields change while fab_dat_valid is low");
+      end
+      if (!fab_srsp_valid && {now.srsp_tag, now.srsp_rsp, now.srsp_wb_count} !==
+                             {last_fields.srsp_tag, last_fields.srsp_rsp, last_fields.srsp_wb_count}) begin
+        fail("snoop response fields change while fab_srsp_valid is low");
+      end
+      if (!err_valid && {now.err_lane, now.err_tag} !== {last_fields.err_lane, last_fields.err_tag}) begin
+        fail("error report fields change while err_valid is low");
+      end
+    end else begin
+      fields_known = 1'b1;
+    end
+    last_fields = now;
+  endtask
+
   // Print the ports of each cycle
   always @(posedge clk) begin
     if (trace) begin
@@ -1578,6 +1657,7 @@ module crt_slice_tb;
   // Cycle process
   always @(posedge clk) begin
     check_link();
+    check_held_fields();
     if (in_reset) begin
       drive_idle();
     end else begin
@@ -1636,6 +1716,22 @@ module crt_slice_tb;
       end
       for (int p = 0; p < PORTS; p++) begin
         next_pointer[SEQ_BITS*p +: SEQ_BITS] = SEQ_BITS'(order_queue[p].size() > 0 ? order_queue[p][0].seq : next_seq[p]);
+      end
+      // Drive junk in the fields of idle input channels, which the slice must ignore
+      for (int p = 0; p < PORTS; p++) begin
+        if (!next_prm_valid[p]) begin
+          next_prm_slice[2*p +: 2] = 2'($urandom_range(3));
+          next_prm_entry[TAG_BITS*p +: TAG_BITS] = TAG_BITS'($urandom_range(63));
+        end
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (!next_cmp_valid[lane]) begin
+          next_cmp_tag[TAG_BITS*lane +: TAG_BITS] = TAG_BITS'($urandom_range(63));
+        end
+      end
+      if (!next_snoop) begin
+        next_snoop_tag = int'($urandom_range(15));
+        next_snoop_line = ent_line[$urandom_range(ENTRIES - 1)];
       end
       wr_pointer <= next_pointer;
       prm_valid <= next_prm_valid;
@@ -2201,6 +2297,157 @@ module crt_slice_tb;
     end
     done_hold_tag = -1;
     drain(600);
+
+    // A permit at the pins in snoop cycle 1 or 2 commits before the decision
+    for (int offset = 1; offset <= 2; offset++) begin
+      int e;
+      int requests_before;
+      int given_up_before;
+      line = line_of_slice(7600 + offset);
+      touch_line(line);
+      order_hold[0] = cycle + 100000;
+      a = accept(1'b1, 0, line, FULL);
+      for (int n = 0; n < 300 && (req_entry[a] < 0 || !order_ready[req_entry[a]]); n++) begin
+        wait_cycles(1);
+      end
+      e = req_entry[a];
+      wait_cycles(3);
+      requests_before = own_requests_of[line];
+      given_up_before = count_given_up;
+      snoop_force_line = line;
+      snoop_force = 1'b1;
+      wait_cycles(1);
+      s0 = last_snoop_start(line);
+      order_hold[0] = s0 + offset - 1;
+      for (int n = 0; n < 300 && ent_wb[e] < 0; n++) begin
+        wait_cycles(1);
+      end
+      $display("permit in snoop cycle %0d: writeback kind %0d in snoop cycle %0d", ent_permit[e] - s0, ent_wb_kind[e],
+               ent_wb[e] - s0);
+      if (ent_permit[e] != s0 + offset) begin
+        fail($sformatf("permit reached the pins in snoop cycle %0d, wanted %0d", ent_permit[e] - s0, offset));
+      end
+      if (count_given_up != given_up_before + 1) begin
+        fail($sformatf("snoop with a permit in cycle %0d not answered ownership given up", offset));
+      end
+      if (ent_wb_kind[e] != WB_SNOOPED) begin
+        fail($sformatf("write permitted in snoop cycle %0d written back with kind %0d, expected after a snoop", offset,
+                       ent_wb_kind[e]));
+      end
+      wait_cycles(30);
+      if (own_requests_of[line] != requests_before) begin
+        fail($sformatf("write permitted in snoop cycle %0d requested ownership again", offset));
+      end
+      drain(600);
+    end
+
+    // A reused entry whose grant comes 20 cycles late is not passed before it
+    line = line_of_slice(7700);
+    touch_line(line);
+    a = accept(1'b1, 1, line, FULL);
+    drain(600);
+    grant_hold = 1'b1;
+    b = accept(1'b1, 1, line, FULL);
+    for (int n = 0; n < 300 && own_requests_of[line] < 2; n++) begin
+      wait_cycles(1);
+    end
+    earlier = count_writebacks;
+    wait_cycles(20);
+    $display("reused entry %0d (first write in entry %0d): ready %0b, permit %0d, writeback %0d before the grant",
+             req_entry[b], req_entry[a], ent_ready_rep[req_entry[b]], ent_permit[req_entry[b]], ent_wb[req_entry[b]]);
+    if (req_entry[a] != req_entry[b]) begin
+      fail("the second write did not reuse the first write's entry");
+    end
+    if (ent_ready_rep[req_entry[b]] || ent_permit[req_entry[b]] >= 0 || count_writebacks != earlier) begin
+      fail("reused entry reported ready, was permitted or wrote back before its grant");
+    end
+    grant_hold = 1'b0;
+    drain(600);
+    if (count_writebacks != earlier + 1) begin
+      fail($sformatf("reused entry wrote back %0d times after its grant, expected once", count_writebacks - earlier));
+    end
+    check_quiet();
+  endtask
+
+  // Every entry in use, the last four on the ports' reservations
+  task automatic test_reservations();
+    int first;
+    set_workload();
+    generate_on = 1'b0;
+    snoop_percent = 0;
+    race_permits = 1'b0;
+    order_stall_percent = 0;
+    for (int round = 0; round < 4; round++) begin
+      int resv_of_last;
+      grant_hold = 1'b1;
+      for (int k = 0; k < ENTRIES + 4; k++) begin
+        void'(accept(1'b1, (k + round) % PORTS, line_of_slice(8000 + 40 * round + k), FULL));
+      end
+      for (int n = 0; n < 300 && !(ent_live[ENTRIES - 1] && ent_alloc[ENTRIES - 1] >= 0 && free_entries == 0); n++) begin
+        wait_cycles(1);
+      end
+      wait_cycles(10);
+      resv_of_last = 0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (!ent_live[e]) begin
+          fail($sformatf("entry %0d not in use with every entry sent", e));
+        end
+        resv_of_last += (e >= ENTRIES - PORTS) && ent_resv[e];
+      end
+      $display("round %0d: all %0d entries live, %0d of the last four on reservations", round, ENTRIES, resv_of_last);
+      if (resv_of_last != PORTS) begin
+        fail("the last four entries were not taken on the four reservations");
+      end
+      grant_hold = 1'b0;
+      drain(1500);
+    end
+
+    // A reservation used by an entry in the middle of the table
+    begin
+      int ids [$];
+      int x;
+      int y;
+      grant_hold = 1'b1;
+      grant_release.delete();
+      for (int k = 0; k < 15; k++) begin
+        ids.push_back(accept(1'b1, 1, line_of_slice(8500 + k), FULL));
+      end
+      foreach (ids[i]) begin
+        wait_sent(ids[i]);
+      end
+      x = accept(1'b1, 0, line_of_slice(8600), FULL);
+      wait_sent(x);
+      for (int k = 0; k < 12; k++) begin
+        void'(accept(1'b1, 2, line_of_slice(8700 + k), FULL));
+        void'(accept(1'b1, 3, line_of_slice(8800 + k), FULL));
+      end
+      void'(accept(1'b1, 1, line_of_slice(8520), FULL));
+      void'(accept(1'b1, 1, line_of_slice(8521), FULL));
+      wait_cycles(64);
+      $display("write X in entry %0d, free entries at the top %0d", req_entry[x], free_entries);
+      if (req_entry[x] != 15) begin
+        fail($sformatf("write X took entry %0d, wanted 15", req_entry[x]));
+      end
+      grant_release[line_of_slice(8600)] = 1'b1;
+      // Send Y in the cycle of X's writeback-done, before its credit is back at the top
+      for (int n = 0; n < 300 && ent_live[15]; n++) begin
+        wait_cycles(1);
+      end
+      y = accept(1'b1, 0, line_of_slice(8601), FULL);
+      wait_sent(y);
+      wait_cycles(4);
+      $display("write Y in entry %0d on reservation %0b", req_entry[y], req_resv[y]);
+      if (req_entry[y] != 15 || !req_resv[y]) begin
+        fail($sformatf("write Y took entry %0d with reservation %0b, wanted entry 15 on port 0's reservation",
+                       req_entry[y], req_resv[y]));
+      end
+      grant_hold = 1'b0;
+      grant_release.delete();
+      drain(2000);
+    end
+    set_workload();
+    wait_cycles(500);
+    drain(2000);
     check_quiet();
   endtask
 
@@ -2319,6 +2566,9 @@ module crt_slice_tb;
     dat_credit_pulse_at = -1;
     done_hold_tag = -1;
     done_hold_until = 0;
+    grant_hold = 1'b0;
+    fields_known = 1'b0;
+    held_field_checks = 0;
     snoop_force = 1'b0;
     snoop_force_line = '0;
     set_workload();
@@ -2349,6 +2599,7 @@ module crt_slice_tb;
       "snoop_arrival":  test_snoop_arrival();
       "reset":          test_reset();
       "findings":       test_findings();
+      "reservations":   test_reservations();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

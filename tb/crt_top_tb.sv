@@ -389,6 +389,7 @@ module crt_top_tb;
   int snoop_tag_next [SLICES];
   int snoops_open [SLICES];
   bit hold_line [line_t];
+  bit hold_done [line_t];
   logic [DATA_BITS-1:0] memory [line_t];
   int grant_latency = 10;
   int done_latency = 10;
@@ -461,10 +462,66 @@ module crt_top_tb;
     end
   endfunction
 
+  // Check that the fields of an output channel hold while its valid is low
+  typedef struct packed {
+    logic [1:0]                op;
+    logic [TAG_BITS-1:0]       tag;
+    logic [LINE_BITS-1:0]      line;
+    logic [1:0]                port;
+    logic [PAYLOAD_BITS-1:0]   payload;
+    logic [BE_BITS-1:0]        be;
+  } req_fields_t;
+  typedef struct packed {
+    logic [1:0]                kind;
+    logic [TAG_BITS-1:0]       tag;
+    logic [LINE_BITS-1:0]      line;
+    logic [DATA_BITS-1:0]      data;
+    logic [BE_BITS-1:0]        be;
+  } dat_fields_t;
+  typedef struct packed {
+    logic [SNOOP_TAG_BITS-1:0] tag;
+    logic                      rsp;
+    logic [WB_COUNT_BITS-1:0]  wb_count;
+  } srsp_fields_t;
+  req_fields_t  last_req  [SLICES];
+  dat_fields_t  last_dat  [SLICES];
+  srsp_fields_t last_srsp [SLICES];
+  bit           fields_known [SLICES];
+  int           held_field_checks = 0;
+
+  function automatic void check_held_fields(int s);
+    req_fields_t  req;
+    dat_fields_t  dat;
+    srsp_fields_t srsp;
+    req = '{fab_req_op[s], fab_req_tag[s], fab_req_line[s], fab_req_port[s], fab_req_payload[s], fab_req_be[s]};
+    dat = '{fab_dat_kind[s], fab_dat_tag[s], fab_dat_line[s], fab_dat_data[s], fab_dat_be[s]};
+    srsp = '{fab_srsp_tag[s], fab_srsp_rsp[s], fab_srsp_wb_count[s]};
+    if (in_reset_window || rst_n !== 1'b1) begin
+      fields_known[s] = 1'b0;
+    end else if (fields_known[s]) begin
+      held_field_checks++;
+      if (fab_req_valid[s] !== 1'b1 && req !== last_req[s]) begin
+        model.fail($sformatf("slice %0d request fields change while fab%0d_req_valid is low", s, s));
+      end
+      if (fab_dat_valid[s] !== 1'b1 && dat !== last_dat[s]) begin
+        model.fail($sformatf("slice %0d data fields change while fab%0d_dat_valid is low", s, s));
+      end
+      if (fab_srsp_valid[s] !== 1'b1 && srsp !== last_srsp[s]) begin
+        model.fail($sformatf("slice %0d snoop response fields change while fab%0d_srsp_valid is low", s, s));
+      end
+    end else begin
+      fields_known[s] = 1'b1;
+    end
+    last_req[s] = req;
+    last_dat[s] = dat;
+    last_srsp[s] = srsp;
+  endfunction
+
   // Take the outputs of a slice's link at this edge
   function automatic void monitor_fabric(int s);
     bit up = (fab_lnk_up[s] === 1'b1);
     bit response_first;
+    check_held_fields(s);
     if (!up && link_state[s]) begin
       if (link_state.and() == 1'b1) begin
         model.clear();
@@ -715,7 +772,7 @@ module crt_top_tb;
     // Deliver a writeback-done on lane 1
     if (completion_credits[s][1] > 0) begin
       foreach (done_queue[s][i]) begin
-        if (done_queue[s][i].due <= cycle) begin
+        if (done_queue[s][i].due <= cycle && !(hold_done.exists(done_queue[s][i].line) && hold_done[done_queue[s][i].line])) begin
           fab_cmp_valid[s][1] = 1'b1;
           if (verbose) begin
             $display("[%0t] slice %0d writeback-done tag %0d", $realtime, s, done_queue[s][i].tag);
@@ -1589,6 +1646,218 @@ module crt_top_tb;
     end
   endtask
 
+
+  // Four ports at full rate, writes and reads in turn, four slices each cycle
+  task automatic test_mixed();
+    int per_port = 800;
+    real rate;
+    for (int k = 0; k < per_port; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (k % 2 == 0) begin
+          void'(push_write(p, fresh_line((p + k) % SLICES), '1));
+        end else begin
+          void'(push_read(p, fresh_line((p + k) % SLICES)));
+        end
+      end
+    end
+    accepted_mark_start = accepted_total + 400;
+    accepted_mark_end = accepted_total + per_port * PORTS - 200;
+    $display("[%0t] mixed: %0d requests, writes and reads in turn, four slices each cycle", $realtime, per_port * PORTS);
+    drain(20000, "mixed");
+    rate = window_rate("mixed");
+    $display("FIGURE mixed_gbps %0.1f", rate);
+    $display("[%0t] mixed: %0d requests accepted between %0.1f ns and %0.1f ns", $realtime,
+             accepted_mark_end - accepted_mark_start, mark_start_time, mark_end_time);
+    require(model.count_writebacks == per_port * PORTS / 2, "one writeback for each mixed write");
+    require(model.count_reads_issued == per_port * PORTS / 2, "every mixed read issued");
+  endtask
+
+  // Count a port's ownership requests at one slice
+  int own_requests_by [SLICES][PORTS];
+
+  always @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (fab_lnk_up[s] === 1'b1 && fab_req_valid[s] === 1'b1 && fab_req_op[s] == REQ_OWN) begin
+        own_requests_by[s][fab_req_port[s]]++;
+      end
+    end
+  end
+
+  // The slice arbiters take the offering ports in turn
+  task automatic case_round_robin();
+    int start [PORTS];
+    int total;
+    $display("[%0t] case: round robin of four ports offering to one slice", $realtime);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        start[p] = own_requests_by[s][p];
+      end
+      for (int k = 0; k < 30; k++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          void'(push_write(p, fresh_line(s), '1));
+        end
+      end
+      total = 0;
+      for (int waited = 0; waited < 2000 && total < 60; waited++) begin
+        @(posedge clk);
+        total = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          total += own_requests_by[s][p] - start[p];
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        int got = own_requests_by[s][p] - start[p];
+        if (got < 12 || got > 18) begin
+          model.fail($sformatf("slice %0d took %0d of the first %0d writes from port %0d, expected 15 by round robin",
+                               s, got, total, p));
+        end
+      end
+      drain(3000, "round robin");
+    end
+  endtask
+
+  // One entry a port stays reserved while another port fills a slice
+  task automatic case_reservations();
+    line_t lines [$];
+    int sent_before [PORTS];
+    int got;
+    $display("[%0t] case: reservations of a full slice", $realtime);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int rep = 0; rep < 2; rep++) begin
+        int filler = (s + rep) % PORTS;
+        lines.delete();
+        for (int p = 0; p < PORTS; p++) begin
+          sent_before[p] = own_requests_by[s][p];
+        end
+        for (int k = 0; k < TRACKER_ENTRIES + 4; k++) begin
+          line_t line = fresh_line(s);
+          hold_line[line] = 1'b1;
+          lines.push_back(line);
+          void'(push_write(filler, line, '1));
+        end
+        wait_cycles(150);
+        got = own_requests_by[s][filler] - sent_before[filler];
+        if (got != TRACKER_ENTRIES - PORTS + 1) begin
+          model.fail($sformatf("port %0d alone took %0d entries of slice %0d, expected %0d with three reservations left",
+                               filler, got, s, TRACKER_ENTRIES - PORTS + 1));
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          if (p != filler) begin
+            line_t line = fresh_line(s);
+            hold_line[line] = 1'b1;
+            lines.push_back(line);
+            void'(push_write(p, line, '1));
+          end
+        end
+        wait_cycles(100);
+        for (int p = 0; p < PORTS; p++) begin
+          got = own_requests_by[s][p] - sent_before[p];
+          if (p != filler && got != 1) begin
+            model.fail($sformatf("port %0d sent %0d writes to slice %0d on its reservation, expected 1", p, got, s));
+          end
+        end
+        foreach (lines[i]) begin
+          hold_line[lines[i]] = 1'b0;
+        end
+        drain(3000, "reservations");
+      end
+    end
+  endtask
+
+  // Partial writes of two ports to two lines of one slice, interleaved, merge by port
+  task automatic case_interleaved_merges();
+    $display("[%0t] case: interleaved merge runs of two ports", $realtime);
+    for (int s = 0; s < SLICES; s++) begin
+      line_t blocker = fresh_line(s);
+      line_t x = fresh_line(s);
+      line_t y = fresh_line(s);
+      hold_line[blocker] = 1'b1;
+      hold_line[x] = 1'b1;
+      hold_line[y] = 1'b1;
+      void'(push_write(3, blocker, '1));
+      wait_ownership_seen(blocker, 1, 200);
+      for (int k = 0; k < 4; k++) begin
+        void'(push_write(0, x, partial_mask()));
+        void'(push_write(1, y, partial_mask()));
+      end
+      wait_ownership_seen(x, 1, 200);
+      wait_ownership_seen(y, 1, 200);
+      wait_cycles(30);
+      hold_line[x] = 1'b0;
+      hold_line[y] = 1'b0;
+      hold_line[blocker] = 1'b0;
+      wait_writebacks(x, 1, 300);
+      wait_writebacks(y, 1, 300);
+      drain(2000, "interleaved merges");
+      if (line_writebacks(x) != 1 || model.chain_of_line[x] != 4) begin
+        model.fail($sformatf("slice %0d: four partial writes of port 0 to line %h gave %0d writebacks", s, x, line_writebacks(x)));
+      end
+      if (line_writebacks(y) != 1 || model.chain_of_line[y] != 4) begin
+        model.fail($sformatf("slice %0d: four partial writes of port 1 to line %h gave %0d writebacks", s, y, line_writebacks(y)));
+      end
+    end
+  endtask
+
+  // A partial write never merges into another port's write in a reused entry
+  task automatic case_reused_entry_merge();
+    $display("[%0t] case: no merge into another port's write in a reused entry", $realtime);
+    for (int s = 0; s < SLICES; s++) begin
+      line_t x = fresh_line(s);
+      void'(push_write(0, x, partial_mask()));
+      drain(2000, "blocker write");
+      hold_line[x] = 1'b1;
+      void'(push_write(1, x, '1));
+      wait_ownership_seen(x, 2, 200);
+      wait_cycles(3);
+      void'(push_write(0, x, partial_mask()));
+      wait_cycles(20);
+      hold_line[x] = 1'b0;
+      drain(2000, "reused entry");
+      if (line_writebacks(x) != 3) begin
+        model.fail($sformatf("slice %0d: line %h saw %0d writebacks for three unmergeable writes", s, x, line_writebacks(x)));
+      end
+    end
+  endtask
+
+  // Writes that wait for a release wake only on their own line's writeback-done
+  task automatic case_release_waiters();
+    $display("[%0t] case: writes waiting for releases of two lines", $realtime);
+    for (int s = 0; s < SLICES; s++) begin
+      line_t x = fresh_line(s);
+      line_t y = fresh_line(s);
+      int x_before;
+      int y_before;
+      hold_done[x] = 1'b1;
+      hold_done[y] = 1'b1;
+      void'(push_write(0, x, '1));
+      void'(push_write(1, y, '1));
+      wait_writebacks(x, 1, 300);
+      wait_writebacks(y, 1, 300);
+      if (kinds_of_line[x][0] != WB_RELEASE || kinds_of_line[y][0] != WB_RELEASE) begin
+        model.fail($sformatf("slice %0d: single writes were not written back as releases", s));
+      end
+      x_before = line_ownerships(x);
+      y_before = line_ownerships(y);
+      void'(push_write(0, x, '1));
+      void'(push_write(1, y, '1));
+      wait_cycles(30);
+      hold_done[x] = 1'b0;
+      wait_cycles(30);
+      if (line_ownerships(x) != x_before + 1) begin
+        model.fail($sformatf("slice %0d: %0d ownership requests for line %h after its release was done", s,
+                             line_ownerships(x) - x_before, x));
+      end
+      if (line_ownerships(y) != y_before) begin
+        model.fail($sformatf("slice %0d: line %h requested while its release is not done", s, y));
+      end
+      hold_done[y] = 1'b0;
+      drain(2000, "release waiters");
+      if (line_ownerships(y) != y_before + 1) begin
+        model.fail($sformatf("slice %0d: line %h not requested once after its release was done", s, y));
+      end
+    end
+  endtask
+
   // Reset the core at each cycle offset of a request's life
   task automatic test_reset_core();
     $display("[%0t] reset_core: core reset at each offset after a root-port transfer", $realtime);
@@ -1764,6 +2033,7 @@ module crt_top_tb;
     // Disable one port
     $display("[%0t] regs: port enable", $realtime);
     apb_write(ADDR_CTRL, 32'h3B);
+    apb_expect(ADDR_CTRL, 32'h3B, "CTRL with port 2 disabled");
     wait_cycles(5);
     port2_before = model.accepted[2];
     for (int k = 0; k < 40; k++) begin
@@ -1783,6 +2053,7 @@ module crt_top_tb;
     $display("[%0t] regs: merge enable", $realtime);
     model.merge_enable = 1'b0;
     apb_write(ADDR_CTRL, 32'h2F);
+    apb_expect(ADDR_CTRL, 32'h2F, "CTRL with merge_enable written 0");
     begin
       line_t line = fresh_line(0);
       hold_line[line] = 1'b1;
@@ -1800,9 +2071,11 @@ module crt_top_tb;
 
     // Clock gates held open
     apb_write(ADDR_CTRL, 32'h1F);
+    apb_expect(ADDR_CTRL, 32'h1F, "CTRL with gate_enable written 0");
     random_traffic(40, 20, 40, 20, 15, 20, 0);
     drain(3000, "gates held open");
     apb_write(ADDR_CTRL, CTRL_RESET);
+    apb_expect(ADDR_CTRL, CTRL_RESET, "CTRL with gate_enable written 1");
 
     // Completions for tags that wait for none
     $display("[%0t] regs: dropped completions", $realtime);
@@ -1945,6 +2218,14 @@ module crt_top_tb;
         case_reads_wait_writes_flow();
         case_merge_at_permit();
       end
+      "review3": begin
+        case_round_robin();
+        case_reservations();
+        case_interleaved_merges();
+        case_reused_entry_merge();
+        case_release_waiters();
+      end
+      "mixed": test_mixed();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "regs": test_registers();

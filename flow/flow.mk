@@ -65,14 +65,14 @@ $(1)_ENV := FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_RTL="$(FLOW_RTL_$(1
   FLOW_MACRO_LIBS_FF="$(foreach m,$(FLOW_MACROS_$(1)),$(FLOW_NLDM)/$(m).lib) $(call flow_corner_libs_$(1),fast)" \
   FLOW_PDN_GRID=$(FLOW_PDN_$(1)) FLOW_TOP_LAYER=$(FLOW_TOP_LAYER_$(1)) FLOW_SDC=$(FLOW_DIR)/sdc/$(1).func.sdc FLOW_SHIFT_SDC=$(FLOW_DIR)/sdc/$(1).shift.sdc
 $(1)_ENV_NAMES := FLOW_TOP_LAYER FLOW_LEVEL FLOW_RTL FLOW_BLACKBOXES FLOW_MACRO_LEFS FLOW_MACRO_LIBS_SS FLOW_MACRO_LIBS_FF FLOW_PERIOD_PS FLOW_GATE_MIN FLOW_CORE_MARGIN FLOW_DONT_USE FLOW_MACRO_HALO_X FLOW_MACRO_HALO_Y FLOW_PLACE_DENSITY FLOW_PLACE_DONT_USE
-$(1)_SETUP := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/stage.py $(FLOW_LIB_FILES) $(FLOW_VIEWS_$(1))
+$(1)_SETUP := $(FLOW_DIR)/setup.tcl $(FLOW_LIB_FILES) $(FLOW_VIEWS_$(1))
 
 .PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-pdn flow-$(1)-gpl flow-$(1)-stitch flow-$(1)-place flow-$(1)-report flow-$(1)
 
 flow-$(1)-synth: $(FLOW_LIB_FILES)
 	@mkdir -p $$($(1)_DIR)
 	$$($(1)_ENV) $(FLOW_STAGE) --name 1_synth --dir $$($(1)_DIR) --outputs 1_synth.v \
-	  --inputs $(FLOW_DIR)/synth.tcl $$(FLOW_RTL_$(1)) $(FLOW_DIR)/stage.py --env $$($(1)_ENV_NAMES) \
+	  --inputs $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/cell_count.py $$(FLOW_RTL_$(1)) --env $$($(1)_ENV_NAMES) \
 	  -- sh -c 'yosys -c $(FLOW_DIR)/synth.tcl && python3 $(FLOW_DIR)/cell_count.py $$($(1)_DIR)/1_synth.v $$($(1)_DIR)/1_synth_cells.txt'
 
 flow-$(1)-floorplan: flow-$(1)-synth

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Stage runner keyed on content hashes
 import argparse
+import fcntl
 import hashlib
 import os
 import subprocess
@@ -39,6 +40,11 @@ def main():
     args = parser.parse_args()
     if args.command and args.command[0] == "--":
         args.command = args.command[1:]
+
+    # Hold the level while the stage runs, so that a second make waits and then finds it done
+    os.makedirs(os.path.join(args.dir, "stamps"), exist_ok=True)
+    lock = open(os.path.join(args.dir, "stamps", "lock"), "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
 
     # Skip the stage when its inputs' content is unchanged
     stamp = os.path.join(args.dir, "stamps", args.name + ".sha")

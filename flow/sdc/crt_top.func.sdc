@@ -35,6 +35,15 @@ if {![info exists ::flow_abstract]} {
 # opcodes are 0 and 1, so their timing models carry no arc to it.
 set_case_analysis 0 [get_pins {u_slice*/fab_req_op[1]}]
 
+# Scan ports, whose last bit carries the APB domain's chain
+set apb_scan_bit 77
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < $apb_scan_bit} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -56,12 +65,20 @@ set fabric_out [get_ports {fab*_req_valid fab*_req_op* fab*_req_tag* fab*_req_li
 set_output_delay {*}$core -max 555 $fabric_out
 set_output_delay {*}$core -min 0 $fabric_out
 
-# Scan, at 40% of the core period
-set scan_in [get_ports {scan_en scan_in*}]
+# Core scan ports, at 40% of the core period
+set scan_in [get_ports [concat scan_en $core_scan_in]]
 set_input_delay {*}$core -max 445 $scan_in
 set_input_delay {*}$core -min 0 $scan_in
-set_output_delay {*}$core -max 445 [get_ports {scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
+set_output_delay {*}$core -max 445 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+
+# APB domain's scan chain, at 40% of the APB period
+set apb_scan_in [get_ports "scan_in\[$apb_scan_bit\]"]
+set apb_scan_out [get_ports "scan_out\[$apb_scan_bit\]"]
+set_input_delay {*}$apb -max 4000 $apb_scan_in
+set_input_delay {*}$apb -min 0 $apb_scan_in
+set_output_delay {*}$apb -max 4000 $apb_scan_out
+set_output_delay {*}$apb -min 0 $apb_scan_out
 
 # APB
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

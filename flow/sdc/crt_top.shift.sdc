@@ -27,18 +27,35 @@ if {![info exists ::flow_abstract]} {
 # opcodes are 0 and 1, so their timing models carry no arc to it.
 set_case_analysis 0 [get_pins {u_slice*/fab_req_op[1]}]
 
+# Scan ports, whose last bit carries the APB domain's chain
+set apb_scan_bit 77
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < $apb_scan_bit} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # Core ports at 40% of the shift period
-set core_in [get_ports {scan_en scan_in* rp*_valid rp*_hdr* rp*_data* rp*_be* fab*_req_crd fab*_dat_crd fab*_srsp_crd fab*_snp_valid fab*_snp_tag* fab*_snp_line* fab*_cmp_valid* fab*_cmp_tag*}]
+set core_in [get_ports [concat scan_en $core_scan_in {rp*_valid rp*_hdr* rp*_data* rp*_be* fab*_req_crd fab*_dat_crd fab*_srsp_crd fab*_snp_valid fab*_snp_tag* fab*_snp_line* fab*_cmp_valid* fab*_cmp_tag*}]]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
-set core_out [get_ports {scan_out* rp*_ready* fab*_req_valid fab*_req_op* fab*_req_tag* fab*_req_line* fab*_req_port* fab*_req_payload* fab*_req_be* fab*_dat_valid fab*_dat_kind* fab*_dat_tag* fab*_dat_line* fab*_dat_data* fab*_dat_be* fab*_snp_crd fab*_srsp_valid fab*_srsp_tag* fab*_srsp_rsp fab*_srsp_wb_count* fab*_cmp_crd* fab*_lnk_up}]
+set core_out [get_ports [concat $core_scan_out {rp*_ready* fab*_req_valid fab*_req_op* fab*_req_tag* fab*_req_line* fab*_req_port* fab*_req_payload* fab*_req_be* fab*_dat_valid fab*_dat_kind* fab*_dat_tag* fab*_dat_line* fab*_dat_data* fab*_dat_be* fab*_snp_crd fab*_srsp_valid fab*_srsp_tag* fab*_srsp_rsp fab*_srsp_wb_count* fab*_cmp_crd* fab*_lnk_up}]]
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
+
+# APB domain's scan chain, at 40% of the APB period
+set apb_scan_in [get_ports "scan_in\[$apb_scan_bit\]"]
+set apb_scan_out [get_ports "scan_out\[$apb_scan_bit\]"]
+set_input_delay {*}$apb -max 4000 $apb_scan_in
+set_input_delay {*}$apb -min 0 $apb_scan_in
+set_output_delay {*}$apb -max 4000 $apb_scan_out
+set_output_delay {*}$apb -min 0 $apb_scan_out
 
 # APB
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

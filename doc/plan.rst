@@ -110,6 +110,44 @@ writeback-done each come back within 10 cycles, which is the latency that the
 stated throughput assumes. ``TRACKER_ENTRIES`` may be set from 32 to 48. It is
 chosen at the first synthesis against the planned size and this loop.
 
+Size at synthesis
+~~~~~~~~~~~~~~~~~
+
+The slice was synthesized at three settings of ``TRACKER_ENTRIES`` with the
+same recipe (Yosys, ASAP7 SS RVT library, assertions removed), on the slice RTL
+of commit ffab61e.
+
+================== ============ ============================================
+``TRACKER_ENTRIES`` Slice cells  Design in all (four slices, ordering, top)
+================== ============ ============================================
+32                 27,515       about 140,000
+40                 32,243       about 159,000
+48                 36,898       about 177,000
+================== ============ ============================================
+
+Thirty-two comes nearest the planned 115,000 cells, but it leaves 28
+unreserved entries against a credit loop of about 34 to 40 cycles, so a slice
+could not take one write a cycle at the stated fabric latencies and the
+throughput target would be missed. ``TRACKER_ENTRIES`` therefore stays at 40.
+After the slice's storage and selects were reworked, the flow's synthesis of
+runs slice-3, order-2 and top-2 gave these logic cells (buffers and ties
+aside).
+
+=================== ========== ========= =============
+Level               Planned    Built     Flip-flops
+=================== ========== ========= =============
+``crt_slice``       20,000     26,697    6,238
+``crt_order``       18,000     6,335     778
+``crt_top``         17,000     23,408    10,066
+Design in all       115,000    136,500
+=================== ========== ========= =============
+
+The slice and top are over their estimates and the ordering partition is well
+under. Most of the slice is storage that the function needs (entry lines,
+the three 576-bit data stages, wait masks and links) and its two comparator
+banks. The top is mostly the root-port buffers and output registers (about
+10,000 flip-flops) and the crossbar multiplexers.
+
 Read slots
 ~~~~~~~~~~
 

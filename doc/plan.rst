@@ -15,13 +15,13 @@ were derived, the clocking and the floorplan.
 Levels
 ------
 
-=================== ============ ===================== ========== ===========================
-Level               Module       Instances             Cells      SRAMs
-=================== ============ ===================== ========== ===========================
-Top                 ``crt_top``  1                     17,000     none of its own
-Slice partition     ``crt_slice`` 4 (``u_slice0`` to 3) 20,000     10 ``fakeregfile_64x64``
-Ordering partition  ``crt_order`` 1 (``u_order``)       18,000     4 ``fakeregfile_128x64``
-=================== ============ ===================== ========== ===========================
+================== ============= ===================== ====== ========================
+Level              Module        Instances             Cells  SRAMs
+================== ============= ===================== ====== ========================
+Top                ``crt_top``   1                     17,000 none of its own
+Slice partition    ``crt_slice`` 4 (``u_slice0`` to 3) 20,000 10 ``fakeregfile_64x64``
+Ordering partition ``crt_order`` 1 (``u_order``)       18,000 4 ``fakeregfile_128x64``
+================== ============= ===================== ====== ========================
 
 The cell figures are the planned sizes. Both partitions are hardened once and
 placed as abstracts at the top, so the four slices share one layout and learn
@@ -117,13 +117,13 @@ The slice was synthesized at three settings of ``TRACKER_ENTRIES`` with the
 same recipe (Yosys, ASAP7 SS RVT library, assertions removed), on the slice RTL
 of commit ffab61e.
 
-================== ============ ============================================
-``TRACKER_ENTRIES`` Slice cells  Design in all (four slices, ordering, top)
-================== ============ ============================================
-32                 27,515       about 140,000
-40                 32,243       about 159,000
-48                 36,898       about 177,000
-================== ============ ============================================
+=================== =========== ==========================================
+``TRACKER_ENTRIES`` Slice cells Design in all (four slices, ordering, top)
+=================== =========== ==========================================
+32                  27,515      about 140,000
+40                  32,243      about 159,000
+48                  36,898      about 177,000
+=================== =========== ==========================================
 
 Thirty-two comes nearest the planned 115,000 cells, but it leaves 28
 unreserved entries against a credit loop of about 34 to 40 cycles, so a slice

@@ -6,25 +6,19 @@ One row for each flow run that decided something. Slack is at the slow corner
 hold, with ideal clocks before the clock tree. Overflow and DRC count stay
 empty until a run reaches global and detailed routing.
 
-======== =========== ============ ========= ========= ======== ======== ====== ======= ===================
-Run      Level       RTL commit   Stage     WNS (ps)  TNS (ns) Hold     Over-  DRC     Cell area (um2)
-                                                                (ps)     flow
-======== =========== ============ ========= ========= ======== ======== ====== ======= ===================
-slice-1  crt_slice   ffab61e      placed    -375.9    -125.9   -9.0     not run not run 6,332
-slice-2  crt_slice   f57e6ad      placed    +3.8      0.0      -10.7    not run not run 4,783
-order-2  crt_order   2c5c7df      placed    +4.4      0.0      -14.8    not run not run 896
-top-1    crt_top     f57e6ad      placed    +2.7      0.0      -6.5     not run not run 6,677
-slice-3  crt_slice   9dfacba      placed    +4.9      0.0      -10.7    not run not run 4,827
-top-2    crt_top     9dfacba      placed    +1.4      0.0      -6.4     not run not run 6,690
-======== =========== ============ ========= ========= ======== ======== ====== ======= ===================
+======= ========= ========== ====== ======== ======== ========= ======== ======= ===============
+Run     Level     RTL commit Stage  WNS (ps) TNS (ns) Hold (ps) Overflow DRC     Cell area (um2)
+======= ========= ========== ====== ======== ======== ========= ======== ======= ===============
+slice-1 crt_slice ffab61e    placed -375.9   -125.9   -9.0      not run  not run 6,332
+slice-2 crt_slice f57e6ad    placed +3.8     0.0      -10.7     not run  not run 4,783
+order-2 crt_order 2c5c7df    placed +4.4     0.0      -14.8     not run  not run 896
+top-1   crt_top   f57e6ad    placed +2.7     0.0      -6.5      not run  not run 6,677
+slice-3 crt_slice 9dfacba    placed +4.9     0.0      -10.7     not run  not run 4,827
+top-2   crt_top   9dfacba    placed +1.4     0.0      -6.4      not run  not run 6,690
+======= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
 -------
 
-.. toctree::
-
-   slice-1
-   slice-2
-   order-2
-   top-1
-   slice-3-top-2
+Each run has a record of the same name in this folder: slice-1, slice-2,
+order-2, top-1, and slice-3 with top-2 together.

@@ -334,7 +334,7 @@ Level         Setup WNS    TNS       Hold WNS     Shift setup    SLVT
 ============= ============ ========= ============ ============== ======
 ``crt_slice`` +4.9 ps      0         -10.7 ps     +4,764 ps      0.5%
 ``crt_order`` +18.7 ps     0         -15.8 ps     +5,527 ps      0.0%
-``crt_top``   +6.0 ps      0         -6.5 ps      +947 ps        0.3%
+``crt_top``   +1.4 ps      0         -6.4 ps      +949 ps        0.3%
 ============= ============ ========= ============ ============== ======
 
 The top is timed with the partitions' timing models, which were written from their

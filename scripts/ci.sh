@@ -39,8 +39,9 @@ for level in crt_slice crt_order crt_top; do
   run_step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/signoff-$level"
 done
 
-# Slice flow through global placement
+# Slice flow through global placement, then legal placement for the floorplan check
 run_step flow-slice make flow-ci
+run_step place-slice make flow-crt_slice-place flow-early-inputs
 
 # Constraints and taps before routing, on each level's most advanced database
 for level in crt_slice crt_order crt_top; do

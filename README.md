@@ -95,5 +95,7 @@ whose inputs' content has not changed.
 
 The test command is `make test`. It runs `signoff run --only
 lock,design,bench,mutants` at every level, the slice flow through global
-placement and scan stitching, `signoff run --early` at every level on its most
-advanced database, and the floorplan and scan check `scripts/check_floorplan.py`.
+placement, scan stitching and detailed placement, `signoff run --early` at
+every level on its most advanced database (the placed slice, the other levels'
+synthesized netlists), and the floorplan and scan check
+`scripts/check_floorplan.py` on the placed slice. It takes about 21 minutes.

@@ -1,4 +1,4 @@
-# Macro and pin helpers shared by the levels
+# Macro and pin procedures of every level
 
 # Return the instances of a master whose names match a pattern, in index order
 proc find_macros {master pattern} {

@@ -98,7 +98,7 @@ module crt_slice
   localparam int COUNT_BITS = 5;
   localparam int CREDIT_BITS = 8;
 
-  // Entry index helpers
+  // Entry index functions
   function automatic logic [ENTRIES-1:0] lowest_entry(input logic [ENTRIES-1:0] vector);
     logic [ENTRIES-1:0] below;
     below = vector << 1;

@@ -212,16 +212,22 @@ regs          ``+test=regs``               Every register, reserved bits, unmapp
                                            addresses, port enable, merge enable, clock
                                            gates held open, dropped completions. Each
                                            ``CTRL`` write is read back, with
-                                           ``gate_enable`` written 0 and then 1.
+                                           ``gate_enable`` written 0 and then 1. Then
+                                           65,600 dropped completions (one a cycle on
+                                           lane 1 of every slice), after which ``ERRORS``
+                                           must read 0xFFFF and clear to 0.
 review3       ``+test=review3``            Four ports writing to one slice, which must       DR-1, DR-2, DR-6
                                            take 12 to 18 of each port's first 60 writes
                                            (round robin). One port filling a slice with
                                            held writes takes exactly 37 entries, and each
                                            other port then gets one on its reservation.
                                            Two ports' interleaved partial writes behind
-                                           an older entry, one writeback each. A partial
-                                           write that must not merge into another port's
-                                           write in the entry that its predecessor freed.
+                                           an older entry, one writeback each. For each
+                                           port, a partial write that must not merge into
+                                           another port's write in the entry that its
+                                           predecessor freed, and two partial writes of
+                                           the port to one held line with a write of each
+                                           other port between them, which must merge.
                                            Writes waiting for the releases of two lines
                                            wake only on their own line's writeback-done.
                                            Each case runs in all four slices.
@@ -239,8 +245,11 @@ first failed check, and a watchdog ends it after 150 us of simulated time.
 Results
 -------
 
-The table gives the last runs on the RTL, built with Verilator 5.046 and run
-with ``+period_ns=1.111``. All twelve runs together took 2.6 seconds.
+The table gives the last runs on the RTL of commit 203a364, built with
+Verilator 5.046 and run with ``+period_ns=1.111`` by the bench check of
+``signoff run signoff/crt_top.toml --only bench,mutants``. All twelve runs
+together took 5.2 seconds, 1.7 of them in regs for its 65,600 dropped
+completions.
 
 ============= ======== ===========================================================
 Run           Result   Figures and notes
@@ -296,11 +305,127 @@ The slice bench has these directed runs besides its random traffic:
   four ports' reservations. It then frees entry 15 alone and sends a write on
   port 0's reservation in the cycle of the writeback-done, so that entry 15
   holds a reserved write whose credit must come back marked with port 0.
+  Next it fills all sixteen read slots with reads of one line whose write
+  holds no grant, and then sends and finishes a write of another line. No
+  read may issue before the held write's writeback-done. Last, it lets 36
+  committed writes queue for the data channel and sends six reads of other
+  lines among them. Each read must issue within eight cycles of reaching the
+  slice, because reads and writebacks take turns on the memory read port
+  when both wait (Terceira-CRT specification, section Slice). The reads
+  issue after six cycles on the current RTL.
 
 The ordering bench adds to ``offsets`` a ready report that reaches an idle
 partition before its slot arrives (the slot must pass within three cycles of
 its arrival), and an entry reused right after its permit whose new ready report
 comes 20 cycles later (no permit before it).
+
+Coverage
+--------
+
+The sign-off coverage check merges the line and branch coverage of all runs
+of a level's bench, and the specification requires 90% of each at every level.
+You run it one level at a time, each with its own output folder:
+
+.. code-block:: sh
+
+   signoff run signoff/crt_slice.toml --only coverage --out build/signoff/cov_slice
+   signoff run signoff/crt_order.toml --only coverage --out build/signoff/cov_order
+   signoff run signoff/crt_top.toml --only coverage --out build/signoff/cov_top
+
+``coverage/uncovered.txt`` in the output folder lists what no run reached.
+The figures below come from these three commands on the RTL of commit
+203a364 and the benches described in this chapter. No ``[[coverage.exclude]]``
+entry is used.
+
+=============== =================== =================== ==========================================
+Level           Lines               Branches            Not reached
+=============== =================== =================== ==========================================
+``crt_slice``   100% (427 of 427)   100% (156 of 156)   nothing
+``crt_order``   100% (89 of 89)     100% (30 of 30)     nothing
+``crt_top``     100% (705 of 705)   99.6% (245 of 246)  the ``'0`` arm of ``snoop_wait_vec`` in
+                                                        ``crt_slice``
+=============== =================== =================== ==========================================
+
+The top-level figures count the slice's code once for its four instances. The
+arm that the top runs miss is taken when snoop cycle 3 meets the grant or the
+releasing writeback-done of the line's leader, and the slice bench reaches it.
+Before the saturation case was added to regs, the top reached 703 of 705
+lines and 244 of 246 branches, and missed the saturating branch of the
+``ERRORS`` counter.
+
+Mutant results
+--------------
+
+The mutant check was run again on the two levels whose benches changed:
+
+.. code-block:: sh
+
+   signoff run signoff/crt_slice.toml --only bench,mutants --out build/signoff/mut_slice
+   signoff run signoff/crt_top.toml --only bench,mutants --out build/signoff/mut_top
+
+Every bench run passed in both, and both levels pass the bars (26 of 30 drawn
+mutants and 14 of 20 in control logic). The ordering bench did not change and
+was not run again.
+
+=============== ==================== ==================== ================================================
+Level           All drawn            Control logic        Survivors
+=============== ==================== ==================== ================================================
+``crt_slice``   28 of 30 caught      18 of 20 caught      ``link_data`` bit 4, the ``slot_wait`` condition
+                                                          of slot 15, ``root_enable``, a data memory
+                                                          ``write_enable``
+``crt_top``     29 of 30 caught, one 18 of 20 caught, two ``u_slice3`` data memory ``write_enable``,
+                more proved          more proved          ``REQS1`` bit 29, ``u_order.root_enable``
+                equivalent           equivalent
+=============== ==================== ==================== ================================================
+
+The run at commit 9dfacba had left four survivors without a test. They are
+answered as follows.
+
+======================================= ==================================================================
+Mutant                                  Effect and answer
+======================================= ==================================================================
+slice ``~read_port`` inverted in the    ``read_port`` never rises, so a read that can issue waits until
+update of ``read_port``                 the writeback queue is empty instead of taking every other turn
+                                        on the memory read port. In reservations the six reads among 36
+                                        queued writebacks then issue 19 to 34 cycles after reaching the
+                                        slice, against the limit of eight. Caught.
+slice ``s2_valid && !s2_write`` stuck   The drawn mutant sits in the copy of slot 15 and cannot be seen
+at 1 in ``slot_wait``                   at the ports, as the table of mutants left alive explains. The
+                                        same fault in slot 0 can be seen with all sixteen slots full,
+                                        and reservations now covers that case.
+top ``u_slice0`` ``last_valid``         The condition is inverted for port 3, so ``last_valid[3]`` stays
+condition inverted                      set after the entry of port 3's newest write is freed. A partial
+                                        write of port 3 then merges into another port's write that
+                                        reuses the entry. The reused-entry case of review3 now runs for
+                                        every port and fails at cycle 4292 with a writeback that matches
+                                        the next write of no port. Caught.
+top ``u_slice2`` ``s2_port == p``       The compare is stuck for port 0, so every write to slice 2
+stuck at 1 in ``last_entry``            overwrites port 0's newest-write record. Two partial writes of
+                                        port 0 to one line with two other ports' writes between them
+                                        then stay apart. The new merge case of review3 fails with two
+                                        writebacks for the line where one is required. Caught.
+======================================= ==================================================================
+
+Each new check was seen to fail once on a bad design. The mutants above are
+the bad designs for three of them. The other two were run on a copy of the
+RTL outside the repository, edited and built with the sign-off tool's
+Verilator command.
+
+=============================== ================================================ ====================================
+Check                           Bad design                                       Result
+=============================== ================================================ ====================================
+Read turn (reservations)        mutant of ``~read_port``                         six reads issued 19 to 34 cycles
+                                                                                 after reaching the slice
+No read before the write of its ``slot_wait`` loaded in every cycle in which     read of slot 0 issued 71 cycles
+line is freed, all slots full   ``s2_slot`` is 0                                 before the writeback-done of the
+(reservations)                                                                   held write
+Reused entry for every port     mutant of ``u_slice0`` ``last_valid``            writeback matches no port's next
+(review3)                                                                        write
+Merge across other ports'       mutant of ``u_slice2`` ``last_entry``            two writebacks where one is required
+writes (review3)
+``ERRORS`` saturation (regs)    saturating branch of the counter removed         ``ERRORS`` reads 0x40 after 65,600
+                                                                                 drops
+=============================== ================================================ ====================================
 
 Mutants left alive
 ------------------
@@ -320,6 +445,13 @@ slice ``|revoke`` stuck at 0 in the gate     Each revoke comes with snoop stages
                                              gate open for the cycles that follow.
 slice data memory ``write_enable`` stuck 1   The write mask is the byte enables, so a write
                                              without enabled bytes in the bank changes no bit.
+slice ``s2_valid && !s2_write`` stuck at 1   ``s2_slot`` is the slot picked for the next read,
+in ``slot_wait`` of slot 15                  which is always free, so it names slot 15 while
+                                             that slot holds a read only in the read's own S2
+                                             cycle, where the condition is true anyway. A free
+                                             slot's mask is never used (``slot_ready`` needs
+                                             ``slot_armed``). Only slot 0 differs, because the
+                                             pick falls back to 0 when every slot is taken.
 order ``|rdy_valid`` stuck at 0 in ``busy``  ``busy`` then rises one cycle later, and the
                                              specification gives no cycle for ``busy``.
 order ``ctrl_gate_enable`` stuck in the gate A gate that closes when idle changes no output.
@@ -469,20 +601,3 @@ A trial ``repair_timing -hold`` on a copy of the placed ordering partition,
 with ideal clocks, inserted 33 ``BUFx2`` hold buffers for 35 endpoints, 0.27%
 of the cell area. The figure only shows the script at work. The flow's own
 hold repair after the clock tree will decide the real value.
-
-Mutants not yet answered
-------------------------
-
-The last ``signoff run --only lock,design,bench,mutants`` at commit 9dfacba
-passed the mutant bars at every level, with these survivors that no test
-catches yet and that the section above does not explain. Each still needs a
-better test.
-
-=========== ===================================================================================
-Level       Survivor
-=========== ===================================================================================
-crt_slice   ``read_port`` inverted (the turn of reads and writebacks on the shared read port)
-crt_slice   ``s2_valid && !s2_write`` stuck at 1 in the read slot's wait mask
-crt_top     ``last_valid`` of slice 0 inverted (the newest write of a port, for merges)
-crt_top     ``s2_port == p`` stuck at 1 in slice 2's ``last_entry``
-=========== ===================================================================================

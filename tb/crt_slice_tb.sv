@@ -171,6 +171,8 @@ module crt_slice_tb;
   int                    req_permit [REQUESTS];
   bit                    req_ready  [REQUESTS];
   int                    req_barrier[REQUESTS];
+  int                    req_issue  [REQUESTS];
+  int                    req_backlog[REQUESTS];
   int                    request_count;
   int                    xb_seq_id;
 
@@ -425,6 +427,8 @@ module crt_slice_tb;
     req_merged[id] = 1'b0;
     req_permit[id] = -1;
     req_barrier[id] = accepted_writes[p];
+    req_issue[id] = -1;
+    req_backlog[id] = 0;
     if (write) begin
       req_seq[id] = next_seq[p];
       order_queue[p].push_back('{seq: next_seq[p], id: id, pass_at: 0});
@@ -877,6 +881,7 @@ module crt_slice_tb;
       if (passed_writes[req_port[open_reads[match]]] < req_barrier[open_reads[match]]) begin
         fail("read issued before its barrier was met");
       end
+      req_issue[open_reads[match]] = cycle;
       open_reads.delete(match);
       if (read_credit_early.size() > 0) begin
         void'(read_credit_early.pop_front());
@@ -1120,6 +1125,7 @@ module crt_slice_tb;
       pipe.push_back(id);
       if (!req_write[id]) begin
         open_reads.push_back(id);
+        req_backlog[id] = commit_queue.size();
       end
     end
 
@@ -2445,11 +2451,117 @@ module crt_slice_tb;
       grant_release.delete();
       drain(2000);
     end
+    test_read_slots();
     set_workload();
     wait_cycles(500);
     drain(2000);
     check_quiet();
   endtask
+
+  // Every read slot waiting on one write, and reads among streaming writebacks
+  task automatic test_read_slots();
+    logic [LINE_BITS-1:0] line;
+    int w;
+    int reads [$];
+    int early;
+    int contended;
+    int worst;
+
+    // Sixteen reads of a line whose write holds no grant
+    line = line_of_slice(9000);
+    touch_line(line);
+    grant_hold = 1'b1;
+    grant_release.delete();
+    w = accept(1'b1, 0, line, FULL);
+    for (int n = 0; n < 300 && own_requests_of[line] == 0; n++) begin
+      wait_cycles(1);
+    end
+    for (int i = 0; i < READ_SLOTS; i++) begin
+      reads.push_back(accept(1'b0, 3, line, {$urandom(), $urandom()}));
+    end
+    foreach (reads[i]) begin
+      wait_sent(reads[i]);
+    end
+
+    // Send a write of another line behind them and let it finish
+    grant_release[line_of_slice(9001)] = 1'b1;
+    void'(accept(1'b1, 1, line_of_slice(9001), FULL));
+    wait_cycles(60);
+    early = 0;
+    foreach (reads[i]) begin
+      early += req_issue[reads[i]] >= 0;
+    end
+    $display("all %0d read slots wait on entry %0d: %0d reads issued before its grant", READ_SLOTS, req_entry[w],
+             early);
+    if (free_reads != 0) begin
+      fail($sformatf("%0d read slots left free with sixteen reads sent", free_reads));
+    end
+    if (early != 0) begin
+      fail($sformatf("%0d reads issued while the write of their line waits for its grant", early));
+    end
+    grant_hold = 1'b0;
+    grant_release.delete();
+    drain(600);
+    foreach (reads[i]) begin
+      if (req_issue[reads[i]] < ent_free[req_entry[w]] + 2) begin
+        fail($sformatf("read %0d issued in cycle %0d, the write of its line was freed in cycle %0d", i,
+                       req_issue[reads[i]], ent_free[req_entry[w]]));
+      end
+    end
+
+    // Reads while 36 committed writes queue for the data channel
+    reads.delete();
+    for (int p = 0; p < 3; p++) begin
+      order_hold[p] = cycle + 100000;
+    end
+    for (int k = 0; k < 36; k++) begin
+      void'(accept(1'b1, k % 3, line_of_slice(9100 + k), FULL));
+    end
+    for (int n = 0; n < 600 && !(pipe.size() == 0 && write_queue[0].size() + write_queue[1].size() +
+                                 write_queue[2].size() == 0 && ready_count() == 36); n++) begin
+      wait_cycles(1);
+    end
+    if (ready_count() != 36) begin
+      fail($sformatf("%0d of 36 held writes ready", ready_count()));
+    end
+    for (int p = 0; p < 3; p++) begin
+      order_hold[p] = 0;
+    end
+    wait_cycles(6);
+    for (int i = 0; i < 6; i++) begin
+      reads.push_back(accept(1'b0, 3, line_of_slice(9200 + i), {$urandom(), $urandom()}));
+      wait_cycles(4);
+    end
+    drain(600);
+    contended = 0;
+    worst = 0;
+    foreach (reads[i]) begin
+      if (req_issue[reads[i]] - req_in[reads[i]] > worst) begin
+        worst = req_issue[reads[i]] - req_in[reads[i]];
+      end
+      if (req_backlog[reads[i]] > 2) begin
+        contended++;
+        if (req_issue[reads[i]] - req_in[reads[i]] > 8) begin
+          fail($sformatf("read %0d issued %0d cycles after it reached the slice, %0d writebacks queued", i,
+                         req_issue[reads[i]] - req_in[reads[i]], req_backlog[reads[i]]));
+        end
+      end
+    end
+    $display("reads among queued writebacks: %0d of %0d met a backlog, slowest %0d cycles", contended,
+             reads.size(), worst);
+    if (contended < 4) begin
+      fail($sformatf("only %0d reads met queued writebacks", contended));
+    end
+  endtask
+
+  function automatic int ready_count();
+    int found;
+    found = 0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      found += ent_live[e] && order_ready[e];
+    end
+    return found;
+  endfunction
 
   // Resets in mid-traffic and after idle, credits and unknown tags
   task automatic test_reset();

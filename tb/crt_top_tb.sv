@@ -396,6 +396,7 @@ module crt_top_tb;
   int latency_jitter = 0;
   int not_held_snoop_percent = 0;
   bit stray_pending [SLICES];
+  int stray_burst [SLICES];
   int stray_lane [SLICES];
   int stray_tag [SLICES];
 
@@ -435,6 +436,7 @@ module crt_top_tb;
     snoop_credits[slice] = 0;
     snoops_open[slice] = 0;
     stray_pending[slice] = 1'b0;
+    stray_burst[slice] = 0;
     for (int lane = 0; lane < 2; lane++) begin
       completion_credits[slice][lane] = 0;
     end
@@ -787,8 +789,13 @@ module crt_top_tb;
     end
 
     // Send a completion for a tag that waits for none
-    if (stray_pending[s] && fab_cmp_valid[s][stray_lane[s]] == 1'b0 && completion_credits[s][stray_lane[s]] > 0) begin
-      stray_pending[s] = 1'b0;
+    if ((stray_pending[s] || stray_burst[s] > 0) && fab_cmp_valid[s][stray_lane[s]] == 1'b0
+        && completion_credits[s][stray_lane[s]] > 0) begin
+      if (stray_pending[s]) begin
+        stray_pending[s] = 1'b0;
+      end else begin
+        stray_burst[s]--;
+      end
       fab_cmp_valid[s][stray_lane[s]] = 1'b1;
       fab_cmp_tag[s][TAG_BITS*stray_lane[s] +: TAG_BITS] = 6'(stray_tag[s]);
       completion_credits[s][stray_lane[s]]--;
@@ -1802,19 +1809,46 @@ module crt_top_tb;
   task automatic case_reused_entry_merge();
     $display("[%0t] case: no merge into another port's write in a reused entry", $realtime);
     for (int s = 0; s < SLICES; s++) begin
-      line_t x = fresh_line(s);
-      void'(push_write(0, x, partial_mask()));
-      drain(2000, "blocker write");
-      hold_line[x] = 1'b1;
-      void'(push_write(1, x, '1));
-      wait_ownership_seen(x, 2, 200);
-      wait_cycles(3);
-      void'(push_write(0, x, partial_mask()));
-      wait_cycles(20);
-      hold_line[x] = 1'b0;
-      drain(2000, "reused entry");
-      if (line_writebacks(x) != 3) begin
-        model.fail($sformatf("slice %0d: line %h saw %0d writebacks for three unmergeable writes", s, x, line_writebacks(x)));
+      for (int p = 0; p < PORTS; p++) begin
+        line_t x = fresh_line(s);
+        void'(push_write(p, x, partial_mask()));
+        drain(2000, "blocker write");
+        hold_line[x] = 1'b1;
+        void'(push_write((p + 1) % PORTS, x, '1));
+        wait_ownership_seen(x, 2, 200);
+        wait_cycles(3);
+        void'(push_write(p, x, partial_mask()));
+        wait_cycles(20);
+        hold_line[x] = 1'b0;
+        drain(2000, "reused entry");
+        if (line_writebacks(x) != 3) begin
+          model.fail($sformatf("slice %0d port %0d: line %h saw %0d writebacks for three unmergeable writes", s, p, x,
+                               line_writebacks(x)));
+        end
+      end
+    end
+  endtask
+
+  // Partial writes of one port merge across other ports' writes to the slice
+  task automatic case_merge_across_ports();
+    $display("[%0t] case: merges with other ports' writes between", $realtime);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        line_t x = fresh_line(s);
+        hold_line[x] = 1'b1;
+        void'(push_write(p, x, partial_mask()));
+        for (int k = 1; k < PORTS; k++) begin
+          void'(push_write((p + k) % PORTS, fresh_line(s), '1));
+        end
+        void'(push_write(p, x, partial_mask()));
+        wait_ownership_seen(x, 1, 200);
+        wait_cycles(20);
+        hold_line[x] = 1'b0;
+        drain(2000, "merge across ports");
+        if (line_writebacks(x) != 1 || model.chain_of_line[x] != 2) begin
+          model.fail($sformatf("slice %0d port %0d: two partial writes to line %h gave %0d writebacks", s, p, x,
+                               line_writebacks(x)));
+        end
       end
     end
   endtask
@@ -2099,6 +2133,34 @@ module crt_top_tb;
       end
     end
     apb_expect(ADDR_ERRORS, 32'h0, "ERRORS with no new drop");
+
+    // Saturate the count with more drops than 16 bits hold
+    $display("[%0t] regs: ERRORS saturates", $realtime);
+    for (int s = 0; s < SLICES; s++) begin
+      stray_lane[s] = 1;
+      stray_tag[s] = 60 + s;
+      stray_burst[s] = 16400;
+    end
+    begin
+      int waited = 0;
+      while ((stray_burst[0] | stray_burst[1] | stray_burst[2] | stray_burst[3]) != 0 && waited < 40000) begin
+        wait_cycles(1);
+        waited++;
+        if (waited % 4000 == 0) begin
+          $display("[%0t] regs: %0d dropped completions to go", $realtime,
+                   stray_burst[0] + stray_burst[1] + stray_burst[2] + stray_burst[3]);
+        end
+      end
+      require(waited < 40000, "65,600 dropped completions sent");
+    end
+    wait_cycles(20);
+    apb_expect(ADDR_ERRORS, 32'hFFFF, "ERRORS after 65,600 dropped completions");
+    apb_read(ADDR_ERRLOG, value);
+    if (value[31] !== 1'b1 || value[2] !== 1'b1 || value[8:3] !== 6'(60 + value[1:0])) begin
+      model.fail($sformatf("ERRLOG reads %h after drops on lane 1 with tags 60 to 63", value));
+    end
+    apb_write(ADDR_ERRORS, 32'h1);
+    apb_expect(ADDR_ERRORS, 32'h0, "ERRORS after clearing a saturated count");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2223,6 +2285,7 @@ module crt_top_tb;
         case_reservations();
         case_interleaved_merges();
         case_reused_entry_merge();
+        case_merge_across_ports();
         case_release_waiters();
       end
       "mixed": test_mixed();

@@ -17,14 +17,19 @@ target, and each stage has a target of its own.
 =========================== ==============================================================
 Target                      What it builds
 =========================== ==============================================================
-``flow-crt_slice``          the slice through placement and its timing report
-``flow-crt_order``          the ordering partition through placement and its report
-``flow-crt_top``            the top through placement, after both partitions' views
+``flow-crt_slice``          the slice to its routed database, GDS and timing report
+``flow-crt_order``          the ordering partition likewise
+``flow-crt_top``            the top to GDS, after both partitions and their views
 ``flow-LEVEL-synth``        one stage: also ``-floorplan``, ``-pdn``, ``-gpl``,
-                            ``-stitch``, ``-place``, ``-report``
+                            ``-stitch``, ``-place``, ``-report``, ``-cts``, ``-grt``,
+                            ``-route``, ``-final``
 ``flow-crt_slice-abstract`` the slice's abstract LEF and its slow, typical and fast
                             timing models (``-abstract`` for ``crt_order`` likewise)
+``flow-LEVEL-run``          a script of your own (``FLOW_SCRIPT=``) in the level's
+                            environment, for a study on a copy of a stage
 ``flow-ci``                 the slice through global placement and scan stitching
+``signoff``                 every level to GDS, then the sign-off command on each level
+                            and the project's own scripts (``scripts/signoff.sh``)
 =========================== ==============================================================
 
 A stage runs again only when the content of one of its inputs has changed: its
@@ -61,9 +66,18 @@ Stage          Script               Output                              Time  Wo
 2.3 power grid ``pdn.tcl``          ``2_3_pdn.odb``                     32 s  taps, end caps, grid
 3.1 placement  ``global_place.tcl`` ``3_1_gpl.odb``                     267 s timing-driven global placement
 3.2 stitching  ``scan_stitch.py``   ``3_2_scan_stitch.odb``             2 s   chains by location
-3.3 repair     ``place.tcl``        ``3_3_place.odb``                   127 s repair_design, detailed placement, repair_timing
+3.3 repair     ``place.tcl``        ``3_3_place.odb``                   127 s port buffers, repair_design, detailed placement,
+                                                                              repair_timing
 3.4 report     ``report.tcl``       ``3_place_timing.txt``              35 s  setup at SS, hold at FF, both modes
-4 views        ``abstract.tcl``     ``LEVEL.lef``, ``LEVEL_CORNER.lib`` 41 s  one session for each corner
+4 clock tree   ``cts.tcl``          ``4_cts.odb``                             clock gates to SLVT, tree, setup and hold repair
+5.1 routing    ``global_route.tcl`` ``5_1_grt.odb``                           global route, repair on its estimates, fill
+5.2 routing    ``detail_route.tcl`` ``5_2_route.odb``                         detailed route, antenna check
+5.3 ECO        ``eco.tcl``          ``5_3_eco.odb``                           repair on extracted parasitics, reroute of the
+                                                                              changed nets
+6.1 final      ``final.tcl``        ``6_final.odb``, ``.def``, ``.v``,        extraction, timing report of both modes
+                                    ``.spef``
+6.2 GDS        ``gds.sh``           ``6_final.gds``                           KLayout merge of the cells' layouts
+7 views        ``abstract.tcl``     ``LEVEL.lef``, ``LEVEL_CORNER.lib`` 41 s  one session for each corner, partitions only
 ============== ==================== =================================== ===== ================================================
 
 Synthesis
@@ -342,6 +356,92 @@ placed databases with ideal clocks, so its figures leave out the paths inside th
 partitions. The chains are 446 flops long in the slice, 195 in the ordering partition
 and at most 589 at the top, with 66 on the APB chain.
 
+Clock tree
+----------
+
+``flow/cts.tcl`` first swaps every ``ICGx1_ASAP7_75t_R`` that the RTL and synthesis
+placed: the root gates become ``ICGx4_ASAP7_75t_SL`` and the other gates
+``ICGx2_ASAP7_75t_SL``. Most clock paths pass two gates, and the RVT cell took 40 to
+80 ps at SS on each. Clock wires are estimated on M5, where the tree is routed,
+instead of with the platform's average resistance. ``clock_tree_synthesis`` then
+builds the tree from SLVT buffers (``BUFx4`` to ``BUFx16f``) with sink clustering
+and level balancing. A clock gate is a sink of the branch above it, and each
+register file hangs behind its own gate.
+
+Once the tree is built, the stage sets ``clock_tree_built`` and reads the SDC
+again, so that the port budgets count from the mean arrival of the built tree.
+It repairs setup at the slow corner and then hold at the fast corner with a
+margin of 10 ps, which leaves room for the 4 to 6 ps by which flat timing reads
+hold inside a block worse than the block alone. Hold buffers are capped at 20% of
+the instances.
+
+The register files are placed on a grid of 48 nm by 2.16 um. The y step is the least
+common multiple of the row height and the M4 pitch, so every 24 nm pin of a
+register file lies on an M4 and an M5 track. Placed on the row grid alone, the pins
+sat a quarter pitch off their tracks and detailed routing stopped with DRT-0255
+(run order-3).
+
+Routing
+-------
+
+``flow/global_route.tcl`` reserves half of M2 and 30% of M3 for pin access and 20%
+of the layers above, runs ``pin_access`` so that the guides reach the pins' access
+points, and routes. It then repairs slew, capacitance, setup and hold on the
+global-route estimates inside an incremental global route. Last, it fills the rows
+with decap and filler cells of all three threshold flavours, because each flavour
+has its own implant layer, which only its own fillers continue. The fillers are
+placed before detailed routing, so the router sees them.
+
+``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations and
+writes its violations to ``5_2_route_drc.rpt``. It also runs ``check_antennas``,
+although the kit's technology file states no antenna rules.
+
+``flow/final.tcl`` writes the database, the DEF and the netlist before extraction,
+which drops the router's patches. It extracts parasitics with the kit's rules
+(one set for both corners) and reports setup at SS and hold at FF in both modes,
+with the SDC read before the SPEF, in ``6_final_timing.txt``. ``flow/gds.sh`` merges
+the kit's cell layouts under the DEF with KLayout, using the DEF-to-GDS script of
+the installed flow. The register files have no layout in the kit and stay empty
+cells. At the top, the partitions' GDS files are merged too.
+
+Timing repair after routing
+---------------------------
+
+The ECO stage (``flow/eco.tcl``) repairs the setup and hold misses that are left on
+the routed database and writes ``5_3_eco.odb``. It times ``5_2_route.odb`` on
+parasitics extracted with the kit's rules and read for both corners after the
+functional constraints, as the final stage does. The fillers are then removed, and
+``repair_timing`` repairs setup at the slow corner with no margin and hold at the
+fast corner with ``FLOW_HOLD_MARGIN_PS``. Detailed placement legalizes only the new
+and resized cells, because every other cell is locked while it runs. The wires of
+each net whose pins changed or moved are destroyed, global routing finishes
+incrementally, and the detailed router connects those nets again before the rows
+are filled with the list of the global route stage. The log gives the slack before
+and after, the cells added and resized, and the number of violations that the
+router left (``5_3_eco_drc.rpt``).
+
+Extraction runs in an OpenROAD session of its own, because it rewrites every wire
+of the database that it reads and drops the router's patches. During the repair,
+the changed nets are estimated on their global routes and every other net keeps
+its extracted parasitics (``est::set_parasitics_src``, an internal command of the
+installed OpenROAD). You can run the stage on a copy by setting ``FLOW_ECO_INPUT``
+and ``FLOW_ECO_OUTPUT``. On a copy of the ordering partition's routed database with
+4 threads, it took setup from -3.1 ps to +1.1 ps and hold from +8.8 ps to +10.0 ps
+in 150 s, with five hold buffers and two resized cells, and the router left no
+violation. The changed nets can route slower than their global-route estimate
+(3.6 ps on an earlier copy), so one round does not always close setup.
+
+Partition views
+---------------
+
+Each partition's abstract LEF and timing models are written from its routed
+database with the extracted parasitics, one OpenROAD session for each corner, so
+that each model gets its own corner's delays. The SDC is read without the
+clock port's driving cell, which the model would otherwise count into every arc.
+The models carry the partition's clock insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk``, which the top's clock tree builder reads
+to balance the top's own registers against the partitions' registers.
+
 Checking the floorplan
 ----------------------
 
@@ -357,3 +457,171 @@ and no pin lies above it, and that every chain runs from its ``scan_in`` to its
 each check and exits with 1 when one fails or when a file it needs is missing.
 
 All three levels pass it with the current RTL.
+
+Flat timing, clock report and idle power
+----------------------------------------
+
+The sign-off command times the top with the partitions' timing models, so it
+leaves out the paths inside the partitions, and its clock figures count the
+top's own registers only. Three scripts look at the assembled design flat, from
+the results of whole ``signoff`` runs of the three levels: each level's final
+netlist (``build/signoff/LEVEL/layout/final.v``) and its extracted parasitics
+(``build/signoff/LEVEL/parasitics/CORNER.spef``, with ``CORNER`` one of ``SS``,
+``TT`` and ``FF``). Run them from the project root once all three runs have
+finished.
+
+=================================== ============================================= ===========================
+Command                             What it checks                                Reports
+=================================== ============================================= ===========================
+``python3 scripts/flat_timing.py``  setup and hold in ``func`` and ``shift`` at   ``build/flat_timing/``
+                                    SS and FF, with the paths across each
+                                    partition boundary
+``python3 scripts/clock_report.py`` insertion delay and skew of ``clk`` at every  ``build/clock_report/``
+                                    flip-flop and register file clock pin, at
+                                    SS, TT and FF
+``python3 scripts/power_ratio.py``  standard-cell idle power over the sustained   ``build/power_ratio/``
+                                    workload's, at TT
+=================================== ============================================= ===========================
+
+``--root DIR`` takes the results from another folder laid out like
+``build/signoff``, and ``--netlist LEVEL=FILE`` and ``--spef LEVEL=FILE`` name
+single files (``{corner}`` in a SPEF name stands for the corner). Each script
+prints its progress, ends with a ``PASS`` or ``FAIL`` line and exits with 1 on a
+fail. A missing file, a message from any reader that is not listed below, a
+crash or a time-out is a fail.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` is one OpenSTA session for one corner and mode.
+``flat_timing.py`` runs the four sessions, at most four at a time on one thread
+each, and gathers their summaries in ``build/flat_timing/summary.txt``. You can
+run a single session with ``sta`` and the variables ``FLAT_CORNER``,
+``FLAT_MODE``, ``FLAT_ROOT`` or ``FLAT_NETLIST_LEVEL`` and ``FLAT_SPEF_LEVEL``:
+
+.. code-block:: sh
+
+   FLAT_CORNER=FF FLAT_MODE=shift sta -no_init -exit scripts/flat_timing.tcl
+
+A session reads the kit's cell Liberty of its corner and the register files'
+typical views, the three netlists, and links ``crt_top``. It reads the top's SPEF,
+then the slice SPEF at each of ``u_slice0`` to ``u_slice3`` and the ordering SPEF
+at ``u_order`` with ``read_spef -path``. The top's SDC of the mode follows, with
+the clocks propagated, and the register files get the 10% derate of the
+partitions' SDC. The SPEF files are read a second time after the SDC, because
+OpenSTA times a load that is set after the parasitics wrongly until they are read
+again. The kit's clock gate carries a condition on its falling arc that
+``scan_en`` holds true in ``shift`` mode, and OpenSTA then drops the gate's rising
+arc, which leaves every register behind a gate untimed. The session therefore
+reads its sequential cells from a copy without that condition.
+
+Two kinds of reader message are expected and counted: the arcs between the two
+outputs of the kit's full adders, which every reader drops, and the black boxes
+for taps, fill and decap cells, which have no timing view. A loaded net without
+parasitics fails the session. Drivers without a load, such as the unused APB data
+bits, are counted and left out.
+
+The session fails on negative setup or hold slack anywhere in the design. The
+paths across a partition boundary are reported apart. A path that ends inside a
+partition passes a load inside it on a net driven from outside, and one that
+starts inside passes a load outside it on a net driven from inside, so the worst
+slack at those loads is the exact worst slack across each side. Loads on the
+clock network are left out. ``check_setup`` is written out but not judged, because
+the sign-off command judges the constraints.
+
+================================ ==================================================
+File in ``MODE/CORNER/``         Contents
+================================ ==================================================
+``summary.tsv``                  worst slack, total negative slack and violating
+                                 endpoints of the design, and the worst slack
+                                 across the inputs and outputs of each instance
+``setup.txt``, ``hold.txt``      the worst paths of each path group
+``boundary_setup.txt``,          the worst paths that end inside (inputs) or start
+``boundary_hold.txt``            inside (outputs) each partition instance
+``check_setup.txt``              ``check_setup -verbose``
+``sta.log``                      the session's log
+================================ ==================================================
+
+Clock report
+~~~~~~~~~~~~
+
+``clock_report.py`` runs ``flat_timing.tcl`` in ``func`` mode once for each corner
+to write the arrival of the rising edge of ``clk`` at every register clock pin
+and at the ``rclk`` and ``wclk`` pins of every register file. It groups them by
+instance (``top``, ``u_slice0`` to ``u_slice3``, ``u_order``), flip-flops apart from
+register files, and gives the largest, smallest and mean insertion delay of each
+group at each corner. The insertion delay is the late arrival with the SDC's
+derates, counted from the ``clk`` port, so the port's driving cell is taken off.
+The skew is the largest less the smallest insertion delay over every flip-flop
+and register file of the hierarchy. The script fails when the insertion delay is
+over 595 ps or the skew over 100 ps at any corner, the specification's limits,
+or when a sink has no clock arrival. Lockup latches, clock gates and the
+``pclk`` registers are counted but not judged.
+
+Idle and workload power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``power_ratio.py`` measures the standard-cell power of the top bench's ``idle``
+and ``workload`` runs on the final netlists. It first runs both on the RTL with
+Verilator to find their windows, the bench's figures ``idle_start_ns`` to
+``idle_end_ns`` (2,500 cycles with the clocks running and no traffic) and
+``workload_start_ns`` to ``workload_end_ns`` (the sustained rate of four slices).
+It then builds the bench on the three netlists and runs both again. The logic
+cells, clock gates and lockup latches use the kit's RVT models, with stand-ins
+that wrap them for the LVT and SLVT cells. The flip-flops use short behavioural
+models that start at 0 as the RTL's registers do, because the kit's models start
+with every flop set. The register files use the models of ``tb/models``. Each run
+writes a SAIF file of its window alone, and it must end with ``BENCH PASS`` and
+repeat the RTL's window to the picosecond. Verilator's SAIF writer counts the time
+before the window as low time, and the script takes that time off again.
+
+An OpenSTA session at TT then reads the netlists, the TT parasitics and the
+functional SDC as the timing sessions do, and reads the activity with
+``read_saif``. The activity must cover at least 95% of the pins, the share that
+the sign-off command's power check asks of its own workload, and OpenSTA
+propagates the rest. The standard-cell power is the design's total less that of
+the register file instances. The script fails when the idle figure is over 15%
+of the workload's.
+
+The figure leaves out glitches, since the netlists run without delays, and the
+register files, whose typical views carry only the energy of their pins. It is
+taken at TT alone, the corner of the sign-off command's power check.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each script was run once on a bad input, with these results:
+
+================================== ============================================== ===========================
+Script                             Bad input                                      Result
+================================== ============================================== ===========================
+``flat_timing.tcl``                ``FLAT_SPEF_crt_order`` pointing at a copy of  ``1 loaded nets have no
+                                   the ordering SPEF with its first ``*D_NET``    parasitics``, ``FAIL``,
+                                   block deleted                                  exit 1
+``flat_timing.tcl``                the ordering SPEF replaced by a new            ``Warning 1651 ... hold1358
+                                   extraction while the session ran               not connected to net``,
+                                                                                  ``FAIL``, exit 1
+``clock_report.py``                the fixture below, whose clock nets have no    insertion delay and skew
+                                   tree                                           over the limits, ``FAIL``
+``power_ratio.py``                 SAIF files whose cell names the trace left     activity of 33% of the
+                                   out                                            pins, ``FAIL``
+================================== ============================================== ===========================
+
+To repeat the first, delete one ``*D_NET`` to ``*END`` block from a copy of
+``build/signoff/crt_order/parasitics/SS.spef`` and pass it with
+``python3 scripts/flat_timing.py --spef crt_order=COPY``.
+
+Runs
+~~~~
+
+The routed levels were not ready when the scripts were written, so they have only
+been run on a fixture in ``build/scratch_flat``: the placed slice and the ordering
+partition after its clock tree, each written out with ``write_verilog`` and
+parasitics estimated from placement, and a synthesized top placed roughly by
+script, joined later by the ordering partition's results of a whole ``signoff``
+run. The top's and the slice's clock nets have no tree there, so the fixture's
+slack, insertion delay and power figures are meaningless and are not given here.
+On it, a functional session takes about 10 minutes and a shift session about 2
+(one thread each), a clock session about 4, and ``power_ratio.py`` about 15
+minutes, most of them to build the netlist bench. No figure of the routed design
+has been measured by these scripts yet.

@@ -1,4 +1,4 @@
-# Abstract and timing model of a placed partition, one corner a session
+# Abstract and timing model of a routed partition, one corner a session
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)/$level
@@ -10,13 +10,14 @@ set_thread_count $::env(FLOW_THREADS)
 foreach lib [concat $::env(FLOW_LIBS_$letters) $::env(FLOW_MACRO_LIBS_SS)] {
   read_liberty $lib
 }
-read_db $build/3_3_place.odb
-source $platform/setRC.tcl
+read_db $build/6_final.odb
 
 # Read the constraints, which then drive every input but the clock
 set ::flow_abstract 1
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/6_final.spef
 
 # Write the views
 if {$corner eq "slow"} {

@@ -35,6 +35,14 @@ export FLOW_PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* 
 export FLOW_SEQ_LIB := $(FLOW_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 export FLOW_ABC_LIBS := $(filter %_RVT_SS_nldm_211120.lib %_RVT_SS_nldm_220122.lib %_LVT_SS_nldm_211120.lib %_LVT_SS_nldm_220122.lib,$(FLOW_LIBS_SS))
 export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*
+
+# Clock tree, hold and fill settings
+export FLOW_CTS_ROOT_BUF := BUFx16f_ASAP7_75t_SL
+export FLOW_CTS_BUFS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export FLOW_CTS_ROOT_GATE := ICGx4_ASAP7_75t_SL
+export FLOW_CTS_GATE := ICGx2_ASAP7_75t_SL
+export FLOW_HOLD_MARGIN_PS := 10
+export FLOW_FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 FLOW_COMMON_RTL := rtl/common/crt_pkg.sv $(filter-out rtl/common/crt_pkg.sv,$(wildcard rtl/common/*.sv))
 
 # Levels
@@ -53,6 +61,7 @@ FLOW_MACROS_crt_order := fakeregfile_128x64
 FLOW_LEFS_crt_top := $(FLOW_BUILD)/crt_slice/crt_slice.lef $(FLOW_BUILD)/crt_order/crt_order.lef
 flow_corner_libs_crt_top = $(FLOW_BUILD)/crt_slice/crt_slice_$(1).lib $(FLOW_BUILD)/crt_order/crt_order_$(1).lib
 FLOW_VIEWS_crt_top := $(FLOW_LEFS_crt_top) $(call flow_corner_libs_crt_top,slow) $(call flow_corner_libs_crt_top,fast)
+FLOW_GDS_crt_top := $(FLOW_BUILD)/crt_slice/6_final.gds $(FLOW_BUILD)/crt_order/6_final.gds
 
 # Stage targets of one level
 define flow_level
@@ -65,9 +74,11 @@ $(1)_ENV := FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_RTL="$(FLOW_RTL_$(1
   FLOW_MACRO_LIBS_FF="$(foreach m,$(FLOW_MACROS_$(1)),$(FLOW_NLDM)/$(m).lib) $(call flow_corner_libs_$(1),fast)" \
   FLOW_PDN_GRID=$(FLOW_PDN_$(1)) FLOW_TOP_LAYER=$(FLOW_TOP_LAYER_$(1)) FLOW_SDC=$(FLOW_DIR)/sdc/$(1).func.sdc FLOW_SHIFT_SDC=$(FLOW_DIR)/sdc/$(1).shift.sdc
 $(1)_ENV_NAMES := FLOW_TOP_LAYER FLOW_LEVEL FLOW_RTL FLOW_BLACKBOXES FLOW_MACRO_LEFS FLOW_MACRO_LIBS_SS FLOW_MACRO_LIBS_FF FLOW_PERIOD_PS FLOW_GATE_MIN FLOW_CORE_MARGIN FLOW_DONT_USE FLOW_MACRO_HALO_X FLOW_MACRO_HALO_Y FLOW_PLACE_DENSITY FLOW_PLACE_DONT_USE
+$(1)_BACK_NAMES := $$($(1)_ENV_NAMES) FLOW_CTS_ROOT_BUF FLOW_CTS_BUFS FLOW_CTS_ROOT_GATE FLOW_CTS_GATE FLOW_HOLD_MARGIN_PS FLOW_FILL_CELLS
 $(1)_SETUP := $(FLOW_DIR)/setup.tcl $(FLOW_LIB_FILES) $(FLOW_VIEWS_$(1))
 
-.PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-pdn flow-$(1)-gpl flow-$(1)-stitch flow-$(1)-place flow-$(1)-report flow-$(1)
+.PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-pdn flow-$(1)-gpl flow-$(1)-stitch flow-$(1)-place flow-$(1)-report
+.PHONY: flow-$(1)-cts flow-$(1)-grt flow-$(1)-route flow-$(1)-eco flow-$(1)-final flow-$(1)
 
 flow-$(1)-synth: $(FLOW_LIB_FILES)
 	@mkdir -p $$($(1)_DIR)
@@ -108,7 +119,40 @@ flow-$(1)-report: flow-$(1)-place
 	  --inputs $(FLOW_DIR)/report.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $(FLOW_DIR)/sdc/$(1).shift.sdc $$($(1)_SETUP) \
 	  --after $$($(1)_STAMPS)/3_3_place.sha --env $$($(1)_ENV_NAMES) -- $(OPENROAD) $(FLOW_DIR)/report.tcl
 
-flow-$(1): flow-$(1)-report
+flow-$(1)-cts: flow-$(1)-place
+	$$($(1)_ENV) $(FLOW_STAGE) --name 4_cts --dir $$($(1)_DIR) --outputs 4_cts.odb \
+	  --inputs $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/3_3_place.sha --env $$($(1)_BACK_NAMES) -- $(OPENROAD) $(FLOW_DIR)/cts.tcl
+
+flow-$(1)-grt: flow-$(1)-cts
+	$$($(1)_ENV) $(FLOW_STAGE) --name 5_1_grt --dir $$($(1)_DIR) --outputs 5_1_grt.odb \
+	  --inputs $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/4_cts.sha --env $$($(1)_BACK_NAMES) -- $(OPENROAD) $(FLOW_DIR)/global_route.tcl
+
+flow-$(1)-route: flow-$(1)-grt
+	$$($(1)_ENV) $(FLOW_STAGE) --name 5_2_route --dir $$($(1)_DIR) --outputs 5_2_route.odb \
+	  --inputs $(FLOW_DIR)/detail_route.tcl $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/5_1_grt.sha --env $$($(1)_BACK_NAMES) -- $(OPENROAD) $(FLOW_DIR)/detail_route.tcl
+
+flow-$(1)-eco: flow-$(1)-route
+	$$($(1)_ENV) $(FLOW_STAGE) --name 5_3_eco --dir $$($(1)_DIR) --outputs 5_3_eco.odb \
+	  --inputs $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/5_2_route.sha --env $$($(1)_BACK_NAMES) -- $(OPENROAD) $(FLOW_DIR)/eco.tcl
+
+flow-$(1)-final: flow-$(1)-eco
+	$$($(1)_ENV) $(FLOW_STAGE) --name 6_1_final --dir $$($(1)_DIR) --outputs 6_final.odb 6_final.def 6_final.v 6_final.spef \
+	  --inputs $(FLOW_DIR)/final.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $(FLOW_DIR)/sdc/$(1).shift.sdc $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/5_3_eco.sha --env $$($(1)_BACK_NAMES) -- $(OPENROAD) $(FLOW_DIR)/final.tcl
+	$$($(1)_ENV) FLOW_PARTITION_GDS="$(FLOW_GDS_$(1))" $(FLOW_STAGE) --name 6_2_gds --dir $$($(1)_DIR) --outputs 6_final.gds \
+	  --inputs $(FLOW_DIR)/gds.sh $(FLOW_GDS_$(1)) --after $$($(1)_STAMPS)/6_1_final.sha \
+	  -- sh $(FLOW_DIR)/gds.sh
+
+flow-$(1): flow-$(1)-final
+
+# Run a script of your own in the level's environment, such as a study on a copy of a stage
+.PHONY: flow-$(1)-run
+flow-$(1)-run:
+	$$($(1)_ENV) $(OPENROAD) $$(FLOW_SCRIPT)
 endef
 
 $(foreach level,crt_slice crt_order crt_top,$(eval $(call flow_level,$(level))))
@@ -127,22 +171,23 @@ flow-early-inputs:
 	  echo "flow: early input of $$level: $$(cat $(FLOW_BUILD)/$$level/early_input 2>/dev/null)"; \
 	done
 
-# Abstract and timing models of a placed partition, one session a corner
+# Abstract and timing models of a routed partition, one session a corner
 define flow_abstract
 .PHONY: flow-$(1)-abstract
-flow-$(1)-abstract: flow-$(1)-place
-	$$($(1)_ENV) FLOW_CORNER=slow $(FLOW_STAGE) --name 4_1_abstract_slow --dir $$($(1)_DIR) --outputs $(1).lef $(1)_slow.lib \
-	  --inputs $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/sdc/$(1).func.sdc --after $$($(1)_STAMPS)/3_3_place.sha \
+flow-$(1)-abstract: flow-$(1)-final
+	$$($(1)_ENV) FLOW_CORNER=slow $(FLOW_STAGE) --name 7_1_view_slow --dir $$($(1)_DIR) --outputs $(1).lef $(1)_slow.lib \
+	  --inputs $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/sdc/$(1).func.sdc --after $$($(1)_STAMPS)/6_1_final.sha \
 	  -- $(OPENROAD) $(FLOW_DIR)/abstract.tcl
-	$$($(1)_ENV) FLOW_CORNER=typical $(FLOW_STAGE) --name 4_2_abstract_typical --dir $$($(1)_DIR) --outputs $(1)_typical.lib \
-	  --inputs $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/sdc/$(1).func.sdc --after $$($(1)_STAMPS)/3_3_place.sha \
+	$$($(1)_ENV) FLOW_CORNER=typical $(FLOW_STAGE) --name 7_2_view_typical --dir $$($(1)_DIR) --outputs $(1)_typical.lib \
+	  --inputs $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/sdc/$(1).func.sdc --after $$($(1)_STAMPS)/6_1_final.sha \
 	  -- $(OPENROAD) $(FLOW_DIR)/abstract.tcl
-	$$($(1)_ENV) FLOW_CORNER=fast $(FLOW_STAGE) --name 4_3_abstract_fast --dir $$($(1)_DIR) --outputs $(1)_fast.lib \
-	  --inputs $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/sdc/$(1).func.sdc --after $$($(1)_STAMPS)/3_3_place.sha \
+	$$($(1)_ENV) FLOW_CORNER=fast $(FLOW_STAGE) --name 7_3_view_fast --dir $$($(1)_DIR) --outputs $(1)_fast.lib \
+	  --inputs $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/sdc/$(1).func.sdc --after $$($(1)_STAMPS)/6_1_final.sha \
 	  -- $(OPENROAD) $(FLOW_DIR)/abstract.tcl
 endef
 
 $(foreach level,crt_slice crt_order,$(eval $(call flow_abstract,$(level))))
 
-# The top places the partitions' abstracts
+# The top places the partitions' abstracts, and its GDS holds their layouts
 flow-crt_top-floorplan: flow-crt_slice-abstract flow-crt_order-abstract
+flow-crt_top-final: flow-crt_slice-final flow-crt_order-final

@@ -26,8 +26,10 @@ proc area_after_scan {} {
   return $area
 }
 
-# Place one macro by its lower-left corner in microns, rounded down to a grid
-proc put_macro {name x y orientation {grid_x 0.048} {grid_y 0.27}} {
+# Place one macro by its lower-left corner in microns, rounded down to a grid. The default grid
+# keeps the rows and puts the register files' 24 nm pins on the M4 and M5 tracks: off the M4
+# tracks, some pins had no path in detailed routing (DRT-0255).
+proc put_macro {name x y orientation {grid_x 0.048} {grid_y 2.16}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set inst [[ord::get_db_block] findInst $name]
   set pitch_x [expr {round($grid_x * $dbu)}]

@@ -6,6 +6,11 @@ read_sdc $::env(FLOW_SDC)
 set_dont_use $::env(FLOW_PLACE_DONT_USE)
 estimate_parasitics -placement
 
+# Put a buffer behind every input and ahead of every output, so that each port drives or
+# loads one known cell
+buffer_ports
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout, then buffer long wires
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement

@@ -3,7 +3,8 @@ design = "designs/crt_order.json"
 
 [files]
 synth = "build/flow/crt_order/1_synth.v"
-odb = "build/flow/crt_order/3_3_place.odb"
+odb = "build/flow/crt_order/6_final.odb"
+gds = "build/flow/crt_order/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,11 +47,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin, joins the clock gates' test enables to scan_en and stitches the chains after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock branch to another"
 
 # Activity for power
 [power]

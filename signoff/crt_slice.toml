@@ -3,7 +3,8 @@ design = "designs/crt_slice.json"
 
 [files]
 synth = "build/flow/crt_slice/1_synth.v"
-odb = "build/flow/crt_slice/3_3_place.odb"
+odb = "build/flow/crt_slice/6_final.odb"
+gds = "build/flow/crt_slice/6_final.gds"
 
 [[mode]]
 name = "func"

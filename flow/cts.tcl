@@ -1,0 +1,45 @@
+# Clock tree and repair after it
+source $::env(FLOW_DIR)/setup.tcl
+open_stage $build/3_3_place.odb
+set ::flow_scan_free 1
+read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(FLOW_PLACE_DONT_USE)
+
+# Swap the clock gates for faster SLVT ones. The RTL and synthesis place the kit's ICGx1 (RVT),
+# which takes 40 to 80 ps at SS and sits twice on most clock paths.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  set size [expr {[string match *u_root_gate* [$inst getName]] ? $::env(FLOW_CTS_ROOT_GATE) : $::env(FLOW_CTS_GATE)}]
+  $inst swapMaster [[ord::get_db] findMaster $size]
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# Estimate clock wires on M5, where the tree is routed, instead of the platform's average
+set_wire_rc -clock -layer M5
+
+# Build the tree from SLVT buffers. Clock gates are sinks of the branch above them, and each
+# register file hangs behind its own gate, so it is clocked a gate ahead of the flops.
+clock_tree_synthesis -root_buf $::env(FLOW_CTS_ROOT_BUF) -buf_list $::env(FLOW_CTS_BUFS) \
+  -sink_clustering_enable -balance_levels -apply_ndr none
+repair_clock_nets
+detailed_placement
+
+# Read the constraints again with the tree built, so that the port budgets count from it
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# Repair setup, then hold with a margin for flat timing
+repair_timing -setup -setup_margin 0 -max_passes 200 -repair_tns 100
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $build/4_cts.odb

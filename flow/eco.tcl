@@ -1,0 +1,158 @@
+# Timing repair on the routed database
+source $::env(FLOW_DIR)/setup.tcl
+set input $build/5_2_route.odb
+if {[info exists ::env(FLOW_ECO_INPUT)]} {
+  set input $::env(FLOW_ECO_INPUT)
+}
+set output $build/5_3_eco.odb
+if {[info exists ::env(FLOW_ECO_OUTPUT)]} {
+  set output $::env(FLOW_ECO_OUTPUT)
+}
+set stem [file rootname $output]
+set start [clock seconds]
+
+# Extract a routed database in an OpenROAD session of its own. Extraction rewrites every wire
+# and drops the router's patches, so it must never run on the database that is edited here.
+proc extract_routes {odb spef} {
+  puts "eco: extracting $odb"
+  file delete $spef
+  set commands "
+    source $::env(FLOW_DIR)/setup.tcl
+    read_db $odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file \$platform/rcx_patterns.rules
+    write_spef $spef
+  "
+  exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) /dev/stdin << $commands >@ stdout 2>@ stderr
+}
+
+# Time both corners on extracted parasitics
+proc report_slack {spef label} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set setup [worst_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  puts [format "eco: %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $label \
+    $setup [total_negative_slack -max -corner slow] $hold [total_negative_slack -min -corner fast]]
+  return [list $setup $hold]
+}
+
+# Pins of a net with their cells' masters and places, to find the nets that the repair touched
+proc pin_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend places [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $places]
+}
+
+# Timing before the repair
+extract_routes $input ${stem}_before.spef
+open_stage $input
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(FLOW_PLACE_DONT_USE)
+set before [report_slack ${stem}_before.spef before]
+
+# Remember the cells and nets as routed
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set routed [dict create]
+foreach net [$block getNets] {
+  dict set routed [$net getName] [pin_places $net]
+}
+
+# Free the rows, and reroute with the adjustments of the global route stage
+remove_fillers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$::env(FLOW_TOP_LAYER) 0.2
+global_route -start_incremental
+
+# Estimate only the nets that the repair changes on their global routes. Every other net keeps
+# its extracted parasitics, which estimate_parasitics would replace.
+est::set_parasitics_src global_routing
+
+# Repair setup, then hold
+repair_timing -setup -setup_margin 0 -max_passes 100 -repair_tns 100
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20
+
+# Count the new and resized cells
+set added 0
+set resized 0
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend kept $inst
+  }
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+# Legalize the new and resized cells around the others, which are locked in place
+foreach inst $kept {
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of every net whose pins changed or moved, so that the router connects it
+# again. The repair drops most of them itself, but OpenROAD does not promise it.
+set changed 0
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [pin_places $net]} continue
+  incr changed
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed nets changed, $destroyed of them still had wires"
+global_route -end_incremental -congestion_report_file ${stem}_congestion.rpt
+
+# Route the changes
+detailed_route -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations routing violations left"
+check_antennas -report_file ${stem}_antenna.rpt
+
+# Fill the rows again with every threshold flavour's fillers
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell $::env(FLOW_FILL_CELLS) {
+    lappend fillers [regsub {_R$} $cell _$vt]
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+write_db $output
+
+# Timing after the repair
+extract_routes $output ${stem}.spef
+set after [report_slack ${stem}.spef after]
+puts [format "eco: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d cells added, %d resized, %d routing violations, %d s" \
+  [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1] $added $resized $violations \
+  [expr {[clock seconds] - $start}]]

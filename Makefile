@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LEVELS := crt_slice crt_order crt_top
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: all test ci model bench early signoff clean-signoff
+.PHONY: all test ci model bench early signoff
 
 all: flow-crt_top
 
@@ -26,6 +26,10 @@ bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
 	done
+
+# Every level to GDS, the sign-off command on each and the project's own scripts, outside CI
+signoff:
+	bash scripts/signoff.sh
 
 # Constraint and tap checks before routing
 early:

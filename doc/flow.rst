@@ -551,7 +551,7 @@ and at the ``rclk`` and ``wclk`` pins of every register file. It groups them by
 instance (``top``, ``u_slice0`` to ``u_slice3``, ``u_order``), flip-flops apart from
 register files, and gives the largest, smallest and mean insertion delay of each
 group at each corner. The insertion delay is the late arrival with the SDC's
-derates, counted from the ``clk`` port, so the port's driving cell is taken off.
+derates, counted from the ``clk`` port, which the SDC's driving cell feeds.
 The skew is the largest less the smallest insertion delay over every flip-flop
 and register file of the hierarchy. The script fails when the insertion delay is
 over 595 ps or the skew over 100 ps at any corner, the specification's limits,
@@ -605,6 +605,8 @@ Script                             Bad input                                    
                                    tree                                           over the limits, ``FAIL``
 ``power_ratio.py``                 SAIF files whose cell names the trace left     activity of 33% of the
                                    out                                            pins, ``FAIL``
+``power_ratio.py``                 the fixture below                              negative standard-cell
+                                                                                  power, ``FAIL``
 ================================== ============================================== ===========================
 
 To repeat the first, delete one ``*D_NET`` to ``*END`` block from a copy of
@@ -621,7 +623,12 @@ parasitics estimated from placement, and a synthesized top placed roughly by
 script, joined later by the ordering partition's results of a whole ``signoff``
 run. The top's and the slice's clock nets have no tree there, so the fixture's
 slack, insertion delay and power figures are meaningless and are not given here.
-On it, a functional session takes about 10 minutes and a shift session about 2
-(one thread each), a clock session about 4, and ``power_ratio.py`` about 15
-minutes, most of them to build the netlist bench. No figure of the routed design
+The cells on those nets are driven far outside their Liberty tables, and the
+power comes out negative, which ``power_ratio.py`` refuses to divide. The fixture
+did show the clock gate trap: in a ``shift`` session with the kit's own sequential
+views, 34,921 of the 35,918 ``clk`` register pins had no clock arrival, and with the
+copy every one had.
+On it, a timing session took 4 to 10 minutes on one thread, a clock session about
+4, and ``power_ratio.py`` about 20 minutes, most of them to build the netlist
+bench. No figure of the routed design
 has been measured by these scripts yet.

@@ -32,8 +32,11 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # Repair setup, then hold with a margin for flat timing
-repair_timing -setup -setup_margin 0 -max_passes 200 -repair_tns 100
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20
+repair_timing -setup -setup_margin 0 -max_passes 200 -repair_tns $::env(FLOW_REPAIR_TNS_PCT)
+# Stop hold repair at its buffer cap, which the top's first tree reached (RSZ-0060), and go on
+if {[catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

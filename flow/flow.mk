@@ -42,6 +42,12 @@ export FLOW_CTS_BUFS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_S
 export FLOW_CTS_ROOT_GATE := ICGx4_ASAP7_75t_SL
 export FLOW_CTS_GATE := ICGx2_ASAP7_75t_SL
 export FLOW_HOLD_MARGIN_PS := 10
+
+# Share of the violating endpoints that setup repair works on after the tree. The top's first
+# tree misses by up to 300 ps on thousands of endpoints, where a full repair ran for hours.
+FLOW_REPAIR_TNS_PCT_crt_slice := 100
+FLOW_REPAIR_TNS_PCT_crt_order := 100
+FLOW_REPAIR_TNS_PCT_crt_top := 5
 export FLOW_FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 FLOW_COMMON_RTL := rtl/common/crt_pkg.sv $(filter-out rtl/common/crt_pkg.sv,$(wildcard rtl/common/*.sv))
 
@@ -72,9 +78,9 @@ $(1)_ENV := FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_RTL="$(FLOW_RTL_$(1
   FLOW_MACRO_LIBS="$(FLOW_NLDM)/fakeregfile_64x64.lib $(FLOW_NLDM)/fakeregfile_128x64.lib" \
   FLOW_MACRO_LIBS_SS="$(foreach m,$(FLOW_MACROS_$(1)),$(FLOW_NLDM)/$(m).lib) $(call flow_corner_libs_$(1),slow)" \
   FLOW_MACRO_LIBS_FF="$(foreach m,$(FLOW_MACROS_$(1)),$(FLOW_NLDM)/$(m).lib) $(call flow_corner_libs_$(1),fast)" \
-  FLOW_PDN_GRID=$(FLOW_PDN_$(1)) FLOW_TOP_LAYER=$(FLOW_TOP_LAYER_$(1)) FLOW_SDC=$(FLOW_DIR)/sdc/$(1).func.sdc FLOW_SHIFT_SDC=$(FLOW_DIR)/sdc/$(1).shift.sdc
+  FLOW_REPAIR_TNS_PCT=$(FLOW_REPAIR_TNS_PCT_$(1)) FLOW_PDN_GRID=$(FLOW_PDN_$(1)) FLOW_TOP_LAYER=$(FLOW_TOP_LAYER_$(1)) FLOW_SDC=$(FLOW_DIR)/sdc/$(1).func.sdc FLOW_SHIFT_SDC=$(FLOW_DIR)/sdc/$(1).shift.sdc
 $(1)_ENV_NAMES := FLOW_TOP_LAYER FLOW_LEVEL FLOW_RTL FLOW_BLACKBOXES FLOW_MACRO_LEFS FLOW_MACRO_LIBS_SS FLOW_MACRO_LIBS_FF FLOW_PERIOD_PS FLOW_GATE_MIN FLOW_CORE_MARGIN FLOW_DONT_USE FLOW_MACRO_HALO_X FLOW_MACRO_HALO_Y FLOW_PLACE_DENSITY FLOW_PLACE_DONT_USE
-$(1)_BACK_NAMES := $$($(1)_ENV_NAMES) FLOW_CTS_ROOT_BUF FLOW_CTS_BUFS FLOW_CTS_ROOT_GATE FLOW_CTS_GATE FLOW_HOLD_MARGIN_PS FLOW_FILL_CELLS
+$(1)_BACK_NAMES := $$($(1)_ENV_NAMES) FLOW_REPAIR_TNS_PCT FLOW_CTS_ROOT_BUF FLOW_CTS_BUFS FLOW_CTS_ROOT_GATE FLOW_CTS_GATE FLOW_HOLD_MARGIN_PS FLOW_FILL_CELLS
 $(1)_SETUP := $(FLOW_DIR)/setup.tcl $(FLOW_LIB_FILES) $(FLOW_VIEWS_$(1))
 
 .PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-pdn flow-$(1)-gpl flow-$(1)-stitch flow-$(1)-place flow-$(1)-report
@@ -188,6 +194,10 @@ endef
 
 $(foreach level,crt_slice crt_order,$(eval $(call flow_abstract,$(level))))
 
-# The top places the partitions' abstracts, and its GDS holds their layouts
+# The top places the partitions' abstracts, and its GDS holds their layouts. FLOW_TOP_ONLY=1
+# starts the top on the views already in the build folder, such as a partition's views from
+# its global route, while the partitions finish.
+ifneq ($(FLOW_TOP_ONLY),1)
 flow-crt_top-floorplan: flow-crt_slice-abstract flow-crt_order-abstract
 flow-crt_top-final: flow-crt_slice-final flow-crt_order-final
+endif

@@ -23,8 +23,11 @@ report_worst_slack -min
 # Repair on the routed estimates, and route the changes again
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -max_passes 100 -repair_tns 100
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20
+repair_timing -setup -setup_margin 0 -max_passes 100 -repair_tns $::env(FLOW_REPAIR_TNS_PCT)
+# Stop hold repair at its buffer cap, which the top's first tree reached (RSZ-0060), and go on
+if {[catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_incremental.rpt -allow_congestion
 estimate_parasitics -global_routing

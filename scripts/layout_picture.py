@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a placed or routed level
 import os
 import struct
 import sys
@@ -25,6 +25,9 @@ macros = []
 cells = []
 for inst in block.getInsts():
     box = inst.getBBox()
+    # Leave out fillers, decaps and taps, which would grey every row of a filled layout
+    if inst.getMaster().getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+        continue
     if inst.getMaster().isBlock():
         macros.append(box)
     else:

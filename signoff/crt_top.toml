@@ -3,7 +3,8 @@ design = "designs/crt_top.json"
 
 [files]
 synth = "build/flow/crt_top/1_synth.v"
-odb = "build/flow/crt_top/3_3_place.odb"
+odb = "build/flow/crt_top/6_final.odb"
+gds = "build/flow/crt_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,11 +18,13 @@ sdc = ["flow/sdc/crt_top.shift.sdc"]
 [[macro]]
 name = "crt_slice"
 lef = "build/flow/crt_slice/crt_slice.lef"
+gds = "build/flow/crt_slice/6_final.gds"
 lib = { slow = "build/flow/crt_slice/crt_slice_slow.lib", typical = "build/flow/crt_slice/crt_slice_typical.lib", fast = "build/flow/crt_slice/crt_slice_fast.lib" }
 
 [[macro]]
 name = "crt_order"
 lef = "build/flow/crt_order/crt_order.lef"
+gds = "build/flow/crt_order/6_final.gds"
 lib = { slow = "build/flow/crt_order/crt_order_slow.lib", typical = "build/flow/crt_order/crt_order_typical.lib", fast = "build/flow/crt_order/crt_order_fast.lib" }
 
 # Register files inside the partitions
@@ -93,3 +96,8 @@ reason = "held while the acknowledge is high"
 what = "constant_output"
 names = ["fab*_req_op[1]"]
 reason = "the high bit of the request opcode, whose codes are 0 (ownership) and 1 (read)"
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 141795.0

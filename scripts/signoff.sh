@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Full build and sign-off of every level
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff-runs
+threads=${FLOW_THREADS:-8}
+mkdir -p "$out"
+summary=$out/summary.txt
+: >"$summary"
+failed=0
+
+record() {
+  echo "$1" | tee -a "$summary"
+}
+
+run_step() {
+  local name=$1
+  shift
+  echo "signoff.sh: $name"
+  if "$@" >"$out/$name.log" 2>&1; then
+    record "$name: pass ($(tail -n 1 "$out/$name.log"))"
+  else
+    record "$name: FAIL ($(tail -n 1 "$out/$name.log"))"
+    failed=$((failed + 1))
+  fi
+}
+
+# Build every level to GDS, the partitions first
+run_step flow-partitions make flow-crt_slice-abstract flow-crt_order-abstract FLOW_THREADS="$threads"
+run_step flow-top make flow-crt_top FLOW_THREADS="$threads"
+
+# Sign off each level whole, the partitions first, since the top reads their verdicts
+for level in crt_slice crt_order crt_top; do
+  run_step "signoff-$level" signoff run "signoff/$level.toml" --out "build/signoff/$level"
+done
+
+# Targets that the sign-off command does not measure
+for level in crt_slice crt_order crt_top; do
+  odb=build/flow/$level/6_final.odb
+  run_step "floorplan-$level" python3 scripts/check_floorplan.py "$level" --odb "$odb"
+  run_step "slvt-$level" python3 scripts/slvt_share.py "$level" --odb "$odb"
+  run_step "hold-buffers-$level" python3 scripts/hold_buffer_area.py "$level" --odb "$odb"
+  run_step "scan-shift-$level" python3 scripts/scan_shift_sim.py "$level" --odb "$odb" --out "$out/scan-$level"
+  run_step "fourstate-$level" python3 scripts/fourstate_sim.py "$level" --out "$out/fourstate-$level"
+done
+run_step flat-timing python3 scripts/flat_timing.py
+run_step clock-report python3 scripts/clock_report.py
+run_step power-ratio python3 scripts/power_ratio.py
+
+echo "signoff.sh: $failed steps failed, summary in $summary"
+test "$failed" -eq 0

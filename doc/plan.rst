@@ -267,3 +267,18 @@ limit of 3% is shared as 1% inside each partition and 2% at the top, with
 
 The partition sizes, utilizations and budgets as built are derived in the flow
 chapter from the first synthesis.
+
+The starting utilizations give the outlines below, read from the floorplans of
+the RTL at commit 203a364 (runs slice-4, order-3 and top-3). The partitions' areas
+add up to 57,602 um2, about 41% of the top's die.
+
+============================= ======================= ============ ===========
+Level                         Outline                 Area         Start
+============================= ======================= ============ ===========
+``crt_top``                   631.206 um x 224.640 um 141,794 um2  .
+``crt_slice``, each           129.168 um x 103.680 um 13,392 um2   52.9%
+``crt_order``                 60.480 um x 66.690 um   4,033 um2    53.8%
+============================= ======================= ============ ===========
+
+The top's die area of 141,794 um2 is a goal of the top's sign-off
+configuration (``die_area_um2``), so a larger outline fails the run.

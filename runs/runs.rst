@@ -15,10 +15,16 @@ order-2 crt_order 2c5c7df    placed +4.4     0.0      -14.8     not run  not run
 top-1   crt_top   f57e6ad    placed +2.7     0.0      -6.5      not run  not run 6,677
 slice-3 crt_slice 9dfacba    placed +4.9     0.0      -10.7     not run  not run 4,827
 top-2   crt_top   9dfacba    placed +1.4     0.0      -6.4      not run  not run 6,690
+order-3 crt_order 203a364    signed -0.5     -0.0005  +7.1      0        0       980
+slice-4 crt_slice 203a364    global n/a      n/a      n/a       1,459    not run n/a
+slice-5 crt_slice 203a364    signed -260.5   -18.25   -54.8     0        0       5,886
+top-3   crt_top   203a364    tree   -582     -237.4   -152      running  not run n/a
 ======= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
 -------
 
 Each run has a record of the same name in this folder: slice-1, slice-2,
-order-2, top-1, and slice-3 with top-2 together.
+order-2, top-1, slice-3 with top-2 together, order-3, slice-4, slice-5 and top-3.
+From order-3 on, slack is sign-off's on extracted parasitics with the built
+clock tree where the stage is "signed", and the flow's own estimate otherwise.

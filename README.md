@@ -9,41 +9,47 @@ at 900 MHz as a top level (`crt_top`: ingress, 4x4 crossbar, APB registers,
 clock root) with two hardened partitions, `crt_slice` (four copies, ten 64x64
 SRAMs each) and `crt_order` (one copy, four 128x64 SRAMs).
 
-![Placed top level](runs/crt_top_place_2.png)
+![Routed slice partition](runs/crt_slice_final_5.png)
 
-The placed top level (run top-2): the four slices and the ordering partition
-in a row along the north edge, the crossbar band below them.
+The routed slice partition (run slice-5): the mask and payload register files at
+the west end, the eight data register files in a row across the middle, and the
+crossbar and fabric pins on the south and north edges. Fillers are left out of
+the picture.
 
 ## Status
 
-**Not signed off.** The design is at the trial netlist: full-size RTL, its
-benches and models, and every level placed on its floorplan. Clock trees,
-routing, GDS, the hand-off views and the whole `signoff` runs are open.
+**Not signed off.** Both partitions are routed to GDS and have been through the
+whole `signoff` run. The top is being taken through the same first pass. The
+figures below come from commit cacbd96 (RTL of commit 203a364) and the runs
+that each row names.
 
-Figures come from commit 9dfacba (RTL) and its placed runs slice-3, order-2 and top-2 in `runs/`, unless a row names another. Placement slack is
-at the slow corner with ideal clocks, before the clock tree.
+**RTL freeze:** the RTL is frozen at commit 203a364. The routed runs of this
+pass called for no RTL change. A later RTL change needs a reason from a report,
+a review or a failing test, written in its commit message.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
-| Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench `+test=workload` |
+| Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Placed setup slack, slice | within 5% of 1.111 ns | +4.9 ps | slice-3 |
-| Placed setup slack, ordering | within 5% of 1.111 ns | +4.4 ps | order-2 |
-| Placed setup slack, top | within 5% of 1.111 ns | +1.4 ps | top-2 |
-| SLVT share, per level | at most 28% | slice 0.53%, ordering 0.00%, top 0.37% | `scripts/slvt_share.py` on slice-3, order-2, top-2 |
-| Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1) | top-2 |
-| Channels between partitions | at most 12 um | 10.8 um | top-2 |
-| Core insertion delay | at most 595 ps | not measured (no clock tree) | |
-| Skew across the hierarchy | at most 100 ps | not measured (no clock tree) | |
-| Hold buffers | at most 10% of cell area | not measured: `scripts/hold_buffer_area.py` fails, no hold repair has run | top-2 |
-| Idle over workload power | at most 15% | not measured (no routed netlist) | |
-| Static IR drop | 3% (1% a partition, 2% top) | not measured | |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -260.5 ps, ordering -0.5 ps, top not run yet | slice-5, order-3 |
+| Hold, FF, extracted | slack at least 0 | slice -54.8 ps, ordering +7.1 ps | slice-5, order-3 |
+| Core insertion delay | at most 595 ps | partitions alone: slice 387 ps, ordering 178 ps mean at SS; flat not measured | slice-5, order-3 |
+| Skew across the hierarchy | at most 100 ps | partitions alone: slice 92.5 ps, ordering 19.8 ps at port registers; flat not measured | slice-5, order-3 |
+| Hold buffers | at most 10% of cell area | slice 9.75%, ordering 2.06% | `scripts/hold_buffer_area.py` on slice-5, order-3 |
+| SLVT share, per level | at most 28% | slice 3.80%, ordering 4.98% | `scripts/slvt_share.py` on slice-5, order-3 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66% | slice-5, order-3 |
+| Idle over workload power | at most 15% | not measured (needs the routed top) | |
+| Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-3 |
+| Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of the top |
+| Channels between partitions | at most 12 um | 10.8 um | floorplan of the top |
 | Mixed writes and reads, no conflicts | about 230 GB/s | 230.4 GB/s | top bench `+test=mixed` |
 | Random-address rate | reported against 220 GB/s | 147.3 GB/s | top bench `+test=random +seed=1` |
-| Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,697, ordering 6,335, top 23,408 (136,500 in all) | synthesis of slice-3, order-2, top-2 (logic cells) |
+| Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-3; top synthesis |
+| Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top | `scripts/scan_shift_sim.py` |
+| Scan shift through every chain | | pass on the routed netlists: 14 chains a slice, 4 ordering | `scripts/scan_shift_sim.py` on slice-5, order-3 |
+| DRC and LVS | no error | pass, slice and ordering | slice-5, order-3 |
 
 ## What is closed and what is open
 
@@ -53,25 +59,34 @@ Closed:
   (`doc/design_review.rst`) with every finding's fix and covering run.
 - The Murphi message and pipeline models (`make model`, outside CI), whose four
   findings are in the specification (`doc/models.rst`).
-- The RTL of every level at full size, and the benches: the top bench with its
-  reference model, and one bench for each partition. They pass through
-  `signoff run --only lock,design,bench,mutants` at every level (coverage also
-  passed when it was last run).
-- Every level placed on its floorplan, with scan flops and stitched chains, and
-  `signoff run --early` on the placed databases.
+- The RTL of every level at full size, frozen at commit 203a364, and the benches.
+  Bench, coverage and mutants pass at every level.
+- The flow to GDS: clock tree, global and detailed routing, an ECO stage, fill,
+  extraction, GDS, and the partitions' LEF and Liberty views written one corner
+  a session. `make signoff` runs it for every level, then `signoff` on each level
+  and the project's own scripts.
+- Both partitions routed with no DRC marker, and through the whole `signoff` run:
+  everything passes but slack (both), slew and clock slew (slice).
 
-Open, with their figures in `signoff/pending` and `runs/`:
+Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The size is over the plan's estimate (136,500 against 115,000 cells), although
-  the ordering partition is well under its own. `TRACKER_ENTRIES` stays at 40,
-  because 32 entries would not carry one write a cycle at the stated fabric
-  latencies.
-- The random-address rate (147.3 GB/s) is below the 220 GB/s inbound rate. The
-  design review expected about 151 GB/s for this ingress structure.
-- Four mutants that no test catches yet, and those that no test can catch, are listed in `doc/verification.rst`.
-- Hold is negative at the fast corner at every level before hold repair (-10.7 ps slice, -14.8 ps ordering, -6.4 ps top, ideal clocks).
-- Everything from the clock tree on: trees, routing, GDS, hand-off views, flat
-  timing, the clock report, power, IR drop and the targets that need them.
+- The top's first pass: its clock tree, balanced to the partitions' insertion,
+  came out with about 1.1 ns of insertion and hold repair reached its buffer cap
+  (RSZ-0060). Its routing, GDS, assembled GDS and whole `signoff` run, the flat
+  timing, the flat clock report and the idle power ratio follow it.
+- Slice timing: setup -260.5 ps over 352 endpoints, hold -54.8 ps on scan inputs,
+  257 slew misses and 23 clock pins over the clock slew limit, after the ECO
+  stage stopped with RSZ-0074 (run slice-5).
+- Ordering setup -0.5 ps on one endpoint, which the ECO stage repaired on a copy
+  (run order-3).
+- The slice's insertion (387 ps mean) is over the plan's 300 ps budget, and its
+  register files are clocked with the flip-flops rather than 40 ps ahead.
+- The size is over the plan's estimate (136,500 against 115,000 cells).
+  `TRACKER_ENTRIES` stays at 40, because 32 entries would not carry one write a
+  cycle at the stated fabric latencies.
+- The random-address rate (147.3 GB/s) is below the 220 GB/s inbound rate.
+- Mutants that no test catches, with their reasons, in `doc/verification.rst`.
+- No locked limit was found to misstate the requirements.
 
 ## Tools
 
@@ -86,7 +101,8 @@ Python 3. `make model` needs the Debian package `rumur`.
 |---|---|
 | `make test` | the landing checks that CI runs (below) |
 | `make model` | the two Murphi protocol models, about 3 minutes |
-| `make flow-crt_slice`, `flow-crt_order`, `flow-crt_top` | one level through placement (the top after the partitions' views) |
+| `make flow-crt_slice`, `flow-crt_order`, `flow-crt_top` | one level to GDS (the top after the partitions' views) |
+| `make signoff` | every level to GDS, `signoff` on each level and the project's own scripts; hours, outside CI |
 | `make bench` | every level's bench through `signoff` |
 
 `build/` may be a link to a folder outside the checkout, made by hand (for

@@ -55,30 +55,27 @@ Stages
 ------
 
 Each stage saves a database in ``build/flow/LEVEL/``. The times are those of the
-slice on an 8-thread run with 6,238 flip-flops.
+slice on an 8-thread run with 6,238 flip-flops (run slice-5 from the clock tree on).
 
-============== ==================== =================================== ===== ================================================
-Stage          Script               Output                              Time  Work
-============== ==================== =================================== ===== ================================================
-1 synthesis    ``synth.tcl``        ``1_synth.v``                       18 s  Yosys with read_slang, mapping at SS
-2.1 floorplan  ``floorplan.tcl``    ``2_1_floorplan.odb``               14 s  outline, register files, pins
-2.2 scan swap  ``scan_swap.py``     ``2_2_scan_swap.odb``               1 s   every flop to its scan twin
-2.3 power grid ``pdn.tcl``          ``2_3_pdn.odb``                     32 s  taps, end caps, grid
-3.1 placement  ``global_place.tcl`` ``3_1_gpl.odb``                     267 s timing-driven global placement
-3.2 stitching  ``scan_stitch.py``   ``3_2_scan_stitch.odb``             2 s   chains by location
-3.3 repair     ``place.tcl``        ``3_3_place.odb``                   127 s port buffers, repair_design, detailed placement,
-                                                                              repair_timing
-3.4 report     ``report.tcl``       ``3_place_timing.txt``              35 s  setup at SS, hold at FF, both modes
-4 clock tree   ``cts.tcl``          ``4_cts.odb``                             clock gates to SLVT, tree, setup and hold repair
-5.1 routing    ``global_route.tcl`` ``5_1_grt.odb``                           global route, repair on its estimates, fill
-5.2 routing    ``detail_route.tcl`` ``5_2_route.odb``                         detailed route, antenna check
-5.3 ECO        ``eco.tcl``          ``5_3_eco.odb``                           repair on extracted parasitics, reroute of the
-                                                                              changed nets
-6.1 final      ``final.tcl``        ``6_final.odb``, ``.def``, ``.v``,        extraction, timing report of both modes
-                                    ``.spef``
-6.2 GDS        ``gds.sh``           ``6_final.gds``                           KLayout merge of the cells' layouts
-7 views        ``abstract.tcl``     ``LEVEL.lef``, ``LEVEL_CORNER.lib`` 41 s  one session for each corner, partitions only
-============== ==================== =================================== ===== ================================================
+============== ==================== ============================================ ====== ==============================================================
+Stage          Script               Output                                       Time   Work
+============== ==================== ============================================ ====== ==============================================================
+1 synthesis    ``synth.tcl``        ``1_synth.v``                                18 s   Yosys with read_slang, mapping at SS
+2.1 floorplan  ``floorplan.tcl``    ``2_1_floorplan.odb``                        14 s   outline, register files, pins
+2.2 scan swap  ``scan_swap.py``     ``2_2_scan_swap.odb``                        1 s    every flop to its scan twin
+2.3 power grid ``pdn.tcl``          ``2_3_pdn.odb``                              32 s   taps, end caps, grid
+3.1 placement  ``global_place.tcl`` ``3_1_gpl.odb``                              267 s  timing-driven global placement
+3.2 stitching  ``scan_stitch.py``   ``3_2_scan_stitch.odb``                      2 s    chains by location
+3.3 repair     ``place.tcl``        ``3_3_place.odb``                            90 s   port buffers, repair_design, detailed placement, repair_timing
+3.4 report     ``report.tcl``       ``3_place_timing.txt``                       35 s   setup at SS, hold at FF, both modes
+4 clock tree   ``cts.tcl``          ``4_cts.odb``                                726 s  clock gates to SLVT, tree, setup and hold repair
+5.1 routing    ``global_route.tcl`` ``5_1_grt.odb``                              1352 s global route, repair on its estimates, fill
+5.2 routing    ``detail_route.tcl`` ``5_2_route.odb``                            2850 s detailed route, antenna check
+5.3 ECO        ``eco.tcl``          ``5_3_eco.odb``                              207 s  repair on extracted parasitics, reroute
+6.1 final      ``final.tcl``        ``6_final.odb``, ``.def``, ``.v``, ``.spef`` 114 s  extraction, timing report of both modes
+6.2 GDS        ``gds.sh``           ``6_final.gds``                              7 s    KLayout merge of the cells' layouts
+7 views        ``abstract.tcl``     ``LEVEL.lef``, ``LEVEL_CORNER.lib``          35 s   one session for each corner, partitions only
+============== ==================== ============================================ ====== ==============================================================
 
 Synthesis
 ---------

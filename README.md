@@ -114,4 +114,4 @@ lock,design,bench,mutants` at every level, the slice flow through global
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. It takes about 21 minutes.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit cacbd96 in a fresh clone with an empty HOME and 4 flow threads, passed all 9 steps in 15 minutes.

@@ -47,6 +47,27 @@ first tree ran for over 10 minutes without finishing its first pass, and hold
 repair stops at its buffer cap and goes on. After the stage the top read setup
 -582 ps (TNS -237 ns) and hold -152 ps, with 10,153 hold buffers added.
 
+The hold buffers of the tree stage take 8.9% of the top's cell area (10,153
+cells, 740 um2), with hold still at -152 ps.
+
+Global route
+------------
+
+The global router used 21% of the resources but kept 182 overflows after its 20
+rounds, along the partitions' south edges where their crossbar and report pins
+stand (the same line that a 5-round study on the placed top showed):
+
+.. code-block:: text
+
+   M4             2524457        784588           31.08%             2 /  0 / 55
+   Total         13630957       2870332           21.06%             4 /  7 / 182
+   [INFO GRT-0018] Total wirelength: 1783663 um
+
+The flow lets the congested route through to the detailed router. The run had
+not finished its detailed route when these figures were recorded, so the top has
+no GDS, no assembled GDS and no sign-off run yet, and flat timing, the flat clock
+report and the idle power ratio have not run.
+
 Next
 ----
 

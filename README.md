@@ -70,10 +70,16 @@ Closed:
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top's first pass: its clock tree, balanced to the partitions' insertion,
-  came out with about 1.1 ns of insertion and hold repair reached its buffer cap
-  (RSZ-0060). Its routing, GDS, assembled GDS and whole `signoff` run, the flat
-  timing, the flat clock report and the idle power ratio follow it.
+- The top's first pass (run top-3): its clock tree, balanced to the partitions'
+  insertion, clocks the top's registers about 1.1 ns after the port, setup reads
+  -582 ps and hold -152 ps after the tree, and hold repair reached its buffer cap
+  (RSZ-0060) at 8.9% of the cell area. Global routing left 182 overflows along the
+  partitions' south edges. Its detailed route, GDS, assembled GDS and whole
+  `signoff` run, the flat timing (`scripts/flat_timing.py`), the flat clock report
+  (`scripts/clock_report.py`) and the idle power ratio (`scripts/power_ratio.py`)
+  have not run yet, so the top's sign-off, insertion delay and skew
+  across the hierarchy, and idle power stay unmeasured. `make signoff` has not yet
+  completed from a clean checkout.
 - Slice timing: setup -260.5 ps over 352 endpoints, hold -54.8 ps on scan inputs,
   257 slew misses and 23 clock pins over the clock slew limit, after the ECO
   stage stopped with RSZ-0074 (run slice-5).

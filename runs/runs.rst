@@ -18,7 +18,7 @@ top-2   crt_top   9dfacba    placed +1.4     0.0      -6.4      not run  not run
 order-3 crt_order 203a364    signed -0.5     -0.0005  +7.1      0        0       980
 slice-4 crt_slice 203a364    global n/a      n/a      n/a       1,459    not run n/a
 slice-5 crt_slice 203a364    signed -260.5   -18.25   -54.8     0        0       5,886
-top-3   crt_top   203a364    tree   -582     -237.4   -152      running  not run n/a
+top-3   crt_top   203a364    global -659     n/a      -158      182      not run 8,310
 ======= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records

@@ -1,9 +1,14 @@
 top-3: first clock tree and routing of the top
 ===============================================
 
-The run takes the top of the RTL at commit 203a364 on the routed partitions'
+.. image:: crt_top_cts_3.png
+
+The run took the top of the RTL at commit 203a364 on the routed partitions'
 views (slice-5, order-3) through the clock tree and on. Its floorplan is the
-planned one: 631.206 um x 224.640 um, partitions 10.8 um apart.
+planned one: 631.206 um x 224.640 um, partitions 10.8 um apart. As in top-1,
+the band's logic gathers in the middle below the ordering partition (picture,
+after the clock tree), so the crossbar's wires to the outer slices run for up to
+about 300 um.
 
 Clock tree
 ----------
@@ -63,10 +68,21 @@ stand (the same line that a 5-round study on the placed top showed):
    Total         13630957       2870332           21.06%             4 /  7 / 182
    [INFO GRT-0018] Total wirelength: 1783663 um
 
-The flow lets the congested route through to the detailed router. The run had
-not finished its detailed route when these figures were recorded, so the top has
-no GDS, no assembled GDS and no sign-off run yet, and flat timing, the flat clock
-report and the idle power ratio have not run.
+The flow lets the congested route through to the detailed router. On the global
+routes the top read setup -659 ps and hold -158 ps. The repair that follows
+inside an incremental global route then stopped routing:
+
+.. code-block:: text
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 2%
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage printed nothing more in the next half hour and was stopped after 41
+minutes, so the top has no detailed route, GDS, assembled GDS or sign-off run,
+and flat timing, the flat clock report and the idle power ratio have not run.
+The congestion that stops the incremental route sits along the partitions' south
+edges, where the crossbar pins of each slice meet the band's logic, and it is the
+first thing to read on the next pass together with the clock trunk.
 
 Next
 ----

@@ -19,7 +19,7 @@ the picture.
 ## Status
 
 **Not signed off.** Both partitions are routed to GDS and have been through the
-whole `signoff` run. The top is being taken through the same first pass. The
+whole `signoff` run. The top's first pass stopped in global routing (run top-3). The
 figures below come from commit cacbd96 (RTL of commit 203a364) and the runs
 that each row names.
 
@@ -74,7 +74,8 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   insertion, clocks the top's registers about 1.1 ns after the port, setup reads
   -582 ps and hold -152 ps after the tree, and hold repair reached its buffer cap
   (RSZ-0060) at 8.9% of the cell area. Global routing left 182 overflows along the
-  partitions' south edges. Its detailed route, GDS, assembled GDS and whole
+  partitions' south edges, and the incremental route after repair stopped with
+  GRT-0232 (congestion too high). Its detailed route, GDS, assembled GDS and whole
   `signoff` run, the flat timing (`scripts/flat_timing.py`), the flat clock report
   (`scripts/clock_report.py`) and the idle power ratio (`scripts/power_ratio.py`)
   have not run yet, so the top's sign-off, insertion delay and skew

@@ -20,10 +20,18 @@ set_wire_rc -clock -layer M5
 
 # Build the tree from SLVT buffers. Clock gates are sinks of the branch above them, and each
 # register file hangs behind its own gate, so it is clocked a gate ahead of the flops.
-clock_tree_synthesis -root_buf $::env(FLOW_CTS_ROOT_BUF) -buf_list $::env(FLOW_CTS_BUFS) \
-  -sink_clustering_enable -balance_levels -apply_ndr none
-repair_clock_nets
-detailed_placement
+set cts_args [list -root_buf $::env(FLOW_CTS_ROOT_BUF) -buf_list $::env(FLOW_CTS_BUFS) \
+  -sink_clustering_enable -balance_levels -apply_ndr none]
+# A level may build its tree itself: its hook (flow/levels/LEVEL.cts.tcl) defines level_clock_tree
+set hook $::env(FLOW_DIR)/levels/$level.cts.tcl
+if {[file exists $hook]} {
+  source $hook
+  level_clock_tree $cts_args
+} else {
+  clock_tree_synthesis {*}$cts_args
+  repair_clock_nets
+  detailed_placement
+}
 
 # Read the constraints again with the tree built, so that the port budgets count from it
 set ::clock_tree_built 1

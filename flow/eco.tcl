@@ -9,6 +9,11 @@ if {[info exists ::env(FLOW_ECO_OUTPUT)]} {
   set output $::env(FLOW_ECO_OUTPUT)
 }
 set stem [file rootname $output]
+# A level's hook (flow/levels/LEVEL.eco.tcl) may define procedures that the stage calls
+set hook $::env(FLOW_DIR)/levels/$level.eco.tcl
+if {[file exists $hook]} {
+  source $hook
+}
 set start [clock seconds]
 
 # Extract a routed database in an OpenROAD session of its own. Extraction rewrites every wire
@@ -81,11 +86,41 @@ global_route -start_incremental
 # its extracted parasitics, which estimate_parasitics would replace.
 est::set_parasitics_src placement
 
-# Repair setup, then hold. On the slice the repair stopped with RSZ-0074 (a net whose global
-# route reached one pin of two). The routed database then goes on unchanged, and the log says so.
+# Repair slew and capacitance, then setup, then hold. On the slice the first version of this
+# stage stopped in repair_timing with RSZ-0074 (a net whose global route reached one pin of two,
+# run slice-5). Such a net is left as routed: it is marked dont_touch and the repair goes on.
+# Any other error, or more than 50 such nets, stops the repair, and the routed database then
+# goes on unchanged, which the log says.
+proc repair_step {command} {
+  set block [ord::get_db_block]
+  for {set tries 0} {$tries < 50} {incr tries} {
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $command} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\][^\n]*net '([^']+)'} $log -> name]} {
+      error $message
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: RSZ-0074 names net $name, which the database does not hold"
+    }
+    puts "eco: RSZ-0074 on net $name, left as routed"
+    $net setDoNotTouch 1
+  }
+  error "eco: more than 50 nets stopped the repair"
+}
 if {[catch {
-  repair_timing -setup -setup_margin 0 -max_passes 100 -repair_tns 100
-  repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20
+  repair_step {repair_design -slew_margin 10 -cap_margin 10}
+  # Without buffer removal, which stopped the slice's repair in the incremental router with
+  # GRT-0703 (a pin that no global-route segment reaches)
+  repair_step {repair_timing -setup -setup_margin 0 -max_passes 100 -repair_tns 100 -skip_buffer_removal}
+  repair_step {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20}
 } message]} {
   puts "eco: repair stopped: $message"
   puts "eco: no change, $input goes on as $output"

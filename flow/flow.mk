@@ -31,6 +31,10 @@ export FLOW_CORE_MARGIN := 1.08
 export FLOW_MACRO_HALO_X := 0.6
 export FLOW_MACRO_HALO_Y := 0.54
 export FLOW_PLACE_DENSITY := 0.62
+# The top's band holds its logic at about a tenth of its area. At 0.62 the placer packed it
+# into one block below the ordering partition, where global routing kept 182 overflows (run
+# top-3); at 0.40 a five-round global route of the placed top kept 7.
+FLOW_PLACE_DENSITY_crt_top := 0.40
 export FLOW_PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* DFF* DHL* DLL*
 export FLOW_SEQ_LIB := $(FLOW_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 export FLOW_ABC_LIBS := $(filter %_RVT_SS_nldm_211120.lib %_RVT_SS_nldm_220122.lib %_LVT_SS_nldm_211120.lib %_LVT_SS_nldm_220122.lib,$(FLOW_LIBS_SS))
@@ -78,7 +82,7 @@ $(1)_ENV := FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_RTL="$(FLOW_RTL_$(1
   FLOW_MACRO_LIBS="$(FLOW_NLDM)/fakeregfile_64x64.lib $(FLOW_NLDM)/fakeregfile_128x64.lib" \
   FLOW_MACRO_LIBS_SS="$(foreach m,$(FLOW_MACROS_$(1)),$(FLOW_NLDM)/$(m).lib) $(call flow_corner_libs_$(1),slow)" \
   FLOW_MACRO_LIBS_FF="$(foreach m,$(FLOW_MACROS_$(1)),$(FLOW_NLDM)/$(m).lib) $(call flow_corner_libs_$(1),fast)" \
-  FLOW_REPAIR_TNS_PCT=$(FLOW_REPAIR_TNS_PCT_$(1)) FLOW_PDN_GRID=$(FLOW_PDN_$(1)) FLOW_TOP_LAYER=$(FLOW_TOP_LAYER_$(1)) FLOW_SDC=$(FLOW_DIR)/sdc/$(1).func.sdc FLOW_SHIFT_SDC=$(FLOW_DIR)/sdc/$(1).shift.sdc
+  FLOW_PLACE_DENSITY=$(or $(FLOW_PLACE_DENSITY_$(1)),$(FLOW_PLACE_DENSITY)) FLOW_REPAIR_TNS_PCT=$(FLOW_REPAIR_TNS_PCT_$(1)) FLOW_PDN_GRID=$(FLOW_PDN_$(1)) FLOW_TOP_LAYER=$(FLOW_TOP_LAYER_$(1)) FLOW_SDC=$(FLOW_DIR)/sdc/$(1).func.sdc FLOW_SHIFT_SDC=$(FLOW_DIR)/sdc/$(1).shift.sdc
 $(1)_ENV_NAMES := FLOW_TOP_LAYER FLOW_LEVEL FLOW_RTL FLOW_BLACKBOXES FLOW_MACRO_LEFS FLOW_MACRO_LIBS_SS FLOW_MACRO_LIBS_FF FLOW_PERIOD_PS FLOW_GATE_MIN FLOW_CORE_MARGIN FLOW_DONT_USE FLOW_MACRO_HALO_X FLOW_MACRO_HALO_Y FLOW_PLACE_DENSITY FLOW_PLACE_DONT_USE
 $(1)_BACK_NAMES := $$($(1)_ENV_NAMES) FLOW_REPAIR_TNS_PCT FLOW_CTS_ROOT_BUF FLOW_CTS_BUFS FLOW_CTS_ROOT_GATE FLOW_CTS_GATE FLOW_HOLD_MARGIN_PS FLOW_FILL_CELLS
 $(1)_SETUP := $(FLOW_DIR)/setup.tcl $(FLOW_LIB_FILES) $(FLOW_VIEWS_$(1))
@@ -127,22 +131,22 @@ flow-$(1)-report: flow-$(1)-place
 
 flow-$(1)-cts: flow-$(1)-place
 	$$($(1)_ENV) $(FLOW_STAGE) --name 4_cts --dir $$($(1)_DIR) --outputs 4_cts.odb \
-	  --inputs $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --inputs $(FLOW_DIR)/cts.tcl $(wildcard $(FLOW_DIR)/levels/$(1).cts.tcl) $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
 	  --after $$($(1)_STAMPS)/3_3_place.sha --env $$($(1)_BACK_NAMES) -- $(OPENROAD) $(FLOW_DIR)/cts.tcl
 
 flow-$(1)-grt: flow-$(1)-cts
 	$$($(1)_ENV) $(FLOW_STAGE) --name 5_1_grt --dir $$($(1)_DIR) --outputs 5_1_grt.odb \
-	  --inputs $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --inputs $(FLOW_DIR)/global_route.tcl $(wildcard $(FLOW_DIR)/levels/$(1).grt.tcl) $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
 	  --after $$($(1)_STAMPS)/4_cts.sha --env $$($(1)_BACK_NAMES) -- $(OPENROAD) $(FLOW_DIR)/global_route.tcl
 
 flow-$(1)-route: flow-$(1)-grt
 	$$($(1)_ENV) $(FLOW_STAGE) --name 5_2_route --dir $$($(1)_DIR) --outputs 5_2_route.odb \
-	  --inputs $(FLOW_DIR)/detail_route.tcl $$($(1)_SETUP) \
+	  --inputs $(FLOW_DIR)/detail_route.tcl $(wildcard $(FLOW_DIR)/levels/$(1).route.tcl) $$($(1)_SETUP) \
 	  --after $$($(1)_STAMPS)/5_1_grt.sha --env $$($(1)_BACK_NAMES) -- $(OPENROAD) $(FLOW_DIR)/detail_route.tcl
 
 flow-$(1)-eco: flow-$(1)-route
 	$$($(1)_ENV) $(FLOW_STAGE) --name 5_3_eco --dir $$($(1)_DIR) --outputs 5_3_eco.odb \
-	  --inputs $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --inputs $(FLOW_DIR)/eco.tcl $(wildcard $(FLOW_DIR)/levels/$(1).eco.tcl) $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
 	  --after $$($(1)_STAMPS)/5_2_route.sha --env $$($(1)_BACK_NAMES) -- $(OPENROAD) $(FLOW_DIR)/eco.tcl
 
 flow-$(1)-final: flow-$(1)-eco

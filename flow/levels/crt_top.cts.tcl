@@ -1,0 +1,327 @@
+# Clock tree hook of the top, read by the clock tree stage. It builds the clock trunk of the
+# plan's clock structure: the clock port drives a chain of repeaters along the partitions' south edges, with one tap for each partition's clock pin and
+# one for the root of the top's own register tree. The tree builder then builds only the
+# register tree, behind its tap, and the taps are padded with delay buffers so that every
+# partition's registers and the top's registers come out at the same arrival at the slow corner.
+#
+# The partitions' internal insertion comes from their slow timing views (the mean of the
+# min_clock_tree_path and max_clock_tree_path rise values on the clock pin). Without the trunk,
+# the tree builder balanced the top's registers to the partitions' insertion through the whole
+# tree and clocked them about 1.1 ns after the port (run top-3).
+
+# Repeaters every 80 um on the trunk and at each tap, SLVT like the partitions' trees, and the
+# smallest SLVT buffer as the pad
+set ::trunk_repeater BUFx16f_ASAP7_75t_SL
+set ::trunk_pad BUFx2_ASAP7_75t_SL
+set ::trunk_pitch_um 80.0
+
+# Called by the clock tree stage with the tree builder's settings
+proc level_clock_tree {cts_args} {
+  global trunk_gated_nets
+  trunk_build
+  detailed_placement
+  clock_tree_synthesis {*}$cts_args -clk_nets [join $trunk_gated_nets " "]
+  detailed_placement
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  trunk_register_taps
+  trunk_balance
+}
+
+proc trunk_um {dbu_value} {
+  return [expr {double($dbu_value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc trunk_dbu {um} {
+  return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Create a buffer at a place, from one net to another
+proc trunk_buffer {name master in_net out_net x_um y_um} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master]
+  if {$master eq "NULL"} {
+    error "clock trunk: no cell $master"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [trunk_dbu $x_um] [trunk_dbu $y_um]
+  $inst setPlacementStatus PLACED
+  set in_pin ""
+  set out_pin ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      set in_pin [$mterm getName]
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      set out_pin [$mterm getName]
+    }
+  }
+  [$inst findITerm $in_pin] connect $in_net
+  [$inst findITerm $out_pin] connect $out_net
+  return $inst
+}
+
+# The trunk's net at a distance from the west edge: the one whose repeater stands west of it
+proc trunk_net_at {x} {
+  global trunk_nets trunk_west trunk_pitch_um
+  set i [expr {int(floor(($x - $trunk_west) / $trunk_pitch_um))}]
+  return [lindex $trunk_nets [expr {max(0, min([llength $trunk_nets] - 1, $i))}]]
+}
+
+# Internal insertion of a partition at the slow corner, from its timing view
+proc trunk_internal_ps {master} {
+  foreach lib $::env(FLOW_MACRO_LIBS_SS) {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    if {![regexp "cell *\\(\"?$master\"?\\)" $text]} continue
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      if {![regexp "timing_type *: *$type;\[^\}\]*cell_rise\[^\}\]*values\\(\"(\[0-9.eE+-\]+)\"\\)" $text -> value]} {
+        error "clock trunk: no $type rise value in $lib"
+      }
+      lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  }
+  error "clock trunk: no slow timing view of $master"
+}
+
+# Slow-corner arrival at a pin, in ps
+proc trunk_arrival_ps {pin} {
+  set value [get_property [get_pins $pin] arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    error "clock trunk: no arrival at $pin"
+  }
+  return [expr {$value * 1.0}]
+}
+
+proc trunk_build {} {
+  global trunk_repeater trunk_pitch_um trunk_tap trunk_register_pins trunk_gated_nets
+  set block [ord::get_db_block]
+  set clk_port [$block findBTerm clk]
+  set clk [$clk_port getNet]
+  set port_box [$clk_port getBBox]
+
+  # Sort the clock's sinks into partition pins and the top's own registers and gates
+  set partitions {}
+  set registers {}
+  foreach iterm [$clk getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partitions $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $partitions] == 0 || [llength $registers] == 0} {
+    error "clock trunk: [llength $partitions] partition pins and [llength $registers] registers on clk"
+  }
+
+  # The trunk runs 3 um below the partitions' south edges, from the west edge to the last pin
+  set south 1e9
+  set east 0.0
+  foreach iterm $partitions {
+    set box [[$iterm getInst] getBBox]
+    set south [expr {min($south, [trunk_um [$box yMin]])}]
+    set east [expr {max($east, [trunk_um [[$iterm getBBox] xMin]])}]
+  }
+  set trunk_y [expr {$south - 3.0}]
+  set west [expr {[trunk_um [$port_box xMax]] + 2.0}]
+
+  # Repeaters: R0 near the port, then one every pitch eastward
+  set count [expr {int(ceil(($east - $west) / $trunk_pitch_um))}]
+  set in_net $clk
+  set trunk_nets {}
+  for {set i 0} {$i <= $count} {incr i} {
+    set net [odb::dbNet_create $block clk_trunk_$i]
+    $net setSigType CLOCK
+    trunk_buffer clk_trunk_buf_$i $trunk_repeater $in_net $net [expr {$west + $i * $trunk_pitch_um}] $trunk_y
+    lappend trunk_nets $net
+    set in_net $net
+  }
+  set ::trunk_nets $trunk_nets
+  set ::trunk_west $west
+
+  # One tap for each partition's clock pin, beside the pin
+  set trunk_tap [dict create]
+  foreach iterm $partitions {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set x [trunk_um [[$iterm getBBox] xMin]]
+    set net [odb::dbNet_create $block clk_tap_$name]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    trunk_buffer clk_tap_buf_$name $trunk_repeater [trunk_net_at $x] $net $x $trunk_y
+    dict set trunk_tap $name [list clk_tap_buf_$name [trunk_internal_ps [[$inst getMaster] getName]] "$name/[[$iterm getMTerm] getName]"]
+  }
+
+  # One tap for the top's registers and clock gates, at their centre: a head buffer on the
+  # trunk and the tap buffer behind it. The tree builder may clone the tap buffer (it splits
+  # registers from gates); each clone hangs on the head net and is padded as a tap of its own.
+  set regs [odb::dbNet_create $block clk_regs]
+  $regs setSigType CLOCK
+  set head [odb::dbNet_create $block clk_head_regs]
+  $head setSigType CLOCK
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set sx [expr {$sx + [trunk_um [$box xMin]]}]
+    set sy [expr {$sy + [trunk_um [$box yMin]]}]
+    $iterm disconnect
+    $iterm connect $regs
+  }
+  set cx [expr {$sx / [llength $registers]}]
+  set cy [expr {$sy / [llength $registers]}]
+  trunk_buffer clk_head_buf_regs $trunk_repeater [trunk_net_at $cx] $head $cx $trunk_y
+  trunk_buffer clk_tap_buf_regs $trunk_repeater $head $regs $cx $trunk_y
+
+  # The register tree: the register tap's net and every net behind a clock gate below it
+  set trunk_gated_nets {}
+  set nets [list $regs]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend trunk_gated_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          lappend nets $gated
+        }
+      }
+    }
+  }
+  puts [format "clock trunk: %d repeaters at y %.2f um, %d partition taps, %d register and gate pins behind %d nets, register tap at (%.1f, %.1f) um" \
+    [expr {$count + 1}] $trunk_y [llength $partitions] [llength $registers] [llength $trunk_gated_nets] $cx $cy]
+}
+
+# Output net of a clock cell: a gate's gated clock, or a buffer's or inverter's output
+proc trunk_cell_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# After the tree: one register tap for each cell on the head net, with the register clock
+# pins below it
+proc trunk_register_taps {} {
+  global trunk_tap trunk_group_pins
+  set block [ord::get_db_block]
+  set trunk_group_pins [dict create]
+  foreach iterm [[$block findNet clk_head_regs] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set tap [$iterm getInst]
+    set pins {}
+    set nets [list [trunk_cell_output $tap]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} continue
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(ICG|BUF|INV|HB|CKINV)} $master]} {
+          lappend nets [trunk_cell_output $inst]
+        } else {
+          lappend pins "[$inst getName]/[[$sink getMTerm] getName]"
+        }
+      }
+    }
+    set name regs_[$tap getName]
+    dict set trunk_tap $name [list [$tap getName] 0.0 {}]
+    dict set trunk_group_pins $name $pins
+    puts "clock trunk: register tap [$tap getName] with [llength $pins] register pins"
+  }
+}
+
+# Arrival of each tap's sinks at the slow corner: a partition's pin plus its internal insertion,
+# and the mean over the top's register pins
+proc trunk_arrivals {} {
+  global trunk_tap trunk_group_pins
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  dict for {name tap} $trunk_tap {
+    lassign $tap buffer internal pin
+    if {[dict exists $trunk_group_pins $name]} {
+      set pins [dict get $trunk_group_pins $name]
+      set sum 0.0
+      foreach reg $pins {
+        set sum [expr {$sum + [trunk_arrival_ps $reg]}]
+      }
+      dict set arrivals $name [expr {$sum / max(1, [llength $pins])}]
+    } else {
+      dict set arrivals $name [expr {[trunk_arrival_ps $pin] + $internal}]
+    }
+  }
+  return $arrivals
+}
+
+# Pad each tap with delay buffers ahead of its tap buffer until its sinks meet the latest tap.
+# A tap gets only as many pads as fit under the latest tap, so none overtakes it, and the
+# spread ends below one pad. The first round assumes 15 ps a pad buffer; later rounds use the
+# delay that the last round's pads gave.
+proc trunk_balance {} {
+  global trunk_tap trunk_pad
+  set block [ord::get_db_block]
+  set step 15.0
+  set padded [dict create]
+  set added [dict create]
+  set last [dict create]
+  for {set round 0} {$round < 10} {incr round} {
+    set arrivals [trunk_arrivals]
+    # Delay per pad buffer, from the taps padded in the last round
+    set gains {}
+    dict for {name count} $added {
+      lappend gains [expr {([dict get $arrivals $name] - [dict get $last $name]) / $count}]
+    }
+    if {[llength $gains]} {
+      set step [expr {max(4.0, min(40.0, [tcl::mathop::+ {*}$gains] / [llength $gains]))}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set report {}
+    set added [dict create]
+    dict for {name arrival} $arrivals {
+      lappend report [format "%s %.1f" $name $arrival]
+      set need [expr {$latest - $arrival}]
+      set count [expr {int(floor($need / $step))}]
+      if {$count < 1} continue
+      dict set added $name $count
+      set buffer [$block findInst [lindex [dict get $trunk_tap $name] 0]]
+      set in_iterm ""
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          set in_iterm $iterm
+        }
+      }
+      lassign [$buffer getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        dict incr padded $name
+        set n [dict get $padded $name]
+        set from [$in_iterm getNet]
+        set net [odb::dbNet_create $block clk_pad_${name}_$n]
+        $net setSigType CLOCK
+        $in_iterm disconnect
+        $in_iterm connect $net
+        trunk_buffer clk_pad_buf_${name}_$n $trunk_pad $from $net [trunk_um $x] [trunk_um $y]
+      }
+    }
+    set last $arrivals
+    puts [format "clock trunk: round %d, %.1f ps a pad buffer, sinks' arrival at SS in ps: %s; pads added: %s" \
+      $round $step [join $report {, }] $added]
+    if {[dict size $added] == 0} {
+      puts "clock trunk: pad buffers in all: $padded"
+      return
+    }
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+  }
+  puts "clock trunk: pad buffers in all: $padded, still apart after 10 rounds"
+}

@@ -372,6 +372,33 @@ margin of 10 ps, which leaves room for the 4 to 6 ps by which flat timing reads
 hold inside a block worse than the block alone. Hold buffers are capped at 20% of
 the instances.
 
+The top builds the clock trunk of the plan's clock structure itself
+(``flow/levels/crt_top.cts.tcl``, the top's hook of the clock tree stage). The clock
+port drives a chain of ``BUFx16f_ASAP7_75t_SL`` repeaters, one every 80 um, 3 um
+below the partitions' south edges, from the west edge to the last partition pin.
+Each partition's clock pin gets a tap buffer of its own beside the pin, driven by
+the repeater west of it. The top's registers and clock gates hang on a tap at their
+centre, a head buffer on the trunk and a tap buffer behind it, and only the nets
+below that tap go to the tree builder (``-clk_nets``), so the trunk and the
+partitions' pins are not buffered again. The tree builder splits registers from
+clock gates and drives the registers from a clone of the tap buffer; the clone
+hangs on the head net and is balanced as a tap of its own.
+
+The stage then balances the taps at the slow corner on placement estimates. A
+partition tap's arrival is its pin's arrival plus the partition's internal
+insertion, the mean of the ``min_clock_tree_path`` and ``max_clock_tree_path``
+rise values in its slow timing model; a register tap's arrival is the mean over
+its registers. Each tap that is earlier than the latest one gets as many
+``BUFx2_ASAP7_75t_SL`` pad buffers ahead of its tap buffer as fit in the
+difference, and the rounds repeat until no tap has room for one more. On the top
+placed in run top-3 the first round read from 294 ps (the register clone) to
+681 ps (the farthest slice), and two rounds and 93 pad buffers brought every tap
+to between 684 and 698 ps.
+
+Without the trunk, the tree builder balanced the top's registers against the
+partitions' insertion through one tree and clocked them about 1.1 ns after the
+port, and hold repair ran out of buffers (run top-3).
+
 The register files are placed on a grid of 48 nm by 2.16 um. The y step is the least
 common multiple of the row height and the M4 pitch, so every 24 nm pin of a
 register file lies on an M4 and an M5 track. Placed on the row grid alone, the pins
@@ -388,6 +415,15 @@ global-route estimates inside an incremental global route. Last, it fills the ro
 with decap and filler cells of all three threshold flavours, because each flavour
 has its own implant layer, which only its own fillers continue. The fillers are
 placed before detailed routing, so the router sees them.
+
+The top is placed at a target density of 0.40 instead of 0.62. Its logic takes
+about a tenth of the band, and at 0.62 the placer packed it into one block below
+the ordering partition, where global routing kept 182 overflows after 20 rounds
+(run top-3). On the same netlist at 0.40, a five-round global route left 7.
+
+Each back-end stage reads a hook of its level if one exists
+(``flow/levels/LEVEL.cts.tcl``, ``.grt.tcl``, ``.route.tcl`` and ``.eco.tcl``); a
+hook is an input of its own level's stage only.
 
 ``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations and
 writes its violations to ``5_2_route_drc.rpt``. It also runs ``check_antennas``,
@@ -408,8 +444,21 @@ The ECO stage (``flow/eco.tcl``) repairs the setup and hold misses that are left
 the routed database and writes ``5_3_eco.odb``. It times ``5_2_route.odb`` on
 parasitics extracted with the kit's rules and read for both corners after the
 functional constraints, as the final stage does. The fillers are then removed, and
-``repair_timing`` repairs setup at the slow corner with no margin and hold at the
-fast corner with ``FLOW_HOLD_MARGIN_PS``. Detailed placement legalizes only the new
+``repair_design`` repairs slew and capacitance, ``repair_timing`` setup at the slow
+corner with no margin and without buffer removal, and hold at the fast corner with
+``FLOW_HOLD_MARGIN_PS``. On the routed slice of run slice-5 the first version of the
+stage stopped in setup repair with RSZ-0074, on a net whose global route reached
+one of its two pins; a net that stops the repair in this way is now left as routed
+(``dont_touch``) and the repair goes on, up to 50 such nets. The next attempt
+stopped with GRT-0703 (no global-route segment at a pin) while the repair removed
+buffers, so setup repair runs with ``-skip_buffer_removal``. On a copy of that
+database with 3 threads, the repair then ran through: 83 buffers for 120 slew
+misses, setup from -260.5 ps to +0.07 ps and hold from -54.8 ps to +10.0 ps on its
+estimates, with 336 cells added and 204 resized. The detailed router's first pass
+over the 1,334 changed nets then reported 48,048 violations, more than the first
+pass of the slice's whole route (35,996), so the routing of such a repair costs
+about as much as a full detailed route; the copy was stopped in the router's
+second pass, and the repaired slice's routed figures come from its flow run. Detailed placement legalizes only the new
 and resized cells, because every other cell is locked while it runs. The wires of
 each net whose pins changed or moved are destroyed, global routing finishes
 incrementally, and the detailed router connects those nets again before the rows

@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 
 out=build/signoff-runs
 threads=${FLOW_THREADS:-8}
+# Cores of each partition's sign-off run, which runs beside the top's flow
+partition_cores=${SIGNOFF_PARTITION_CORES:-3}
 mkdir -p "$out"
 summary=$out/summary.txt
 : >"$summary"
@@ -26,14 +28,18 @@ run_step() {
   fi
 }
 
-# Build every level to GDS, the partitions first
+# Build the partitions to GDS and their views
 run_step flow-partitions make flow-crt_slice-abstract flow-crt_order-abstract FLOW_THREADS="$threads"
-run_step flow-top make flow-crt_top FLOW_THREADS="$threads"
 
-# Sign off each level whole, the partitions first, since the top reads their verdicts
-for level in crt_slice crt_order crt_top; do
-  run_step "signoff-$level" signoff run "signoff/$level.toml" --out "build/signoff/$level"
-done
+# Sign off the partitions whole while the top is built on their views. Each run writes its
+# figures to runs/signoff.csv.
+run_step signoff-crt_slice signoff run signoff/crt_slice.toml -j "$partition_cores" --record --out build/signoff/crt_slice &
+run_step signoff-crt_order signoff run signoff/crt_order.toml -j "$partition_cores" --record --out build/signoff/crt_order &
+run_step flow-top make flow-crt_top FLOW_THREADS="$threads"
+wait
+
+# Sign off the top, which reads the partitions' verdicts
+run_step signoff-crt_top signoff run signoff/crt_top.toml -j "$threads" --record --out build/signoff/crt_top
 
 # Targets that the sign-off command does not measure
 for level in crt_slice crt_order crt_top; do
@@ -48,5 +54,7 @@ run_step flat-timing python3 scripts/flat_timing.py
 run_step clock-report python3 scripts/clock_report.py
 run_step power-ratio python3 scripts/power_ratio.py
 
+# Count the failures from the summary, since steps in the background count in subshells
+failed=$(grep -c ': FAIL' "$summary")
 echo "signoff.sh: $failed steps failed, summary in $summary"
 test "$failed" -eq 0

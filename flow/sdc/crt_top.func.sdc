@@ -19,6 +19,11 @@ if {![info exists ::flow_scan_free]} {
   # at the launch edge.
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   set_multicycle_path -hold 8 -from [get_ports scan_en]
+  # The bound of the APB acknowledge crossing below (one core period from clk to pclk) would
+  # take precedence over the multicycle and give the enable's paths into the APB domain 666 ps
+  # after the port's input delay; setup repair then spent its time on those paths (run top-4).
+  # They get the shift period, as in the shift mode's own constraints.
+  set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # Port drivers and loads

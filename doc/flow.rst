@@ -423,7 +423,22 @@ the ordering partition, where global routing kept 182 overflows after 20 rounds
 
 Each back-end stage reads a hook of its level if one exists
 (``flow/levels/LEVEL.cts.tcl``, ``.grt.tcl``, ``.route.tcl`` and ``.eco.tcl``); a
-hook is an input of its own level's stage only.
+hook is an input of its own level's stage only. The hooks in use:
+
+=============================== ================================================================
+Hook                            What it changes, and why
+=============================== ================================================================
+``crt_top.cts.tcl``             the top's clock trunk (above)
+``crt_top.grt.tcl``             no repair inside an incremental global route at the top: in run
+                                top-3 that route stopped with GRT-0232, and in run top-4 hold
+                                repair on the global routes was still in its first iteration
+                                after 25 minutes
+``crt_top.eco.tcl``             no ECO at the top in this pass: the routed database goes on
+                                unchanged, and the log says so
+``crt_slice.route.tcl``         at most 40 detailed-routing rounds for the slice: in run slice-6
+                                the router was down to one violation by round 41, and one worker
+                                then held round 53 for over 20 minutes
+=============================== ================================================================
 
 ``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations and
 writes its violations to ``5_2_route_drc.rpt``. It also runs ``check_antennas``,

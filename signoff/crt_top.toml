@@ -1,5 +1,7 @@
 include = "signoff/crt_top.limits.toml"
 design = "designs/crt_top.json"
+# The top holds the four slices and the ordering partition: give every tool three times its time-out
+patience = 3
 
 [files]
 synth = "build/flow/crt_top/1_synth.v"

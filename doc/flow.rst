@@ -41,9 +41,14 @@ folder that is restored beside a fresh checkout stays valid. A stage holds a loc
 level's folder while it runs, so a second make of the same level waits for it and
 then finds the stage done.
 
-Every OpenROAD session runs with ``FLOW_THREADS`` threads (8 by default). To run a
-second level beside a first one, give it ``FLOW_THREADS=4``. Logs and stage times
-are written to ``build/flow/LEVEL/logs/``.
+Each level runs its OpenROAD sessions on a thread count pinned in ``flow/flow.mk``
+(``FLOW_THREADS_LEVEL``: 8 for the slice, 3 for the ordering partition, 7 for the
+top), so that the slice, the ordering partition and the top's flow or sign-off fit
+the 15 cores side by side. A stage's key holds its command line, thread count
+included, and the routability mode of global placement gave different placements
+on different counts, so a level built on another count rebuilds from synthesis:
+``FLOW_THREADS`` on make's command line serves only a level without a pinned count.
+Logs and stage times are written to ``build/flow/LEVEL/logs/``.
 
 After a placement you can hold the level to its floorplan and scan targets:
 
@@ -423,11 +428,21 @@ the ordering partition, where global routing kept 182 overflows after 20 rounds
 
 Each back-end stage reads a hook of its level if one exists
 (``flow/levels/LEVEL.cts.tcl``, ``.grt.tcl``, ``.route.tcl`` and ``.eco.tcl``); a
-hook is an input of its own level's stage only. The hooks in use:
+hook is an input of its own level's stage only. A level with a global placement
+script of its own (``flow/levels/LEVEL.gpl.tcl``) runs that in place of
+``flow/global_place.tcl``, which leaves the other levels' stage keys unchanged. The
+hooks in use:
 
 =============================== ================================================================
 Hook                            What it changes, and why
 =============================== ================================================================
+``crt_top.gpl.tcl``             the top's global placement without the routability mode: its
+                                congestion estimate read overflow in about a quarter of the
+                                tiles, and its cell inflation went from 32.5% to 69.6% between
+                                two starts of run top-4, the second spreading the band's logic
+                                over the whole band at twice the wire length. The placement
+                                study of run top-5 (``flow/studies/top_place.tcl``) gave the
+                                same wire length on 3 and on 7 threads without it.
 ``crt_top.cts.tcl``             the top's clock trunk (above)
 ``crt_top.grt.tcl``             no repair inside an incremental global route at the top: in run
                                 top-3 that route stopped with GRT-0232, and in run top-4 hold

@@ -6,8 +6,14 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
 FLOW_NLDM := $(FLOW_KIT)/lib/NLDM
 FLOW_THREADS ?= 8
+# Threads of each level, pinned: a stage's key holds its command line, so a level rebuilt
+# with another count rebuilds from synthesis, and placement depends on the count.
+FLOW_THREADS_crt_slice := 8
+FLOW_THREADS_crt_order := 3
+FLOW_THREADS_crt_top := 7
+flow_threads = $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
 FLOW_STAGE := python3 $(FLOW_DIR)/stage.py
-OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(call flow_threads,$(1))
 OPENROAD_PYTHON := openroad -no_init -no_splash -exit -python
 export FLOW_HOME FLOW_DIR FLOW_BUILD FLOW_THREADS
 
@@ -73,11 +79,14 @@ flow_corner_libs_crt_top = $(FLOW_BUILD)/crt_slice/crt_slice_$(1).lib $(FLOW_BUI
 FLOW_VIEWS_crt_top := $(FLOW_LEFS_crt_top) $(call flow_corner_libs_crt_top,slow) $(call flow_corner_libs_crt_top,fast)
 FLOW_GDS_crt_top := $(FLOW_BUILD)/crt_slice/6_final.gds $(FLOW_BUILD)/crt_order/6_final.gds
 
+# Global placement script of a level: its own (flow/levels/LEVEL.gpl.tcl) where it has one
+flow_gpl_script = $(or $(wildcard $(FLOW_DIR)/levels/$(1).gpl.tcl),$(FLOW_DIR)/global_place.tcl)
+
 # Stage targets of one level
 define flow_level
 $(1)_DIR := $(FLOW_BUILD)/$(1)
 $(1)_STAMPS := $(FLOW_BUILD)/$(1)/stamps
-$(1)_ENV := FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_RTL="$(FLOW_RTL_$(1))" FLOW_BLACKBOXES="$(FLOW_BLACKBOXES_$(1))" \
+$(1)_ENV := FLOW_LEVEL=$(1) FLOW_THREADS=$(call flow_threads,$(1)) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_RTL="$(FLOW_RTL_$(1))" FLOW_BLACKBOXES="$(FLOW_BLACKBOXES_$(1))" \
   FLOW_MACRO_LEFS="$(foreach m,$(FLOW_MACROS_$(1)),$(FLOW_KIT)/lef/$(m).lef) $(FLOW_LEFS_$(1))" \
   FLOW_MACRO_LIBS="$(FLOW_NLDM)/fakeregfile_64x64.lib $(FLOW_NLDM)/fakeregfile_128x64.lib" \
   FLOW_MACRO_LIBS_SS="$(foreach m,$(FLOW_MACROS_$(1)),$(FLOW_NLDM)/$(m).lib) $(call flow_corner_libs_$(1),slow)" \
@@ -111,8 +120,8 @@ flow-$(1)-pdn: flow-$(1)-floorplan
 
 flow-$(1)-gpl: flow-$(1)-pdn
 	$$($(1)_ENV) $(FLOW_STAGE) --name 3_1_gpl --dir $$($(1)_DIR) --outputs 3_1_gpl.odb \
-	  --inputs $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
-	  --after $$($(1)_STAMPS)/2_3_pdn.sha --env $$($(1)_ENV_NAMES) -- $(OPENROAD) $(FLOW_DIR)/global_place.tcl
+	  --inputs $$(call flow_gpl_script,$(1)) $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/2_3_pdn.sha --env $$($(1)_ENV_NAMES) -- $(OPENROAD) $$(call flow_gpl_script,$(1))
 
 flow-$(1)-stitch: flow-$(1)-gpl
 	$$($(1)_ENV) $(FLOW_STAGE) --name 3_2_scan_stitch --dir $$($(1)_DIR) --outputs 3_2_scan_stitch.odb \

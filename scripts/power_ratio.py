@@ -162,11 +162,13 @@ def write_stand_ins(masters, kit_text, path):
             lines += [f"  {statement}" for statement in body]
             lines.append("endmodule")
             continue
-        if re.match(r"^(DFF|SDF|ICG|DLL|DHL|ASYNC)", master):
-            fail(f"no sequential model for cell {master}")
+        # Another flavour of a cell that has a model (the clock gates and latches of the RVT
+        # sequential file included) is that model under its own name
         found = FLAVOUR.match(master)
         twin = found.group(1) + "R" if found else None
         if twin not in kit:
+            if re.match(r"^(DFF|SDF|ICG|DLL|DHL|ASYNC)", master):
+                fail(f"no sequential model for cell {master}")
             fail(f"no simulation model for cell {master}")
         ports = kit[twin]
         lines.append(f"module {master} ({', '.join(port for _, port in ports)});")

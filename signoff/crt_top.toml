@@ -49,9 +49,9 @@ stage = "layout"
 reason = "the flow swaps every flop for its scan twin, joins the clock gates' test enables to scan_en and stitches the chains after global placement"
 
 [[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock branch to another"
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are addressed by 32-bit word, so the byte offset is not decoded, and no writable field lies above bit 15 (the Registers table of the interface description)"
 
 # Resets
 [[crossing]]
@@ -65,12 +65,6 @@ scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "asynchronous APB reset, synchronized by two flops in the clock root"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are links of the scan chains and the resets are held inactive"
 
 # APB request to the core registers
 [[crossing]]
@@ -93,11 +87,6 @@ reason = "acknowledge of the four-phase register handshake"
 scheme = "qualified"
 from = ["response_data", "response_error"]
 reason = "held while the acknowledge is high"
-
-[[allow]]
-what = "constant_output"
-names = ["fab*_req_op[1]"]
-reason = "the high bit of the request opcode, whose codes are 0 (ownership) and 1 (read)"
 
 # Outline at RTL freeze
 [[goal]]

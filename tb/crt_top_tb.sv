@@ -891,14 +891,35 @@ module crt_top_tb;
   // Edge processes
   // ---------------------------------------------------------------------------
 
+  // From power-up until the first core reset has passed the clock root's two synchronizer
+  // flip-flops and the partitions' pin registers, the outputs and the state hold whatever the
+  // flip-flops powered up with: the specification defines them from the first cycle in which
+  // the synchronized reset is asserted. The bench judges the fabric and the root ports, and the
+  // design's assertions run, from the fifth edge of that first reset, the edge from which the
+  // reset monitor judges the outputs. With flip-flops that power up at zero, as in the RTL runs,
+  // nothing changes; with random or all-ones power-up states (the netlist runs) the checks
+  // would otherwise judge that state.
+  bit powered_up = 1'b0;
+
+  initial begin
+    $assertoff;
+  end
+
   always @(posedge clk) begin
     cycle++;
     model.now_cycle = cycle;
-    for (int s = 0; s < SLICES; s++) begin
-      monitor_fabric(s);
+    if (powered_up) begin
+      for (int s = 0; s < SLICES; s++) begin
+        monitor_fabric(s);
+      end
     end
     monitor_reset_outputs();
-    monitor_root_ports();
+    if (powered_up) begin
+      monitor_root_ports();
+    end else if (core_reset_edges >= 5) begin
+      powered_up = 1'b1;
+      $asserton;
+    end
   end
 
   always @(negedge clk) begin

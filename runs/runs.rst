@@ -20,8 +20,9 @@ slice-4 crt_slice 203a364    global n/a      n/a      n/a       1,459    not run
 slice-5 crt_slice 203a364    signed -260.5   -18.25   -54.8     0        0       5,886
 top-3   crt_top   203a364    global -659     n/a      -158      182      not run 8,310
 order-4 crt_order 203a364    signed -2.9     -0.011   +8.5      0        0       980
-slice-6 crt_slice 203a364    eco    -236.1   -1.86    +2.6      0        0       n/a
+slice-6 crt_slice 203a364    signed -236.1   -1.675   +2.6      0        0       5,910
 top-4   crt_top   203a364    signed -1141.4  -2180    -294.5    0        open    9,821
+top-5   crt_top   203a364    final  -429.7   -426.4   -288.5    0        0       8,172
 ======= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -29,7 +30,7 @@ Records
 
 Each run has a record of the same name in this folder: slice-1, slice-2,
 order-2, top-1, slice-3 with top-2 together, order-3, slice-4, slice-5, top-3,
-order-4, slice-6 and top-4. The slice-6 row gives the flow's own extraction after
-its ECO stage.
+order-4, slice-6, top-4 and top-5. The top-5 row gives the flow's own extraction
+at its final stage, with the router's violation count in the DRC column.
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -9,27 +9,28 @@ at 900 MHz as a top level (`crt_top`: ingress, 4x4 crossbar, APB registers,
 clock root) with two hardened partitions, `crt_slice` (four copies, ten 64x64
 SRAMs each) and `crt_order` (one copy, four 128x64 SRAMs).
 
-![Routed top](runs/crt_top_final_4.png)
+![Routed top](runs/crt_top_final_5.png)
 
-The routed top (run top-4): the four slices and the ordering partition along the
-north edge, and the band's logic spread below them.
+The routed top (run top-5): the four slices and the ordering partition along the
+north edge, and the band's logic in one block below the ordering partition.
 
-![Routed slice partition](runs/crt_slice_final_5.png)
+![Routed slice partition](runs/crt_slice_final_6.png)
 
-The routed slice partition (run slice-5): the mask and payload register files at
+The routed slice partition (run slice-6): the mask and payload register files at
 the west end, the eight data register files in a row across the middle, and the
 crossbar and fabric pins on the south and north edges. Fillers are left out of
 the picture.
 
 ## Status
 
-**Not signed off.** Every level has now been routed to GDS and through a whole
-`signoff` run: the slice in run slice-5, the ordering partition in run order-4
-and the top, with both partitions' layouts merged into its GDS, in run top-4.
-Flat timing, the flat clock report and the idle power ratio have run on those
-three results. `make signoff` has not yet run from a clean checkout. The figures
-below come from commit c75ae65 and the commit that lands run top-4 (RTL of commit 203a364) and the runs that each
-row names.
+**Not signed off.** Every level has been routed to GDS. The slice (run slice-6)
+and the ordering partition (run order-4) have each had a whole `signoff` run on
+their routed layouts; the top was rebuilt in run top-5 on the slice-6 views with
+a compact placement, and had only a partial sign-off run (slack, electrical,
+clocks, structure, crossings, parasitics, placement); its last whole run (top-4)
+was cut off before DRC, LVS and IR drop ended. `make signoff` has not yet run from
+a clean checkout. The figures below come from commit 6d4c072 and the commit that
+lands run top-5 (RTL of commit 203a364) and the runs that each row names.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -39,14 +40,14 @@ reason from a report, a review or a failing test, written in its commit message.
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -260.5 ps, ordering -2.9 ps, top -1,141.4 ps; flat -1,141.4 ps | slice-5, order-4, top-4; `scripts/flat_timing.py` |
-| Hold, FF, extracted | slack at least 0 | slice -54.8 ps, ordering +8.5 ps, top -294.5 ps; flat -294.5 ps | slice-5, order-4, top-4; `scripts/flat_timing.py` |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -236.1 ps, ordering -2.9 ps, top -429.7 ps (flow's extraction); flat: see `signoff/pending` | slice-6, order-4, top-5; `scripts/flat_timing.py` |
+| Hold, FF, extracted | slack at least 0 | slice +2.6 ps, ordering +8.5 ps, top -288.5 ps (flow's extraction); flat: see `signoff/pending` | slice-6, order-4, top-5; `scripts/flat_timing.py` |
 | Core insertion delay | at most 595 ps | 1,071.8 ps at SS, flat; slices 720.9 to 784.6 ps mean, top flip-flops 839.1 ps mean | `scripts/clock_report.py` on slice-5, order-4, top-4 |
 | Skew across the hierarchy | at most 100 ps | 444.0 ps at SS, 424.4 ps at TT, 420.7 ps at FF, flat | `scripts/clock_report.py` on slice-5, order-4, top-4 |
-| Hold buffers | at most 10% of cell area | slice 9.75%, ordering 2.07%, top 12.24% | `scripts/hold_buffer_area.py` on slice-5, order-4, top-4 |
-| SLVT share, per level | at most 28% | slice 3.80%, ordering 5.73%, top 6.08% | `scripts/slvt_share.py` on slice-5, order-4, top-4 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%, top not finished in top-4 | slice-5, order-4, top-4 |
-| Idle over workload power | at most 15% | not measured: `scripts/power_ratio.py` has no model for the SLVT clock gates and fails | `scripts/power_ratio.py` on slice-5, order-4, top-4 |
+| Hold buffers | at most 10% of cell area | slice 9.79%, ordering 2.07%, top 9.08% | `scripts/hold_buffer_area.py` on slice-6, order-4, top-5 |
+| SLVT share, per level | at most 28% | slice 4.33%, ordering 5.73%, top 4.54% | `scripts/slvt_share.py` on slice-6, order-4, top-5 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top not yet run to the end | slice-6, order-4 |
+| Idle over workload power | at most 15% | 4.7% at TT (a trial on the slice-6, order-4 and top-4 netlists, with top-4's flow extraction) | `scripts/power_ratio.py` |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
 | Channels between partitions | at most 12 um | 10.8 um | floorplan of top-4 |
@@ -55,8 +56,8 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass on the routed netlists: 14 chains a slice, 4 ordering | `scripts/scan_shift_sim.py` on slice-5, order-3 |
-| DRC and LVS | no error | pass, slice and ordering; top not finished in top-4 (router: 0 violations) | slice-5, order-4, top-4 |
+| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering (slice-5, order-3); top: pass on top-4, FAIL on top-5 (16 of 18 chains) | `scripts/scan_shift_sim.py` |
+| DRC and LVS | no error | pass, slice and ordering; top not yet run to the end (router: 0 violations in top-4 and top-5) | slice-6, order-4 |
 
 ## What is closed and what is open
 
@@ -73,29 +74,33 @@ Closed:
   routing, an ECO stage, fill, extraction, GDS, the partitions' LEF and Liberty
   views written one corner a session, and the top's GDS with both partitions'
   layouts merged in.
-- A whole `signoff` run of every level on its routed layout (slice-5, order-4,
-  top-4), and the project's own scripts on them, flat timing across the hierarchy
-  included.
+- A whole `signoff` run of each partition on its routed layout (slice-6,
+  order-4), and the project's own scripts on every level, flat timing across the
+  hierarchy included.
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top (run top-4): a placement spread over the whole band (setup -562 ps with
-  ideal clocks), then setup -1,141.4 ps and hold -294.5 ps at sign-off, 1,411
-  slew misses on the register tree's leaves, hold buffers at 12.24% of the cell
-  area, flat insertion delay 1,071.8 ps and skew 444.0 ps. The top's ECO stage and
-  the repair inside its global route are left out in this pass (its hooks).
-- The top's sign-off run had not finished its last checks (DRC, LVS, IR drop,
-  clocks, mutants, levels) when this commit landed. Gate simulation fails before
-  reset on an assertion of the ordering queue; structure and crossings fail on
-  the top's configuration (unread APB bits not listed, stale entries).
-- `scripts/power_ratio.py` cannot measure the idle power ratio: it has no model
-  for the SLVT clock gates that the flow uses.
-- Slice timing at sign-off is still that of slice-5 (setup -260.5 ps, hold -54.8
-  ps, slew and clock slew misses). Run slice-6 took the slice through the ECO
-  stage (setup -236.1 ps, hold +2.6 ps on the flow's extraction) but not yet to
-  GDS, views or sign-off.
+- The top (run top-5): setup -429.7 ps and hold -288.5 ps on the flow's
+  extraction, the tree stage at its hold buffer cap, insertion delay and skew
+  over their limits. The top's ECO stage and the repair inside its global route
+  are left out in this pass (its hooks).
+- The top's clock branches behind the ingress buffers' clock gates got no tree:
+  2,090 slew misses (worst 0.96 ns) and 148 minimum pulse width misses (run top-5).
+- The scan shift simulation fails on the top-5 netlist (chains 60 to 75), after
+  passing on top-4's; a race in the zero-delay simulation behind the trunk's pad
+  buffers has not been told apart from a broken chain.
+- No whole sign-off run of the top has reached its end: top-4's was cut off
+  before DRC, LVS, IR drop, clocks, mutants and the level checks; top-5 had a
+  partial run only. Gate simulation, structure and crossings at the top now pass
+  in `--only` runs.
+- The idle power ratio passed in a trial on mixed inputs (slice-6, order-4,
+  top-4), not yet on one consistent set.
+- Slice setup -236.1 ps on 43 endpoints, output setup -33.3 ps, 57 slew and 19
+  clock slew misses (run slice-6, one ECO round).
 - Ordering setup -2.9 ps on 8 endpoints after one ECO round (run order-4).
-- `make signoff` has not run from a clean checkout.
+- `make signoff` has not run from a clean checkout. Each level's thread count is
+  now pinned in `flow/flow.mk`, so such a checkout on the same build folder finds
+  the stages of these runs up to date.
 - The slice's insertion is over the plan's 300 ps budget, and its register files
   are clocked with the flip-flops rather than 40 ps ahead.
 - The size is over the plan's estimate (136,500 against 115,000 cells).

@@ -706,5 +706,9 @@ views, 34,921 of the 35,918 ``clk`` register pins had no clock arrival, and with
 copy every one had.
 On it, a timing session took 4 to 10 minutes on one thread, a clock session about
 4, and ``power_ratio.py`` about 20 minutes, most of them to build the netlist
-bench. No figure of the routed design
-has been measured by these scripts yet.
+bench. The figures of the routed design are in the records of runs top-4 and
+top-5. ``power_ratio.py`` first failed on top-4's netlist, where it had no model
+for the SLVT clock gate ``ICGx2_ASAP7_75t_SL``; since commit 6d4c072 it wraps the
+RVT clock gates and latches for the other flavours like the logic cells, and a
+trial on the netlists of slice-6, order-4 and top-4 (the top with its flow
+extraction, ``6_final.spef``) gave 4.7% at TT, a pass.

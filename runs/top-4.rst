@@ -140,6 +140,10 @@ views of slice-5 and the ordering partition's of order-4:
            fail output_hold/func/FF: -0.062567 ns, u_slice0/fab_dat_data[302] to fab0_dat_data[302]; 1504 of 3396 endpoints miss
    PASS  lock, size, design, placement, equiv, grid, rtl, bench, macros, parasitics, coverage, corners, power
 
+The session ended before the run did, which ended the run: DRC, LVS, IR drop,
+clocks, mutants and the level checks gave no result, and the run wrote no
+report.json. The top was rebuilt in run top-5, and no whole run of the top has been started since.
+
 Diagnosis of the fails so far:
 
 - structure and crossings: the top's configuration. The APB bridge keeps only

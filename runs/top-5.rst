@@ -106,3 +106,30 @@ simulation runs the kit's models without delays, and in this run the trunk's pad
 buffers put 15 and 25 buffers ahead of the two register taps; whether the miss is
 a race between those branches in the simulation or a broken chain has not been
 told apart yet. The miss stands in ``signoff/pending``.
+
+Flat timing and clock report
+----------------------------
+
+``scripts/flat_timing.py`` and ``scripts/clock_report.py`` ran on the slice's
+sign-off results of slice-6, the ordering partition's of order-4 (``--netlist``
+and ``--spef`` for ``crt_order``) and this run's partial sign-off output for the
+top (``--netlist`` and ``--spef`` for ``crt_top``). Both fail:
+
+.. code-block:: text
+
+   flat_timing func SS: miss: setup slack -467.6 ps
+   flat_timing func SS: miss: setup slack -467.6 ps across the inputs of u_slice0
+   flat_timing func SS: miss: setup slack -428.1 ps across the outputs of u_slice3
+   flat_timing func FF: hold: worst slack -306.0 ps, total negative -928872.5 ps, 14276 violating endpoints
+   flat_timing func FF: hold across the outputs of u_order: worst slack -175.1 ps at _32139_/B (225 loads)
+
+   corner    sinks  insertion max  insertion min     skew  (limits 595 ps and 100 ps)
+   SS        35862         1065.8          663.0    402.8
+   TT        35862          920.0          518.7    401.3
+   FF        35862          856.4          437.7    418.7
+
+At SS the top's flip-flops range from 663.0 to 1,065.8 ps (mean 877.7 ps), the
+slices' flip-flops from 706.9 to 818.7 ps mean and the ordering partition's
+787.8 ps. Against top-4, flat setup went from -1,141.4 to -467.6 ps; insertion
+delay and skew hardly moved (1,071.8 and 444.0 ps before), since they come from
+the trunk's balance point of about 720 ps and the gated branches behind it.

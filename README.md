@@ -40,10 +40,10 @@ reason from a report, a review or a failing test, written in its commit message.
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -236.1 ps, ordering -2.9 ps, top -429.7 ps (flow's extraction); flat: see `signoff/pending` | slice-6, order-4, top-5; `scripts/flat_timing.py` |
-| Hold, FF, extracted | slack at least 0 | slice +2.6 ps, ordering +8.5 ps, top -288.5 ps (flow's extraction); flat: see `signoff/pending` | slice-6, order-4, top-5; `scripts/flat_timing.py` |
-| Core insertion delay | at most 595 ps | 1,071.8 ps at SS, flat; slices 720.9 to 784.6 ps mean, top flip-flops 839.1 ps mean | `scripts/clock_report.py` on slice-5, order-4, top-4 |
-| Skew across the hierarchy | at most 100 ps | 444.0 ps at SS, 424.4 ps at TT, 420.7 ps at FF, flat | `scripts/clock_report.py` on slice-5, order-4, top-4 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -236.1 ps, ordering -2.9 ps, top -429.7 ps; flat -467.6 ps | slice-6, order-4, top-5; `scripts/flat_timing.py` |
+| Hold, FF, extracted | slack at least 0 | slice +2.6 ps, ordering +8.5 ps, top -288.5 ps; flat -306.0 ps | slice-6, order-4, top-5; `scripts/flat_timing.py` |
+| Core insertion delay | at most 595 ps | 1,065.8 ps at SS, flat; slices 706.9 to 818.7 ps mean, top flip-flops 877.7 ps mean | `scripts/clock_report.py` on slice-6, order-4, top-5 |
+| Skew across the hierarchy | at most 100 ps | 402.8 ps at SS, 401.3 ps at TT, 418.7 ps at FF, flat | `scripts/clock_report.py` on slice-6, order-4, top-5 |
 | Hold buffers | at most 10% of cell area | slice 9.79%, ordering 2.07%, top 9.08% | `scripts/hold_buffer_area.py` on slice-6, order-4, top-5 |
 | SLVT share, per level | at most 28% | slice 4.33%, ordering 5.73%, top 4.54% | `scripts/slvt_share.py` on slice-6, order-4, top-5 |
 | Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top not yet run to the end | slice-6, order-4 |
@@ -80,9 +80,9 @@ Closed:
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top (run top-5): setup -429.7 ps and hold -288.5 ps on the flow's
-  extraction, the tree stage at its hold buffer cap, insertion delay and skew
-  over their limits. The top's ECO stage and the repair inside its global route
+- The top (run top-5): setup -429.7 ps and hold -288.5 ps at sign-off's slack
+  check, flat -467.6 ps and -306.0 ps, the tree stage at its hold buffer cap,
+  insertion delay 1,065.8 ps and skew 402.8 ps at SS. The top's ECO stage and the repair inside its global route
   are left out in this pass (its hooks).
 - The top's clock branches behind the ingress buffers' clock gates got no tree:
   2,090 slew misses (worst 0.96 ns) and 148 minimum pulse width misses (run top-5).

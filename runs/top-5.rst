@@ -62,8 +62,9 @@ Sign-off
 
 A partial sign-off run (``signoff run signoff/crt_top.toml --only
 slack,electrical,clocks,structure,crossings,parasitics,placement -j 8``) was
-started on this layout; its results stand below as far as it had got when the
-record was written. DRC, LVS, IR drop, gate simulation, mutants and the level
+started on this layout. Its clocks check had not ended after 33 minutes and the
+run was stopped before landing, so that check gave no result; the others stand
+below. DRC, LVS, IR drop, gate simulation, mutants and the level
 checks were left out for time: they have run in no whole sign-off run of the top
 to the end yet.
 
@@ -133,3 +134,12 @@ slices' flip-flops from 706.9 to 818.7 ps mean and the ordering partition's
 787.8 ps. Against top-4, flat setup went from -1,141.4 to -467.6 ps; insertion
 delay and skew hardly moved (1,071.8 and 444.0 ps before), since they come from
 the trunk's balance point of about 720 ps and the gated branches behind it.
+
+Top mutants with the bench change
+---------------------------------
+
+The top bench now starts its fabric and root-port checks and the design's
+assertions at the fifth edge of the first core reset (commit 6d4c072). A mutants
+run of the top on that bench (``signoff run signoff/crt_top.toml --only mutants
+-j 6``) passed, 2 of 2 items, in 448 s; its three survivors are the ones listed
+in the verification plan.

@@ -27,7 +27,7 @@ the picture.
 and the ordering partition (run order-4) have each had a whole `signoff` run on
 their routed layouts; the top was rebuilt in run top-5 on the slice-6 views with
 a compact placement, and had only a partial sign-off run (slack, electrical,
-clocks, structure, crossings, parasitics, placement); its last whole run (top-4)
+structure, crossings, parasitics, placement; its clocks check was stopped unfinished); its last whole run (top-4)
 was cut off before DRC, LVS and IR drop ended. `make signoff` has not yet run from
 a clean checkout. The figures below come from commit 6d4c072 and the commit that
 lands run top-5 (RTL of commit 203a364) and the runs that each row names.

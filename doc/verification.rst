@@ -487,11 +487,18 @@ Script                           What it checks
                                  cycles. A partition runs twice, with its ``ctrl_*`` inputs at
                                  0 and at 1.
 ``scripts/scan_shift_sim.py``    Writes the stitched netlist from ``3_3_place.odb`` (else
-                                 ``3_2_scan_stitch.odb``), holds ``scan_en`` high and shifts a
+                                 ``3_2_scan_stitch.odb``, or the database given with
+                                 ``--odb``), holds ``scan_en`` high and shifts a
                                  random pattern into every ``scan_in``. Each ``scan_out`` must
                                  give the pattern back after the chain's length, inverted when
                                  ``3_2_scan_chains.txt`` says so, for 64 bits past the
-                                 longest chain.
+                                 longest chain. Every flip-flop and latch output gets a
+                                 20 ps delay, since the kit's models switch in zero time and
+                                 a clock tree adds only delta cycles (see below). Each chain
+                                 is also traced in the netlist from its ``scan_in`` through
+                                 the ``SI`` pins, lockup latches and the buffers that the flow
+                                 put on its nets, and its flip-flop and latch counts must
+                                 match the chain list.
 ``scripts/slvt_share.py``        The share of SLVT cells (masters ending in ``_SL``) among the
                                  standard cells of ``3_3_place.odb``, against the
                                  specification's 28%.
@@ -566,6 +573,13 @@ Script                           Bad input                                      
 ``scan_shift_sim.py``            ``crt_order --cut-chain 1``: the ``SI`` pin      65 wrong bits, FAIL
                                  halfway along chain 1 is cut
 ``scan_shift_sim.py``            ``crt_order --flip-inversion 2``                 65 wrong bits, FAIL
+``scan_shift_sim.py``            ``crt_top --odb build/flow/crt_top/6_final.odb   65 wrong bits, FAIL
+                                 --cut-chain 60`` (top-5's routed netlist)
+``scan_shift_sim.py``            ``crt_top --odb build/flow/crt_top/6_final.odb   65 wrong bits, FAIL
+                                 --flip-inversion 61`` (top-5)
+``scan_shift_sim.py``            the trace, before it passed through buffer       chains 3 and 4 of the slice
+                                 chains deeper than eight (slice-6's routed       traced to 244 and 227 of 446
+                                 netlist, whose chains carry hold buffers)        flip-flops, FAIL
 ``slvt_share.py``                ``crt_slice --limit 0.3``                        FAIL
 ``hold_buffer_area.py``          every level as it is placed now                  FAIL, no hold repair has run
 ``hold_buffer_area.py``          a trial hold repair on a copy of the ordering    FAIL
@@ -587,6 +601,14 @@ scan shift      pass, 14 chains              pass, 4 chains               pass, 
 SLVT share      pass, 0.53%                  pass, 0.00%                  pass, 0.37%
 hold buffers    fail, no hold repair yet     fail, no hold repair yet     fail, no hold repair yet
 =============== ============================ ============================ =========================
+
+The scan shift simulation first failed on the routed netlist of run top-5
+(16 of 18 chains, 256 wrong bits of 1,706), after passing on the placed
+netlists. The kit's flip-flop models switch in zero time and every clock buffer
+adds a delta cycle, so a flip-flop clocked through more buffers than the one
+before it in its chain took that neighbour's new bit. Since then every
+flip-flop and latch output gets a 20 ps delay in the simulation; the same
+netlist then gives 0 wrong bits, and the bad inputs above still fail.
 
 The four-state simulation of the top first failed on the RTL before commit
 9dfacba: all four ``rpN_ready`` outputs stayed unknown after the reset, because the

@@ -104,9 +104,24 @@ The scan shift simulation failed on this netlist, after passing on top-4's:
 chains 60 to 75 (589 flip-flops each) give wrong bits from their first bit out,
 about half of them, as if a stage were lost or gained; chains 76 and 77 pass. The
 simulation runs the kit's models without delays, and in this run the trunk's pad
-buffers put 15 and 25 buffers ahead of the two register taps; whether the miss is
-a race between those branches in the simulation or a broken chain has not been
-told apart yet. The miss stands in ``signoff/pending``.
+buffers put 15 and 25 buffers ahead of the two register taps.
+
+Diagnosis, after the run: a race in the simulation, not a broken chain. The kit's
+flip-flop models switch in zero time, and each clock buffer adds a delta cycle, not
+time, so a flip-flop clocked through more buffers than the one before it in its
+chain takes that neighbour's new bit. With a 20 ps delay on every flip-flop output
+(the script now writes a wrapper for each sequential cell), the same netlist gives
+0 wrong bits of 1,706; cutting chain 60 or flipping chain 61's inversion still
+gives 65 wrong bits each. The script now also traces every chain in the netlist
+through the buffers that the flow put on it; all 18 chains trace to the listed
+lengths. Slice-6 (14 chains) and order-4 (4 chains) pass on their routed netlists
+too.
+
+.. code-block:: text
+
+   scan_shift_sim: 10066 flip-flops and latches with a 0.02 ns output delay
+   scan_shift_sim: 1706 bits compared at the scan outputs, 0 wrong
+   scan_shift_sim: PASS
 
 Flat timing and clock report
 ----------------------------

@@ -17,6 +17,9 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 FLAVOUR = re.compile(r"^(\w+_ASAP7_75t_)(R|L|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)\w*_ASAP7_75t_(R|L|SL)$")
+OUTPUT_DELAY_NS = 0.02
 HALF_PERIOD_NS = 5
 EXTRA_BITS = 64
 
@@ -107,23 +110,70 @@ def write_stand_ins(masters, kit, blocks, path):
     open(path, "w").write("\n".join(lines) + "\n")
 
 
-# Follow each chain from its scan input through the SI pins and lockup latches
+# Rename each flip-flop and latch to a wrapper that delays its outputs
+def delay_sequential_outputs(text, masters, kit, path):
+    lines = ["// Wrappers that delay the outputs of the kit's flip-flops and latches", "`timescale 1ns/1ps"]
+    count = 0
+    for master in sorted(master for master in masters if SEQUENTIAL.match(master)):
+        found = FLAVOUR.match(master)
+        twin = found.group(1) + "R" if found else None
+        if twin not in kit:
+            fail(f"no kit model for sequential cell {master}")
+        ports = kit[twin]
+        outputs = [port for direction, port in ports if direction == "output"]
+        if not outputs:
+            fail(f"sequential cell {master} has no output in its model")
+        lines.append(f"module {master}_qdelay ({', '.join(port for _, port in ports)});")
+        for direction, port in ports:
+            lines.append(f"  {direction} {port};")
+        for port in outputs:
+            lines.append(f"  wire {port}_cell;")
+            lines.append(f"  assign #{OUTPUT_DELAY_NS} {port} = {port}_cell;")
+        connections = ", ".join(f".{port}({port}_cell)" if port in outputs else f".{port}({port})" for _, port in ports)
+        lines.append(f"  {master} u_cell ({connections});")
+        lines.append("endmodule")
+        text, renamed = re.subn(r"^(\s*)" + re.escape(master) + r"(\s)", r"\g<1>" + master + r"_qdelay\g<2>", text,
+                                flags=re.M)
+        count += renamed
+    open(path, "w").write("\n".join(lines) + "\n")
+    return text, count
+
+
+# Follow each chain from its scan input through the SI pins and lockup latches. Buffers and
+# inverters that the flow put on a chain's nets (hold and repair buffers) are passed through.
 def trace_chains(instances, bit_count):
     loads = {}
     for cell, name, pins in instances:
         if cell.startswith("SDF") and "SI" in pins:
-            loads.setdefault(pins["SI"], []).append((name, "SI", pins.get("QN")))
+            loads.setdefault(pins["SI"], []).append(("stage", name, "SI", pins["SI"], pins.get("QN")))
         elif name.startswith("scan_lockup_") and "D" in pins:
-            loads.setdefault(pins["D"], []).append((name, "D", pins.get("Q")))
+            loads.setdefault(pins["D"], []).append(("stage", name, "D", pins["D"], pins.get("Q")))
+        elif REPEATER.match(cell) and "A" in pins and "Y" in pins:
+            loads.setdefault(pins["A"], []).append(("repeater", name, "A", pins["A"], pins["Y"]))
+
+    # The next chain stage from a net: its one stage load, else the one stage behind its repeaters
+    def next_stage(net, depth=0):
+        stages = [load for load in loads.get(net, []) if load[0] == "stage"]
+        if len(stages) == 1:
+            return stages[0]
+        if stages or depth >= 64:
+            return None
+        found = [hop for load in loads.get(net, []) if load[0] == "repeater"
+                 for hop in [next_stage(load[4], depth + 1)] if hop is not None]
+        return found[0] if len(found) == 1 else None
+
     traced = {}
     for bit in bit_count:
         net = f"scan_in[{bit}]"
         path = []
         seen = set()
-        while net in loads and len(loads[net]) == 1 and net not in seen:
+        while net not in seen:
             seen.add(net)
-            name, pin, output = loads[net][0]
-            path.append((name, pin, net))
+            stage = next_stage(net)
+            if stage is None:
+                break
+            _, name, pin, input_net, output = stage
+            path.append((name, pin, input_net))
             net = output
         traced[bit] = path
     return traced
@@ -192,10 +242,14 @@ def main():
         instances.append((cell, name.strip(), {pin: net.strip() for pin, net in PIN.findall(body)}))
     print(f"scan_shift_sim: {len(instances)} instances in the netlist", flush=True)
     traced = trace_chains(instances, [chain["bit"] for chain in chains])
+    untraced = []
     for chain in chains:
         path = traced[chain["bit"]]
         flops = sum(1 for _, pin, _ in path if pin == "SI")
         print(f"scan_shift_sim: chain {chain['bit']} traced through {flops} flops and {len(path) - flops} lockup latches")
+        if (flops, len(path) - flops) != (chain["flops"], chain["lockups"]):
+            untraced.append(f"chain {chain['bit']}: {flops} flops and {len(path) - flops} lockups traced in the netlist, "
+                            f"{chain['flops']} and {chain['lockups']} in the chain list")
 
     # Plant a bad input on request
     if args.cut_chain is not None:
@@ -229,6 +283,13 @@ def main():
         print(f"scan_shift_sim: {master} stands in as an empty module with {len(pins)} pins")
     stand_ins = os.path.join(work, "stand_ins.v")
     write_stand_ins(masters - {"fakeregfile_64x64", "fakeregfile_128x64"}, kit, blocks, stand_ins)
+
+    # Give every flip-flop and latch output a delay. The kit's models switch in zero time, so a
+    # flip-flop behind more clock buffers than the one before it in its chain (a clock tree
+    # adds delta cycles, not time) would take its neighbour's new bit and drop a stage.
+    text, delayed = delay_sequential_outputs(text, masters, kit, os.path.join(work, "sequential_delays.v"))
+    open(netlist, "w").write(text)
+    print(f"scan_shift_sim: {delayed} flip-flops and latches with a {OUTPUT_DELAY_NS} ns output delay", flush=True)
 
     # Write the bench: a random pattern into every chain, compared after each chain's length
     declared = {}
@@ -293,7 +354,8 @@ def main():
     # Compile and run with the kit's cell models read in place
     image = os.path.join(work, "scan_shift.vvp")
     compile_log = os.path.join(work, "compile.log")
-    run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", bench, netlist, stand_ins] + memories + kit_files,
+    run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", bench, netlist, stand_ins,
+                    os.path.join(work, "sequential_delays.v")] + memories + kit_files,
         compile_log, args.timeout)
     for line in open(compile_log):
         if "error" in line.lower():
@@ -323,7 +385,9 @@ def main():
     for chain in chains:
         print(f"scan_shift_sim: chain {chain['bit']} on {chain['clock']}: {chain['flops']} flops, "
               f"{chain['lockups']} lockups, output {'inverted' if chain['inverted'] else 'true'}")
-    verdict = errors == 0
+    for line in untraced:
+        print(f"scan_shift_sim: {line}")
+    verdict = errors == 0 and not untraced
     print(f"scan_shift_sim: {'PASS' if verdict else 'FAIL'}")
     return 0 if verdict else 1
 

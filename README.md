@@ -56,7 +56,7 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering (slice-5, order-3); top: pass on top-4, FAIL on top-5 (16 of 18 chains) | `scripts/scan_shift_sim.py` |
+| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-6, order-4 and top-5 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
 | DRC and LVS | no error | pass, slice and ordering; top not yet run to the end (router: 0 violations in top-4 and top-5) | slice-6, order-4 |
 
 ## What is closed and what is open
@@ -86,9 +86,6 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   are left out in this pass (its hooks).
 - The top's clock branches behind the ingress buffers' clock gates got no tree:
   2,090 slew misses (worst 0.96 ns) and 148 minimum pulse width misses (run top-5).
-- The scan shift simulation fails on the top-5 netlist (chains 60 to 75), after
-  passing on top-4's; a race in the zero-delay simulation behind the trunk's pad
-  buffers has not been told apart from a broken chain.
 - No whole sign-off run of the top has reached its end: top-4's was cut off
   before DRC, LVS, IR drop, clocks, mutants and the level checks; top-5 had a
   partial run only. Gate simulation, structure and crossings at the top now pass

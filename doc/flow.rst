@@ -382,12 +382,24 @@ The top builds the clock trunk of the plan's clock structure itself
 port drives a chain of ``BUFx16f_ASAP7_75t_SL`` repeaters, one every 80 um, 3 um
 below the partitions' south edges, from the west edge to the last partition pin.
 Each partition's clock pin gets a tap buffer of its own beside the pin, driven by
-the repeater west of it. The top's registers and clock gates hang on a tap at their
-centre, a head buffer on the trunk and a tap buffer behind it, and only the nets
-below that tap go to the tree builder (``-clk_nets``), so the trunk and the
-partitions' pins are not buffered again. The tree builder splits registers from
-clock gates and drives the registers from a clone of the tap buffer; the clone
-hangs on the head net and is balanced as a tap of its own.
+the repeater west of it. The top's registers and clock gates are split into
+groups by place: sorted by x, a new group starts wherever two lie more than 40 um
+apart. Each group hangs on a tap at its centre in x, a head buffer on the trunk and
+a tap buffer behind it, and only the nets below the taps go to the tree builder
+(``-clk_nets``), so the trunk and the partitions' pins are not buffered again.
+
+Up to run top-5 there was one register tap. The tree builder clones the driver of
+a listed net whose sinks lie in groups far apart, moves one group to the clone's
+net, and builds no tree there, since that net is not in the list: in top-5 the
+clone drove 20 clock gates and 192 registers east of x = 225 um on one net, and
+sign-off counted 2,090 slew misses (worst 0.96 ns) behind it. A second
+``clock_tree_synthesis`` on the clone's net stops on CTS-0065 in the same process
+and skips the net (CTS-0105) in a process of its own (studies ``clone1`` and
+``clone3``, ``flow/studies/top_clock.tcl`` and ``top_clock_clones.tcl``). With the
+split (study ``group1``, two groups: 172 pins from x = 6 to 74 um and 212 from
+225 to 311 um) the tree builder cloned nothing, no clock net drives more than 40
+registers and gates, and the slew misses before repair fell to 8 data pins. The
+stage now stops if a cloned clock net without a tree is left.
 
 The stage then balances the taps at the slow corner on placement estimates. A
 partition tap's arrival is its pin's arrival plus the partition's internal

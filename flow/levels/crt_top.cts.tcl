@@ -1,8 +1,9 @@
 # Clock tree hook of the top, read by the clock tree stage. It builds the clock trunk of the
-# plan's clock structure: the clock port drives a chain of repeaters along the partitions' south edges, with one tap for each partition's clock pin and
-# one for the root of the top's own register tree. The tree builder then builds only the
-# register tree, behind its tap, and the taps are padded with delay buffers so that every
-# partition's registers and the top's registers come out at the same arrival at the slow corner.
+# plan's clock structure: the clock port drives a chain of repeaters along the partitions'
+# south edges, with one tap for each partition's clock pin and one for each group of the top's
+# own registers and clock gates. The tree builder then builds only the register trees, behind
+# their taps, and the taps are padded with delay buffers so that every partition's registers
+# and the top's registers come out at the same arrival at the slow corner.
 #
 # The partitions' internal insertion comes from their slow timing views (the mean of the
 # min_clock_tree_path and max_clock_tree_path rise values on the clock pin). Without the trunk,
@@ -14,6 +15,8 @@
 set ::trunk_repeater BUFx16f_ASAP7_75t_SL
 set ::trunk_pad BUFx2_ASAP7_75t_SL
 set ::trunk_pitch_um 80.0
+# Gap in x that splits the top's registers and gates into register groups, each with its own tap
+set ::trunk_group_gap_um 40.0
 
 # Called by the clock tree stage with the tree builder's settings
 proc level_clock_tree {cts_args} {
@@ -21,11 +24,40 @@ proc level_clock_tree {cts_args} {
   trunk_build
   detailed_placement
   clock_tree_synthesis {*}$cts_args -clk_nets [join $trunk_gated_nets " "]
+  trunk_check_clones
   detailed_placement
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   trunk_register_taps
   trunk_balance
+}
+
+# The tree builder clones the driver of a listed net whose sinks lie in groups far apart, moves
+# one group to the clone's net, and leaves that net without a tree, since it is not in the list
+# (run top-5: the register tap's clone drove 20 clock gates and 192 registers, 2,090 slew
+# misses). A second clock_tree_synthesis in the same process stops on CTS-0065, and in a
+# process of its own it skips the clone's net (CTS-0105), so the register taps are split by
+# place ahead of the tree (trunk_build), and this check stops the stage if a clone is left.
+proc trunk_check_clones {} {
+  set left 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clone* [$inst getName]]} continue
+    set net [trunk_cell_output $inst]
+    if {$net eq "NULL"} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$sinks > 1} {
+      puts "clock trunk: [$net getName] from the cloned driver [$inst getName] drives $sinks clock pins without a tree"
+      incr left
+    }
+  }
+  if {$left} {
+    error "clock trunk: $left cloned clock nets without a tree"
+  }
 }
 
 proc trunk_um {dbu_value} {
@@ -156,30 +188,60 @@ proc trunk_build {} {
     dict set trunk_tap $name [list clk_tap_buf_$name [trunk_internal_ps [[$inst getMaster] getName]] "$name/[[$iterm getMTerm] getName]"]
   }
 
-  # One tap for the top's registers and clock gates, at their centre: a head buffer on the
-  # trunk and the tap buffer behind it. The tree builder may clone the tap buffer (it splits
-  # registers from gates); each clone hangs on the head net and is padded as a tap of its own.
-  set regs [odb::dbNet_create $block clk_regs]
-  $regs setSigType CLOCK
-  set head [odb::dbNet_create $block clk_head_regs]
-  $head setSigType CLOCK
-  set sx 0.0
-  set sy 0.0
+  # Taps for the top's registers and clock gates, one for each group of them by place: a head
+  # buffer on the trunk and the tap buffer behind it, at the group's centre in x. The groups
+  # split the registers sorted by x where two lie more than trunk_group_gap_um apart, so that
+  # the tree builder finds no group far from the rest and clones no tap (see trunk_check_clones).
+  set places {}
   foreach iterm $registers {
     set box [[$iterm getInst] getBBox]
-    set sx [expr {$sx + [trunk_um [$box xMin]]}]
-    set sy [expr {$sy + [trunk_um [$box yMin]]}]
-    $iterm disconnect
-    $iterm connect $regs
+    lappend places [list [trunk_um [$box xMin]] [trunk_um [$box yMin]] $iterm]
   }
-  set cx [expr {$sx / [llength $registers]}]
-  set cy [expr {$sy / [llength $registers]}]
-  trunk_buffer clk_head_buf_regs $trunk_repeater [trunk_net_at $cx] $head $cx $trunk_y
-  trunk_buffer clk_tap_buf_regs $trunk_repeater $head $regs $cx $trunk_y
+  set places [lsort -real -index 0 $places]
+  set groups {}
+  set group {}
+  set last_x ""
+  foreach place $places {
+    set x [lindex $place 0]
+    if {$last_x ne "" && $x - $last_x > $::trunk_group_gap_um} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $place
+    set last_x $x
+  }
+  lappend groups $group
+  set trunk_register_nets {}
+  set ::trunk_head_nets {}
+  set k 0
+  foreach group $groups {
+    set regs [odb::dbNet_create $block clk_regs_$k]
+    $regs setSigType CLOCK
+    set head [odb::dbNet_create $block clk_head_regs_$k]
+    $head setSigType CLOCK
+    set sx 0.0
+    set sy 0.0
+    foreach place $group {
+      lassign $place x y iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      $iterm disconnect
+      $iterm connect $regs
+    }
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    trunk_buffer clk_head_buf_regs_$k $trunk_repeater [trunk_net_at $cx] $head $cx $trunk_y
+    trunk_buffer clk_tap_buf_regs_$k $trunk_repeater $head $regs $cx $trunk_y
+    lappend trunk_register_nets $regs
+    lappend ::trunk_head_nets [$head getName]
+    puts [format "clock trunk: register group %d, %d pins from x %.1f to %.1f um, tap at (%.1f, %.1f) um" $k [llength $group] \
+      [lindex $group 0 0] [lindex $group end 0] $cx $cy]
+    incr k
+  }
 
   # The register tree: the register tap's net and every net behind a clock gate below it
   set trunk_gated_nets {}
-  set nets [list $regs]
+  set nets $trunk_register_nets
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -195,8 +257,8 @@ proc trunk_build {} {
       }
     }
   }
-  puts [format "clock trunk: %d repeaters at y %.2f um, %d partition taps, %d register and gate pins behind %d nets, register tap at (%.1f, %.1f) um" \
-    [expr {$count + 1}] $trunk_y [llength $partitions] [llength $registers] [llength $trunk_gated_nets] $cx $cy]
+  puts [format "clock trunk: %d repeaters at y %.2f um, %d partition taps, %d register and gate pins behind %d nets in %d register groups" \
+    [expr {$count + 1}] $trunk_y [llength $partitions] [llength $registers] [llength $trunk_gated_nets] [llength $groups]]
 }
 
 # Output net of a clock cell: a gate's gated clock, or a buffer's or inverter's output
@@ -215,7 +277,8 @@ proc trunk_register_taps {} {
   global trunk_tap trunk_group_pins
   set block [ord::get_db_block]
   set trunk_group_pins [dict create]
-  foreach iterm [[$block findNet clk_head_regs] getITerms] {
+  foreach head $::trunk_head_nets {
+  foreach iterm [[$block findNet $head] getITerms] {
     if {![$iterm isInputSignal]} continue
     set tap [$iterm getInst]
     set pins {}
@@ -239,6 +302,7 @@ proc trunk_register_taps {} {
     dict set trunk_tap $name [list [$tap getName] 0.0 {}]
     dict set trunk_group_pins $name $pins
     puts "clock trunk: register tap [$tap getName] with [llength $pins] register pins"
+  }
   }
 }
 

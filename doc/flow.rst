@@ -401,6 +401,26 @@ split (study ``group1``, two groups: 172 pins from x = 6 to 74 um and 212 from
 registers and gates, and the slew misses before repair fell to 8 data pins. The
 stage now stops if a cloned clock net without a tree is left.
 
+The tree builder balances each gate's tree but not the gated trees against each
+other. Two studies padded early branches within each register group before the
+taps are balanced (``flow/studies/top_clock_branches.tcl``), and neither went into
+the flow, since hold before repair hardly moved (fast corner, placement
+estimates, on top-6's placement):
+
+=============================== ========= ========== =============== ========== ===========
+Study                           Pads      Hold WNS   Hold TNS        Endpoints  Setup WNS
+=============================== ========= ========== =============== ========== ===========
+``group2``: the flow's tree     0         -92.7 ps   -190.3 ns       6,086      -214.3 ps
+``gates4``: gates and the       160       -89.7 ps   -191.9 ns       5,557      -215.8 ps
+tap tree's leaf buffers
+``leaves1``: every leaf buffer  3,655     -88.3 ps   -182.0 ns       4,927      -259.0 ps
+=============================== ========= ========== =============== ========== ===========
+
+Within the ingress group the leaves' mean arrivals at SS ran from 330 to 495 ps
+before padding and from 494 to 514 ps after, yet hold did not follow: most hold
+misses run from the root ports into the ingress buffers, whose budgets count from
+the registers' mean arrival, and between ingress flip-flops of different ports.
+
 The stage then balances the taps at the slow corner on placement estimates. A
 partition tap's arrival is its pin's arrival plus the partition's internal
 insertion, the mean of the ``min_clock_tree_path`` and ``max_clock_tree_path``

@@ -90,6 +90,14 @@ the same fault: the clock nets behind the ingress buffers' clock gates reach
 their flip-flops with about 0.96 ns of slew, so those branches got no tree of
 their own. The worst hold path is a scan path between two ingress registers.
 
+Diagnosis, after the run: the branches behind the clock gates did get trees; the
+gates' own clock pins did not. The tree builder had cloned the register tap
+buffer and moved the 20 ingress clock gates and 192 registers east of x = 225 um
+to the clone's net (``clonenet_1_clk_regs``), which was not in the list of nets
+to build, so one ``BUFx16f_ASAP7_75t_SL`` drove 212 clock pins over about 120 um
+(CTS-0179 named 192 of them as pins without a path). Run top-6 splits the
+register tap by place (``doc/flow.rst``, clock tree).
+
 Own scripts on this layout
 --------------------------
 

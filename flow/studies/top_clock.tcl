@@ -28,6 +28,10 @@ if {[info exists ::env(STUDY_SKIP_CLONES)] && [llength [info procs trunk_check_c
     puts "study: cloned clock nets left without a tree"
   }
 }
+# STUDY_BRANCHES=gates or leaves pads the register groups' early branches (top_clock_branches.tcl)
+if {[info exists ::env(STUDY_BRANCHES)]} {
+  source $::env(FLOW_DIR)/studies/top_clock_branches.tcl
+}
 level_clock_tree $cts_args
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -54,4 +58,7 @@ report_check_types -max_slew -violators -digits 1 > $out/$tag.slew.rpt
 puts "study $tag: slew report in $out/$tag.slew.rpt"
 report_worst_slack -max
 report_worst_slack -min
+set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+puts [format "study %s: hold before repair: worst %.1f ps, total %.1f ps, %d endpoints miss" $tag \
+  [worst_slack -min] [total_negative_slack -min] $hold_misses]
 write_db $out/$tag.odb

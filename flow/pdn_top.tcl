@@ -36,3 +36,17 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -uni
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
+
+# Keep cells out of the grid's halo around each partition. The core grid has no strap within
+# the halo, so a row there reaches its straps only past the partition's ends: in run top-5 the
+# cells in the row below the slices' south edges, fed over 130 um of M1 and M2 rails, read up
+# to 11.2% of drop on VDD at sign-off. The blockage covers the halo rounded up to whole rows.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set keep_out [expr {round(1.08 * $dbu)}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $keep_out}] \
+    [expr {[$box yMin] - $keep_out}] [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+  puts "grid: placement blockage around [$inst getName], 1.08 um outside it"
+}

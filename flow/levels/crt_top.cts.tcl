@@ -240,8 +240,11 @@ proc trunk_build {} {
   }
 
   # The register tree: the register tap's net and every net behind a clock gate below it
+  # The APB clock's own small tree goes in the list too, from its port: with the list given,
+  # the tree builder builds nothing else, and in run top-5 pclk drove its 39 registers and its
+  # gate with no tree between (sign-off's clocks check)
   set trunk_gated_nets {}
-  set nets $trunk_register_nets
+  set nets [concat $trunk_register_nets [list [[$block findBTerm pclk] getNet]]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]

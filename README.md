@@ -23,14 +23,14 @@ the picture.
 
 ## Status
 
-**Not signed off.** Every level has been routed to GDS. The slice (run slice-6)
-and the ordering partition (run order-4) have each had a whole `signoff` run on
-their routed layouts; the top was rebuilt in run top-5 on the slice-6 views with
-a compact placement, and had only a partial sign-off run (slack, electrical,
-structure, crossings, parasitics, placement; its clocks check was stopped unfinished); its last whole run (top-4)
-was cut off before DRC, LVS and IR drop ended. `make signoff` has not yet run from
-a clean checkout. The figures below come from commit 6d4c072 and the commit that
-lands run top-5 (RTL of commit 203a364) and the runs that each row names.
+**Not signed off.** Every level has been routed to GDS, and `make signoff` ran
+from a clean checkout of commit 9b041b6 (record `runs/signoff-1.rst`): it found
+every flow stage up to date and signed off slice-6, order-4 and top-5 whole.
+The slice and the ordering partition are OPEN (only their pending rows fail); the
+top FAILS on IR drop and clocks, beside its pending slack and electrical rows,
+with DRC, LVS, routing, gate simulation and mutants passing. Run top-6 (the
+register tap split by place) was stopped in detailed routing. The figures below
+come from that sign-off run and the runs that each row names.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -46,8 +46,8 @@ reason from a report, a review or a failing test, written in its commit message.
 | Skew across the hierarchy | at most 100 ps | 402.8 ps at SS, 401.3 ps at TT, 418.7 ps at FF, flat | `scripts/clock_report.py` on slice-6, order-4, top-5 |
 | Hold buffers | at most 10% of cell area | slice 9.79%, ordering 2.07%, top 9.08% | `scripts/hold_buffer_area.py` on slice-6, order-4, top-5 |
 | SLVT share, per level | at most 28% | slice 4.33%, ordering 5.73%, top 4.54% | `scripts/slvt_share.py` on slice-6, order-4, top-5 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top not yet run to the end | slice-6, order-4 |
-| Idle over workload power | at most 15% | 4.7% at TT (a trial on the slice-6, order-4 and top-4 netlists, with top-4's flow extraction) | `scripts/power_ratio.py` |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 11.2% (VDD) in the rows inside the grid's halo below the slices, 7.2% at the partitions' centres | slice-6, order-4, top-5 (signoff-1) |
+| Idle over workload power | at most 15% | 4.6% at TT | `scripts/power_ratio.py` on slice-6, order-4, top-5 (signoff-1) |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
 | Channels between partitions | at most 12 um | 10.8 um | floorplan of top-4 |
@@ -57,7 +57,7 @@ reason from a report, a review or a failing test, written in its commit message.
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
 | Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-6, order-4 and top-5 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | pass, slice and ordering; top not yet run to the end (router: 0 violations in top-4 and top-5) | slice-6, order-4 |
+| DRC and LVS | no error | pass at every level | slice-6, order-4, top-5 (signoff-1) |
 
 ## What is closed and what is open
 
@@ -70,34 +70,35 @@ Closed:
 - The RTL of every level at full size, frozen at commit 203a364, and the benches.
   Bench, coverage and mutants pass at every level.
 - The flow to GDS at every level: clock trees (at the top, the plan's trunk with a
-  tap for each partition and one for the top's registers), global and detailed
+  tap for each partition and one for each group of the top's registers), global and detailed
   routing, an ECO stage, fill, extraction, GDS, the partitions' LEF and Liberty
   views written one corner a session, and the top's GDS with both partitions'
   layouts merged in.
-- A whole `signoff` run of each partition on its routed layout (slice-6,
-  order-4), and the project's own scripts on every level, flat timing across the
-  hierarchy included.
+- `make signoff` from a clean checkout (signoff-1): a whole `signoff` run of every
+  level on its routed layout (slice-6, order-4, top-5), and the project's own
+  scripts on every level, flat timing across the hierarchy, the clock report and
+  the idle power ratio included.
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
 - The top (run top-5): setup -429.7 ps and hold -288.5 ps at sign-off's slack
   check, flat -467.6 ps and -306.0 ps, the tree stage at its hold buffer cap,
-  insertion delay 1,065.8 ps and skew 402.8 ps at SS. The top's ECO stage and the repair inside its global route
-  are left out in this pass (its hooks).
-- The top's clock branches behind the ingress buffers' clock gates got no tree:
-  2,090 slew misses (worst 0.96 ns) and 148 minimum pulse width misses (run top-5).
-- No whole sign-off run of the top has reached its end: top-4's was cut off
-  before DRC, LVS, IR drop, clocks, mutants and the level checks; top-5 had a
-  partial run only. Gate simulation, structure and crossings at the top now pass
-  in `--only` runs.
-- The idle power ratio passed in a trial on mixed inputs (slice-6, order-4,
-  top-4), not yet on one consistent set.
+  insertion delay 1,065.8 ps and skew 402.8 ps at SS. The top's ECO stage and the
+  repair inside its global route are left out in this pass (its hooks).
+- Top clocks (signoff-1 on top-5): pclk had no tree, port skew 194.9 ps against
+  55.6 ps, and 259 clock pins over the slew limit behind the register tap's clone,
+  which the tree builder left without a tree. The clone is gone since run top-6
+  (register taps split by place); pclk gets a tree from run top-7 on.
+- Top IR drop (signoff-1 on top-5): 11.2% on VDD in the rows inside the grid's
+  halo below the slices, now kept free by a placement blockage; beyond them 7.2%
+  at the partitions' centres, where the check draws each partition's power at
+  one point rather than over its M6 supply stripes. No check of the project's own
+  measures the grid with that power spread out.
+- Top detailed routing did not converge in run top-6 (two violations held for
+  about 20 rounds); the top now routes at most 24 rounds.
 - Slice setup -236.1 ps on 43 endpoints, output setup -33.3 ps, 57 slew and 19
   clock slew misses (run slice-6, one ECO round).
 - Ordering setup -2.9 ps on 8 endpoints after one ECO round (run order-4).
-- `make signoff` has not run from a clean checkout. Each level's thread count is
-  now pinned in `flow/flow.mk`, so such a checkout on the same build folder finds
-  the stages of these runs up to date.
 - The slice's insertion is over the plan's 300 ps budget, and its register files
   are clocked with the flip-flops rather than 40 ps ahead.
 - The size is over the plan's estimate (136,500 against 115,000 cells).

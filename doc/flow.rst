@@ -305,6 +305,15 @@ partition, M7 straps join the partition's M6 pins. The M6 to M7 and M8 to M9 via
 are given cut pitches of 78 nm and 114 nm, because the default arrays break the
 deck's via spacing.
 
+The core grid has no strap within 1 um of a partition, so the rows in that halo
+below and above a partition reach their straps only past the partition's ends, over
+up to 130 um of M1 and M2 rail. In run top-5 the cells placed there read 11.2% of
+drop on VDD at sign-off (record signoff-1). Since run top-7 a placement blockage
+covers those strips, 1.08 um (four rows) below and above each partition over its
+width, and the tap cells in them are removed. A blockage that also covered the
+side halos failed placement's check on the end caps of the rows cut at the
+partitions' sides.
+
 Scan
 ----
 
@@ -399,7 +408,9 @@ and skips the net (CTS-0105) in a process of its own (studies ``clone1`` and
 split (study ``group1``, two groups: 172 pins from x = 6 to 74 um and 212 from
 225 to 311 um) the tree builder cloned nothing, no clock net drives more than 40
 registers and gates, and the slew misses before repair fell to 8 data pins. The
-stage now stops if a cloned clock net without a tree is left.
+stage now stops if a cloned clock net without a tree is left. Since the list names
+every net to build, the APB clock's port net and the net behind its gate are in it
+too (since run top-7; top-5's pclk drove its 39 registers with no tree).
 
 The tree builder balances each gate's tree but not the gated trees against each
 other. Two studies padded early branches within each register group before the
@@ -482,6 +493,9 @@ Hook                            What it changes, and why
                                 after 25 minutes
 ``crt_top.eco.tcl``             no ECO at the top in this pass: the routed database goes on
                                 unchanged, and the log says so
+``crt_top.route.tcl``           at most 24 detailed-routing rounds for the top: in run top-6 the
+                                router was down to two violations by round 22 and held them
+                                through ten more rounds of about three minutes
 ``crt_slice.route.tcl``         at most 40 detailed-routing rounds for the slice: in run slice-6
                                 the router was down to one violation by round 41, and one worker
                                 then held round 53 for over 20 minutes

@@ -134,4 +134,4 @@ lock,design,bench,mutants` at every level, the slice flow through global
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit cacbd96 in a fresh clone with an empty HOME and 4 flow threads, passed all 9 steps in 15 minutes.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 6f02ba4 in a fresh clone with an empty HOME, beside a top flow run on 7 threads, passed all 9 steps in 18 minutes.

@@ -589,17 +589,18 @@ Script                           Bad input                                      
 Results
 ~~~~~~~
 
-The scripts were last run on the placed databases of runs slice-3, order-2 and
-top-2, at commit 9dfacba. Clocks are still ideal, and no level has had its
-hold repaired.
+The scripts were last run whole by ``make signoff`` from a clean checkout of
+commit 9b041b6 (record signoff-1), on the routed databases of runs slice-6,
+order-4 and top-5. The scan shift at the top was then run again with the script
+of commit 5f2099e.
 
 =============== ============================ ============================ =========================
 Script          ``crt_slice``                ``crt_order``                ``crt_top``
 =============== ============================ ============================ =========================
-four-state      pass (netlist)               pass (RTL)                   pass (netlists)
+four-state      pass                         pass                         pass
 scan shift      pass, 14 chains              pass, 4 chains               pass, 18 chains
-SLVT share      pass, 0.53%                  pass, 0.00%                  pass, 0.37%
-hold buffers    fail, no hold repair yet     fail, no hold repair yet     fail, no hold repair yet
+SLVT share      pass, 4.33%                  pass, 5.73%                  pass, 4.54%
+hold buffers    pass, 9.79%                  pass, 2.07%                  pass, 9.08%
 =============== ============================ ============================ =========================
 
 The scan shift simulation first failed on the routed netlist of run top-5

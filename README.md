@@ -28,9 +28,11 @@ from a clean checkout of commit 9b041b6 (record `runs/signoff-1.rst`): it found
 every flow stage up to date and signed off slice-6, order-4 and top-5 whole.
 The slice and the ordering partition are OPEN (only their pending rows fail); the
 top FAILS on IR drop and clocks, beside its pending slack and electrical rows,
-with DRC, LVS, routing, gate simulation and mutants passing. Run top-6 (the
-register tap split by place) was stopped in detailed routing. The figures below
-come from that sign-off run and the runs that each row names.
+with DRC, LVS, routing, gate simulation and mutants passing. Runs top-6 (the
+register tap split by place) and top-7 (also the grid's halo strips kept free and
+a tree for pclk) were stopped in detailed routing, top-6 at two violations that
+the router held for 20 rounds, top-7 for time. The routed top is still top-5's.
+The figures below come from that sign-off run and the runs that each row names.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -94,8 +96,15 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   at the partitions' centres, where the check draws each partition's power at
   one point rather than over its M6 supply stripes. No check of the project's own
   measures the grid with that power spread out.
-- Top detailed routing did not converge in run top-6 (two violations held for
-  about 20 rounds); the top now routes at most 24 rounds.
+- Top detailed routing: run top-6 held two violations for about 20 rounds and
+  was stopped; the top now routes at most 24 rounds. Run top-7's rounds took 9 to
+  16 minutes each (top-6's late ones about 3), and it was stopped before landing,
+  so the flow's fixes since top-5 (register taps by place, pclk's tree, the halo
+  blockage) have no routed layout or sign-off run yet.
+- The tree stage reaches its hold buffer cap at the top in every run (10,184 in
+  top-7): most hold misses run from the root ports into the ingress buffers and
+  between ingress registers of different ports, whose clocks differ by up to
+  225 ps at FF (top-6 record).
 - Slice setup -236.1 ps on 43 endpoints, output setup -33.3 ps, 57 slew and 19
   clock slew misses (run slice-6, one ECO round).
 - Ordering setup -2.9 ps on 8 endpoints after one ECO round (run order-4).

@@ -31,8 +31,10 @@ top FAILS on IR drop and clocks, beside its pending slack and electrical rows,
 with DRC, LVS, routing, gate simulation and mutants passing. Runs top-6 (the
 register tap split by place) and top-7 (also the grid's halo strips kept free and
 a tree for pclk) were stopped in detailed routing, top-6 at two violations that
-the router held for 20 rounds, top-7 for time. The routed top is still top-5's.
-The figures below come from that sign-off run and the runs that each row names.
+the router held for 20 rounds, top-7 at 5,816 violations after nine slow
+rounds. The routed top is still top-5's, which rebuilds from commit 9b041b6; at
+later commits `make flow-crt_top` runs top-7's flow. The figures below come from
+that sign-off run (commit 9b041b6) and the runs that each row names.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -97,9 +99,9 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   one point rather than over its M6 supply stripes. No check of the project's own
   measures the grid with that power spread out.
 - Top detailed routing: run top-6 held two violations for about 20 rounds and
-  was stopped; the top now routes at most 24 rounds. Run top-7's rounds took 9 to
-  16 minutes each (top-6's late ones about 3), and it was stopped before landing,
-  so the flow's fixes since top-5 (register taps by place, pclk's tree, the halo
+  was stopped; the top now routes at most 24 rounds. Run top-7 fell only from 33,386
+  to 5,816 violations in nine rounds of 6 to 16 minutes (top-6: 534 after nine),
+  for a cause not yet found, and was stopped, so the flow's fixes since top-5 (register taps by place, pclk's tree, the halo
   blockage) have no routed layout or sign-off run yet.
 - The tree stage reaches its hold buffer cap at the top in every run (10,184 in
   top-7): most hold misses run from the root ports into the ingress buffers and

@@ -4,7 +4,7 @@ top-7: the halo strips kept free and a tree for the APB clock, stopped in detail
 .. image:: crt_top_cts_7.png
 
 Stopped in detailed routing, in its tenth round, 87 minutes in, with 5,816
-violations left: the rounds fell slowly and the session had to land. There is no
+violations left: the rounds fell slowly, and the run was stopped. There is no
 routed database, extraction, GDS or sign-off run of this layout.
 
 The run rebuilt the top from its power grid stage (``make flow-crt_top``, 7

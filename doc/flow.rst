@@ -468,6 +468,11 @@ The top is placed at a target density of 0.40 instead of 0.62. Its logic takes
 about a tenth of the band, and at 0.62 the placer packed it into one block below
 the ordering partition, where global routing kept 182 overflows after 20 rounds
 (run top-3). On the same netlist at 0.40, a five-round global route left 7.
+Since run top-8 the top is placed at 0.30: at 0.40 the global placer packed the
+root ports' ingress logic at the south edge to 38% of a 20 um square, the tree
+stage's hold buffers took it to 70%, and the detailed router held 43% of its
+violations in that square (top-8 record, study A). At 0.30 with the kit's hold
+buffers (below) the densest square after the tree came to 52%.
 
 Each back-end stage reads a hook of its level if one exists
 (``flow/levels/LEVEL.cts.tcl``, ``.grt.tcl``, ``.route.tcl`` and ``.eco.tcl``); a
@@ -486,7 +491,13 @@ Hook                            What it changes, and why
                                 over the whole band at twice the wire length. The placement
                                 study of run top-5 (``flow/studies/top_place.tcl``) gave the
                                 same wire length on 3 and on 7 threads without it.
-``crt_top.cts.tcl``             the top's clock trunk (above)
+``crt_top.cts.tcl``             the top's clock trunk (above), and, since run top-8, the kit's
+                                RVT hold buffers ``HB1xp67`` to ``HB4xp67`` freed for the hold
+                                repair after the tree, which the platform's ``*xp*`` pattern
+                                bars with the half-size cells: with ``BUFx2`` alone the repair
+                                reached its cap with 10,186 buffers packed beside the ingress
+                                registers, with the kit's hold buffers it needed 8,211 (top-8
+                                record, studies A and C)
 ``crt_top.grt.tcl``             no repair inside an incremental global route at the top: in run
                                 top-3 that route stopped with GRT-0232, and in run top-4 hold
                                 repair on the global routes was still in its first iteration

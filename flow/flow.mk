@@ -39,8 +39,11 @@ export FLOW_MACRO_HALO_Y := 0.54
 export FLOW_PLACE_DENSITY := 0.62
 # The top's band holds its logic at about a tenth of its area. At 0.62 the placer packed it
 # into one block below the ordering partition, where global routing kept 182 overflows (run
-# top-3); at 0.40 a five-round global route of the placed top kept 7.
-FLOW_PLACE_DENSITY_crt_top := 0.40
+# top-3); at 0.40 a five-round global route of the placed top kept 7. At 0.40 the ingress logic
+# at the root ports packed a 20 um square to 70% after the tree stage's hold buffers, where the
+# detailed router then held 43% of its violations; at 0.30 the densest square came to 52%, and
+# the router's second round left 3,829 violations against 14,990 (top-8 record, studies A and E).
+FLOW_PLACE_DENSITY_crt_top := 0.30
 export FLOW_PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* DFF* DHL* DLL*
 export FLOW_SEQ_LIB := $(FLOW_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 export FLOW_ABC_LIBS := $(filter %_RVT_SS_nldm_211120.lib %_RVT_SS_nldm_220122.lib %_LVT_SS_nldm_211120.lib %_LVT_SS_nldm_220122.lib,$(FLOW_LIBS_SS))

@@ -1,5 +1,7 @@
-# Layout picture of a placed or routed level
+# Layout picture of a placed or routed level, with a detailed router's violations marked when
+# its report is given: layout_picture.py DB.odb PICTURE.png [WIDTH [DRC_REPORT]]
 import os
+import re
 import struct
 import sys
 import zlib
@@ -9,6 +11,7 @@ import odb
 database_path = sys.argv[1]
 picture_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+drc_path = sys.argv[4] if len(sys.argv) > 4 else None
 
 # Read the database
 database = odb.dbDatabase.create()
@@ -64,6 +67,20 @@ for bterm in block.getBTerms():
             x = int((box.xMin() - die.xMin()) * scale)
             y = int((die.yMax() - box.yMax()) * scale)
             fill(x - 1, y - 1, x + 2, y + 2, bytes([200, 30, 30]))
+
+# Mark each of the router's violations with a small black square
+if drc_path:
+    text = open(drc_path).read()
+    boxes = re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text)
+    entries = text.count("violation type:")
+    if entries == 0 or len(boxes) != entries:
+        sys.exit(f"layout_picture: {drc_path}: {entries} violations but {len(boxes)} boxes read")
+    dbu = block.getDbUnitsPerMicron()
+    for x0, y0, x1, y1 in boxes:
+        x = int(((float(x0) + float(x1)) / 2 * dbu - die.xMin()) * scale)
+        y = int((die.yMax() - (float(y0) + float(y1)) / 2 * dbu) * scale)
+        fill(x - 1, y - 1, x + 1, y + 1, bytes([0, 0, 0]))
+    print(f"layout_picture: {len(boxes)} violations of {drc_path} marked")
 
 # Write the PNG
 rows = b"".join(b"\x00" + bytes(pixels[3 * width * y:3 * width * (y + 1)]) for y in range(height))

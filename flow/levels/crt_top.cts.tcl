@@ -30,6 +30,22 @@ proc level_clock_tree {cts_args} {
   read_sdc $::env(FLOW_SDC)
   trunk_register_taps
   trunk_balance
+  trunk_hold_cells
+}
+
+# Free the kit's RVT hold buffers (HB1xp67 to HB4xp67) for the repair after the tree, which
+# otherwise strings the smallest buffer: in the top study on the partitions' tree-stage views
+# (the top-8 record), 10,186 BUFx2 hold buffers, most of them between the root-port inputs and
+# the ingress registers, packed the 20 um square at x 240, y 0 from 38% to 70% of its area,
+# and detailed routing did not converge there. The platform's *xp* pattern bars these cells
+# with the kit's half-size cells.
+proc trunk_hold_cells {} {
+  set cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+  if {[llength $cells] == 0} {
+    error "clock trunk: no HB*xp67_ASAP7_75t_R cell in the libraries"
+  }
+  unset_dont_use $cells
+  puts "clock trunk: [llength $cells] hold buffer cells freed for hold repair"
 }
 
 # The tree builder clones the driver of a listed net whose sinks lie in groups far apart, moves

@@ -1,0 +1,109 @@
+top-8: why top-7's detailed routing stalled, and the top rebuilt with the kit's hold buffers and a lower density
+================================================================================================================
+
+The build folder of the earlier runs was gone, so every level was rebuilt from
+the committed files: the slice (run slice-7) and the ordering partition (run
+order-5) from synthesis, then the top. While the slice routed, five top studies
+ran on study views of the slice, to find why run top-7's detailed routing fell so
+slowly, and the cause went into the top's flow before run top-8 started.
+
+Study views
+-----------
+
+The top needs the slice's abstract and timing views, which the flow writes only
+from the routed slice. ``flow/studies/partition_views.tcl`` wrote them from the
+slice's clock tree database of slice-7 (placement estimates of the wires, one corner
+a session), into a study build folder of their own; the ordering partition's views
+were order-5's own. The study abstract obstructs M1 to M6 over the slice's whole
+outline, as the routed slice's does, with the same pins. Each study ran the top's
+flow from synthesis to global routing in its own build folder, on 7 threads, and
+``flow/studies/top_route_drc.tcl`` then routed a copy of the global route for a
+few rounds with the router's violation report written after each round. The
+studies' slack is not comparable with the runs' (the slice's timing view carries
+placement estimates).
+
+============ ======================================================================
+Study        Change against top-7's flow
+============ ======================================================================
+A            none (top-7's flow)
+B            the placement blockages over the halo strips taken away again
+             (``flow/studies/pdn_top_open.tcl``; the tap cells in the strips stay removed)
+C            the kit's RVT hold buffers HB1xp67 to HB4xp67 freed for the hold repair
+             after the tree (``flow/levels/crt_top.cts.tcl``)
+D            C, and every cell padded by one site a side in the legalization after
+             hold repair
+E            C, and the top placed at a target density of 0.30 instead of 0.40
+============ ======================================================================
+
+Results
+-------
+
+.. code-block:: text
+
+   study  hold repair after the tree        tree stage        global route                  router
+                                            setup   hold      extra   time   setup   hold   round 0  round 1
+   A      10,186 BUFx2, cap (RSZ-0060)      -174.0  -62.1     20      16:44  -541.3  -99.8  32,617   14,990
+   B      10,113 BUFx2, cap (RSZ-0060)      -193.4  -67.1      9       8:30  -423.3  -91.3  not run
+   C      8,211 (7,812 HB4xp67)             -174.5  -58.6     11       8:27  -542.7 -100.9  22,762    4,978
+   D      8,211                             -172.8  -56.9     10       7:35  -320.1  -90.8  not run
+   E      8,389 (8,011 HB4xp67)             -191.8  -63.7      9       7:05  -333.1  -66.4  20,334    3,829
+
+"extra" counts the global router's extra rounds to remove overflow (all five
+ended with none) and "time" is its run time in minutes. Slack is in ps, at the
+slow corner for setup and the fast one for hold, on placement estimates after the
+tree and on the global routes.
+
+Study A repeats top-7: 32,617 and 14,990 violations after the first two rounds,
+against top-7's 33,386 and 15,281, and 20 extra global routing rounds where
+top-6 and study B needed 9. Its report after round 1 puts 6,461 of the 14,990
+violations (43%) in one 20 um square at the south edge, x 240 to 260 um, y 0 to
+20 um, and 3,413 more in the three squares around it and at x 360 um; the rest
+lie in the band's logic below the ordering partition, at about the same count as
+in study C.
+
+.. image:: crt_top_study_a_drc.png
+
+Study A's global route with the violations after the router's second round (black);
+the square at the south edge holds 43% of them.
+
+That square holds the root ports' input pins and the ingress registers behind
+them. Counted without fillers, decaps and taps, its cells cover 38% of its area
+after placement and 70% after the tree stage, with 6,090 signal pins; in study B
+they cover 16% and 47%, with 4,690 pins. The tree stage adds 11,948 cells to the
+top in study A, 10,186 of them hold buffers for the hold misses of 9,558
+endpoints, which in top-6 ran mostly from the root-port inputs into the ingress
+registers (top-6 record). Hold repair strings the smallest buffer (``BUFx2``),
+since the platform's ``*xp*`` pattern bars the kit's hold buffers, and the
+legalizer puts them next to the ingress registers. The halo strips change the
+placement only through the global placer, which placed the ingress logic more
+tightly in study A than in study B; the strips and the rows beside them hold few
+cells in both (below and above ``u_slice0``, the one partition counted, no row is
+more than 35% covered).
+
+With the kit's hold buffers freed (study C), hold repair needed 8,211 buffers,
+7,812 of them ``HB4xp67``, for the same endpoints, and stopped short of its cap at
+about the same worst hold slack. The square fell to 59% and 4,302 pins, and the
+router's round 1 to 4,978 violations, none of the 15 squares with most of them at
+the south edge: what is left lies in the band's logic below the ordering
+partition (x 260 to 360 um, y 60 to 120 um), mostly end-of-line keep-outs on M2.
+Padding every cell in the legalization after hold repair (study D) left the
+square at 59%. A target density of 0.30 (study E) spread the ingress logic and the
+band's logic: the densest square fell to 52% (x 360 um) and the band's squares from
+3,000 to 3,700 pins to 2,200 to 2,800, global routing read -333.1 ps of setup
+and -66.4 ps of hold against C's -542.7 and -100.9 ps, and the router's round 1
+left 3,829 violations, the most in one square 238. Study D's global route read
+-320.1 ps with C's placement, so the global routes' setup moves by some 200 ps
+between nearly equal placements, and only the hold figures and the violation
+counts are taken as evidence here.
+
+In study E the router's violations after round 1 gather in the band's logic
+below the ordering partition, with two columns of about 150 each at x 282 and
+358 um, near the middle of the channels on either side of the ordering partition,
+mostly end-of-line keep-outs on M2; what draws them there was not found.
+
+.. image:: crt_top_study_e_drc.png
+
+Study E's global route with the violations after the router's second round.
+
+Top-8 therefore takes C and E: the kit's RVT hold buffers for the hold repair after
+the tree, and a target density of 0.30 at the top. The halo strips stay.

@@ -624,3 +624,58 @@ A trial ``repair_timing -hold`` on a copy of the placed ordering partition,
 with ideal clocks, inserted 33 ``BUFx2`` hold buffers for 35 endpoints, 0.27%
 of the cell area. The figure only shows the script at work. The flow's own
 hold repair after the clock tree will decide the real value.
+
+Top static drop with the partitions' power spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drop check gives each partition instance one power figure, and its
+solver draws that current at one point, the partition's centre (record
+signoff-1). ``scripts/ir_spread.py`` solves the top's grid with OpenROAD's
+``analyze_power_grid`` once for each supply net, with each partition's power
+shared equally over the vias that land on its M6 supply pins (``--draw spread``),
+or drawn at the one pin point nearest its centre (``--draw centre``), for
+comparison. It adds a small sink cell at each via or point in a scratch copy of
+the database, gives every standard cell its power from a power table, sets M8
+and M9 to the extraction rules' resistances, since the kit's LEF gives them
+none, and reports the worst drop of each net, at each partition's centre and on
+its pins, against the specification's 2% at the top
+(``signoff/crt_top.limits.toml``, ``ir_drop_pct``). It fails on a missing or
+unparsed file, a cell without a power row, a partition without a power, a
+partition pin without a via, and a solver that writes no voltages.
+
+Where no sign-off power table exists for the database, ``scripts/power_table.tcl``
+writes one from OpenSTA's default activity on placement estimates
+(``make -f flow/flow.mk flow-crt_top-run FLOW_SCRIPT=scripts/power_table.tcl
+POWER_ODB=DB POWER_TABLE=OUT``). That is no workload's power, so a figure from it
+says which way the grid leans, not a sign-off value.
+
+============================ ======================================== ==========================
+Script                       Bad input                                Result
+============================ ======================================== ==========================
+``ir_spread.py``             a power table with one unparsed line     FAIL (the line named),
+                                                                      exit 1
+``ir_spread.py``             a power table of 49 rows                 FAIL, 48,541 cells
+                                                                      without a row
+``power_table.tcl``          a database that does not exist           ORD-0007, exit 2, no table
+============================ ======================================== ==========================
+
+The script ran on the global route of top study E (top-8 record), the same top
+grid as the flow's, with that table (92.6 mW of standard cells at the slow corner)
+and the partitions' sign-off workload power of slice-6 and order-4 (93.7 and
+32.9 mW), 3 threads, about 340 s for each draw:
+
+.. code-block:: text
+
+   draw     net  worst                                         partition centres     partition pins, worst
+   centre   VDD  49.09 mV (7.01%), u_slice3's centre point     3.23% to 7.01%
+   centre   VSS  41.97 mV (6.00%), u_slice2's centre point     3.48% to 6.00%
+   spread   VDD  31.54 mV (4.51%), a cell at (355.4, 116.4)    0.70% to 1.06%        1.97% to 2.83%
+   spread   VSS  29.72 mV (4.25%), a cell at (355.4, 116.1)    0.69% to 0.87%        2.30% to 2.44%
+
+Drawn at the centres, the drop there (7.0%) is close to sign-off's 7.2% on top-5.
+Spread over the pins, the centres fall to about 1%, but the grid still misses 2%:
+the worst pins are at each slice's south corners (y 118.2 to 118.6 um), and the worst
+cells sit just west of ``u_slice2``'s south-west corner (x 355.4 um, the slice starts at
+356.4 um), inside the 1 um halo in which the core grid has no strap, where the halo
+strips' blockage, which spans only each partition's width, leaves the rows open. So the top's drop
+is not only the point draw of the check: the row stays a design miss.

@@ -107,3 +107,28 @@ Study E's global route with the violations after the router's second round.
 
 Top-8 therefore takes C and E: the kit's RVT hold buffers for the hold repair after
 the tree, and a target density of 0.30 at the top. The halo strips stay.
+
+Static drop with the partitions' power spread (study E)
+-------------------------------------------------------
+
+``scripts/ir_spread.py`` solved the top grid of study E's global route (the grid of
+the flow, with the halo strips) with the partitions' sign-off workload power
+(93.7 mW a slice, 32.9 mW the ordering partition) and OpenSTA's default-activity
+power of the top's cells from ``scripts/power_table.tcl`` (92.6 mW at SS, more than
+the top's own share of sign-off's 448.2 mW workload figure). Drawn at one point
+per partition, the centres read up to 7.01% (VDD) and 6.00% (VSS), as sign-off's
+check read 7.2% on top-5. Spread over each partition's supply vias, the centres
+read 0.70% to 1.06%, and the worst points moved:
+
+.. code-block:: text
+
+   VDD worst 31.54 mV (4.51%) at place29879 (355.428, 116.370)
+   VDD u_slice2 centre 7.41 mV (1.06%), pins worst 19.81 mV (2.83%) at (359.168, 118.617)
+   VSS worst 29.72 mV (4.25%) at place26607 (355.374, 116.100)
+   VSS u_slice3 centre 5.42 mV (0.77%), pins worst 17.09 mV (2.44%) at (617.168, 118.233)
+
+The worst cells sit in the corner of ``u_slice2``'s halo, west of the slice's
+south-west corner, which the strip blockage (over the partition's width only)
+leaves open; the worst pins are at the slices' south corners. The top's drop is
+therefore also a grid miss, beside the check's point draw, and its pending row
+stays a design miss with these figures.

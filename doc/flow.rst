@@ -312,7 +312,9 @@ drop on VDD at sign-off (record signoff-1). Since run top-7 a placement blockage
 covers those strips, 1.08 um (four rows) below and above each partition over its
 width, and the tap cells in them are removed. A blockage that also covered the
 side halos failed placement's check on the end caps of the rows cut at the
-partitions' sides.
+partitions' sides. The corners of the halo, beside a partition's south and north
+edges, stay open: the project's own drop check puts its worst cells there (top-8
+record, study E), and two ways of covering them failed (study F).
 
 Scan
 ----

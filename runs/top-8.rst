@@ -132,3 +132,23 @@ south-west corner, which the strip blockage (over the partition's width only)
 leaves open; the worst pins are at the slices' south corners. The top's drop is
 therefore also a grid miss, beside the check's point draw, and its pending row
 stays a design miss with these figures.
+
+Study F: the strips over the halo's corners, not taken
+------------------------------------------------------
+
+Study F extended each strip's blockage 1.08 um past the partition's sides, over the
+corners of the halo. With the tap cells in the whole strip removed (109 instead
+of 69), the top placed, but sign-off's early run on the placed database failed
+its tap check:
+
+.. code-block:: text
+
+   FAIL  placement    1 of 2 items passed, 10 s
+           fail taps: 41 cells lie over 30 um from a tap: place23953 at (136.593, 116.37), place23964 at (136.647, 116.1), place23836 at (143.019, 115.83), place23982 at (140.589, 115.83), place24011 at (139.941, 116.1) and 36 more
+
+These lie in the 8.6 um left between the strips of two slices. With the tap cells
+in the corners kept, placement's own check failed (DPL-0033) on the end caps
+``PHY_EDGE_ROW_812_*`` and ``PHY_EDGE_ROW_813_*`` of the rows cut at the slices'
+sides, which then lay inside the blockage. The flow keeps the strips over each
+partition's width, and the corners stay open for top-8; covering them needs the
+rows there cut, or the taps moved, which was not tried.

@@ -25,6 +25,8 @@ top-4   crt_top   203a364    signed -1141.4  -2180    -294.5    0        open   
 top-5   crt_top   203a364    signed -429.7   -426.4   -288.5    0        0       8,172
 top-6   crt_top   203a364    global -351.6   n/a      -113.8    0        stopped n/a
 top-7   crt_top   203a364    global -420.0   n/a      -86.8     0        stopped n/a
+order-5 crt_order 203a364    signed -2.9     -0.011   +8.5      0        0       980
+slice-7 crt_slice 203a364    routed -260.5   -18.68   -54.8     0        0       n/a
 ======= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -32,9 +34,12 @@ Records
 
 Each run has a record of the same name in this folder: slice-1, slice-2,
 order-2, top-1, slice-3 with top-2 together, order-3, slice-4, slice-5, top-3,
-order-4, slice-6, top-4, top-5, top-6 and top-7. Record signoff-1 holds the first
+order-4, slice-6, top-4, top-5, top-6 and top-7; slice-7 with order-5 together,
+and top-8, which holds six top studies on study views of the slice (not runs of
+the flow, no rows) and the start of run top-8. Record signoff-1 holds the first
 ``make signoff`` from a clean checkout, which signed off slice-6, order-4 and
-top-5 whole; the top-5 row gives sign-off's figures from it. Top-6 was stopped in
+top-5 whole; the top-5 row gives sign-off's figures from it. The slice-7 row gives the flow's
+own extraction before its ECO stage, whose router had not finished. Top-6 was stopped in
 detailed routing with two violations left, and top-7 in detailed routing for
 time (their records); their rows give global routing's estimates.
 From order-3 on, slack is sign-off's on extracted parasitics with the built

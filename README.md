@@ -28,13 +28,19 @@ from a clean checkout of commit 9b041b6 (record `runs/signoff-1.rst`): it found
 every flow stage up to date and signed off slice-6, order-4 and top-5 whole.
 The slice and the ordering partition are OPEN (only their pending rows fail); the
 top FAILS on IR drop and clocks, beside its pending slack and electrical rows,
-with DRC, LVS, routing, gate simulation and mutants passing. Runs top-6 (the
-register tap split by place) and top-7 (also the grid's halo strips kept free and
-a tree for pclk) were stopped in detailed routing, top-6 at two violations that
-the router held for 20 rounds, top-7 at 5,816 violations after nine slow
-rounds. The routed top is still top-5's, which rebuilds from commit 9b041b6; at
-later commits `make flow-crt_top` runs top-7's flow. The figures below come from
-that sign-off run (commit 9b041b6) and the runs that each row names.
+with DRC, LVS, routing, gate simulation and mutants passing. Runs top-6 and top-7
+were stopped in detailed routing. The cause of top-7's slow routing is found
+(`runs/top-8.rst`): the tree stage's hold buffers packed the root ports' ingress
+logic at the south edge to 70% of a 20 um square, which held 43% of the router's
+violations. Since commit 79f713c the top's hold repair may use the kit's hold
+buffers and the top is placed at a density of 0.30; on study views of the slice
+that left 3,829 violations after the router's second round against 14,990.
+The ordering partition was rebuilt from synthesis as run order-5 and repeated
+order-4's sign-off figures; the slice's rebuild (slice-7) differs from slice-6
+from global routing on and was still in its ECO stage's router when this was
+written, so run top-8 has not started. The routed top is still top-5's, which
+rebuilds from commit 9b041b6. The figures below come from that sign-off run
+(commit 9b041b6) and the runs that each row names.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -96,15 +102,28 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
 - Top IR drop (signoff-1 on top-5): 11.2% on VDD in the rows inside the grid's
   halo below the slices, now kept free by a placement blockage; beyond them 7.2%
   at the partitions' centres, where the check draws each partition's power at
-  one point rather than over its M6 supply stripes. No check of the project's own
-  measures the grid with that power spread out.
+  one point. The project's own check `scripts/ir_spread.py`, which spreads each
+  partition's power over its supply vias, read 1.1% at the centres on top study
+  E's global route (with default-activity cell power, no sign-off figure), but
+  4.5% at cells in the halo's corner beside `u_slice2`, which the blockage leaves
+  open, and 2.8% at the slices' south corner pins: the grid misses 2% too. Two
+  ways of covering the corners failed (study F, `runs/top-8.rst`).
 - Top detailed routing: run top-6 held two violations for about 20 rounds and
-  was stopped; the top now routes at most 24 rounds. Run top-7 fell only from 33,386
-  to 5,816 violations in nine rounds of 6 to 16 minutes (top-6: 534 after nine),
-  for a cause not yet found, and was stopped, so the flow's fixes since top-5 (register taps by place, pclk's tree, the halo
-  blockage) have no routed layout or sign-off run yet.
-- The tree stage reaches its hold buffer cap at the top in every run (10,184 in
-  top-7): most hold misses run from the root ports into the ingress buffers and
+  was stopped; the top routes at most 24 rounds. Run top-7 fell only from 33,386
+  to 5,816 violations in nine rounds and was stopped. Its cause, the hold buffers
+  packed at the root ports, is fixed in the flow since commit 79f713c and
+  checked on study views only (studies A to E): the flow's fixes since top-5
+  (register taps by place, pclk's tree, the halo blockage, the kit's hold
+  buffers, density 0.30) have no routed layout or sign-off run yet. In study E
+  the router's second round left 3,829 violations, most in the band's logic below
+  the ordering partition, with two columns at x 282 and 358 um whose cause was
+  not found, and its third 2,537.
+- The slice does not rebuild to slice-6: from global routing on, slice-7 differs
+  on the same flow and thread count, and its ECO router fell only to 6,118
+  violations in ten rounds (`runs/slice-7.rst`).
+- The tree stage reached its hold buffer cap at the top in every run up to top-7
+  (10,184 in top-7; with the kit's hold buffers, 8,211 and no cap in study C, hold
+  still -58.6 ps): most hold misses run from the root ports into the ingress buffers and
   between ingress registers of different ports, whose clocks differ by up to
   225 ps at FF (top-6 record).
 - Slice setup -236.1 ps on 43 endpoints, output setup -33.3 ps, 57 slew and 19

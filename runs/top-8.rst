@@ -105,6 +105,24 @@ mostly end-of-line keep-outs on M2; what draws them there was not found.
 
 Study E's global route with the violations after the router's second round.
 
+The router was then started again on study E's routed database, for up to 12
+rounds on 6 threads (study E2). Its first three rounds left the 2,318 violations
+that it found; the next five took them to 60, 15, 10, 10 and 0, and it ended in
+20 minutes with none:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 01:48:34, elapsed time = 00:20:09, memory = 13259.81 (MB), peak = 14659.67 (MB)
+
+So the top with both changes routes clean on study views of the slice, in about
+50 minutes of routing, against top-7's 5,816 violations after 87 minutes.
+
+.. image:: crt_top_study_e_route.png
+
+Study E's routed top (fillers, decaps and taps left out of the picture).
+
 Top-8 therefore takes C and E: the kit's RVT hold buffers for the hold repair after
 the tree, and a target density of 0.30 at the top. The halo strips stay.
 

@@ -34,7 +34,8 @@ were stopped in detailed routing. The cause of top-7's slow routing is found
 logic at the south edge to 70% of a 20 um square, which held 43% of the router's
 violations. Since commit 79f713c the top's hold repair may use the kit's hold
 buffers and the top is placed at a density of 0.30; on study views of the slice
-that left 3,829 violations after the router's second round against 14,990.
+that left 3,829 violations after the router's second round against 14,990, and
+the study's top then routed clean.
 The ordering partition was rebuilt from synthesis as run order-5 and repeated
 order-4's sign-off figures; the slice's rebuild (slice-7) differs from slice-6
 from global routing on and was still in its ECO stage's router when this was
@@ -117,7 +118,8 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   buffers, density 0.30) have no routed layout or sign-off run yet. In study E
   the router's second round left 3,829 violations, most in the band's logic below
   the ordering partition, with two columns at x 282 and 358 um whose cause was
-  not found, and its third 2,537.
+  not found, its third 2,537, and the router started again on that database
+  ended with none after eight more rounds (20 minutes).
 - The slice does not rebuild to slice-6: from global routing on, slice-7 differs
   on the same flow and thread count, and its ECO router fell only to 6,118
   violations in ten rounds (`runs/slice-7.rst`).

@@ -36,7 +36,7 @@ Each run has a record of the same name in this folder: slice-1, slice-2,
 order-2, top-1, slice-3 with top-2 together, order-3, slice-4, slice-5, top-3,
 order-4, slice-6, top-4, top-5, top-6 and top-7; slice-7 with order-5 together,
 and top-8, which holds six top studies on study views of the slice (not runs of
-the flow, no rows) and the start of run top-8. Record signoff-1 holds the first
+the flow, no rows); run top-8 itself waits for the slice's views. Record signoff-1 holds the first
 ``make signoff`` from a clean checkout, which signed off slice-6, order-4 and
 top-5 whole; the top-5 row gives sign-off's figures from it. The slice-7 row gives the flow's
 own extraction before its ECO stage, whose router had not finished. Top-6 was stopped in

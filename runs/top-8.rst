@@ -1,11 +1,13 @@
-top-8: why top-7's detailed routing stalled, and the top rebuilt with the kit's hold buffers and a lower density
-================================================================================================================
+top-8: why top-7's detailed routing stalled, and the top's flow for run top-8
+=============================================================================
 
 The build folder of the earlier runs was gone, so every level was rebuilt from
 the committed files: the slice (run slice-7) and the ordering partition (run
-order-5) from synthesis, then the top. While the slice routed, five top studies
+order-5) from synthesis. While the slice routed, six top studies (A to F)
 ran on study views of the slice, to find why run top-7's detailed routing fell so
-slowly, and the cause went into the top's flow before run top-8 started.
+slowly, and the fixes went into the top's flow. Run top-8 itself waits for the
+slice's views: the slice's ECO stage had not finished when this record was
+written (slice-7 record), so there is no top-8 layout yet.
 
 Study views
 -----------

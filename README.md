@@ -57,7 +57,7 @@ reason from a report, a review or a failing test, written in its commit message.
 | Skew across the hierarchy | at most 100 ps | 402.8 ps at SS, 401.3 ps at TT, 418.7 ps at FF, flat | `scripts/clock_report.py` on slice-6, order-4, top-5 |
 | Hold buffers | at most 10% of cell area | slice 9.79%, ordering 2.07%, top 9.08% | `scripts/hold_buffer_area.py` on slice-6, order-4, top-5 |
 | SLVT share, per level | at most 28% | slice 4.33%, ordering 5.73%, top 4.54% | `scripts/slvt_share.py` on slice-6, order-4, top-5 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 11.2% (VDD) in the rows inside the grid's halo below the slices, 7.2% at the partitions' centres | slice-6, order-4, top-5 (signoff-1) |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 11.2% (VDD) in the rows inside the grid's halo below the slices, 7.2% at the partitions' centres; with the partitions' power spread over their supply vias, 4.5% (VDD) at the halo's corner beside `u_slice2` and 2.8% at the slices' south corner pins | slice-6, order-4, top-5 (signoff-1); `scripts/ir_spread.py` on top study E's global route (top-8 record) |
 | Idle over workload power | at most 15% | 4.6% at TT | `scripts/power_ratio.py` on slice-6, order-4, top-5 (signoff-1) |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
@@ -166,4 +166,4 @@ lock,design,bench,mutants` at every level, the slice flow through global
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 6f02ba4 in a fresh clone with an empty HOME, beside a top flow run on 7 threads, passed all 9 steps in 18 minutes.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit ecb35e1 in a fresh clone with an empty HOME, beside the slice's ECO stage on 8 threads and a top study on 7, passed all 9 steps in 16 minutes.

@@ -641,7 +641,10 @@ none, and reports the worst drop of each net, at each partition's centre and on
 its pins, against the specification's 2% at the top
 (``signoff/crt_top.limits.toml``, ``ir_drop_pct``). It fails on a missing or
 unparsed file, a cell without a power row, a partition without a power, a
-partition pin without a via, and a solver that writes no voltages.
+partition pin without a via, and a solver that writes no voltages. ``make
+signoff`` runs it on the routed top with the power table of the top's sign-off
+run and the partitions' sign-off power (step ``ir-spread``); that step has not
+run yet, since no top has been routed and signed off since the script was written.
 
 Where no sign-off power table exists for the database, ``scripts/power_table.tcl``
 writes one from OpenSTA's default activity on placement estimates

@@ -53,6 +53,11 @@ done
 run_step flat-timing python3 scripts/flat_timing.py
 run_step clock-report python3 scripts/clock_report.py
 run_step power-ratio python3 scripts/power_ratio.py
+# The top's static drop with each partition's power spread over its supply vias, on the power
+# table of the top's sign-off run and the partitions' sign-off power
+run_step ir-spread python3 scripts/ir_spread.py build/flow/crt_top/6_final.odb build/signoff/crt_top/power/instances.tsv \
+  --partition-power crt_slice=build/signoff/crt_slice/report.json --partition-power crt_order=build/signoff/crt_order/report.json \
+  --threads "$threads" --out "$out/ir-spread"
 
 # Count the failures from the summary, since steps in the background count in subshells
 failed=$(grep -c ': FAIL' "$summary")

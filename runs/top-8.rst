@@ -172,3 +172,29 @@ in the corners kept, placement's own check failed (DPL-0033) on the end caps
 sides, which then lay inside the blockage. The flow keeps the strips over each
 partition's width, and the corners stay open for top-8; covering them needs the
 rows there cut, or the taps moved, which was not tried.
+
+Study E3: the ECO stage at the top, on study E's routed database
+-----------------------------------------------------------------
+
+The top's ECO hook leaves repair after routing out. To see whether the top can take
+it now that it routes, ``flow/eco.tcl`` ran without that hook on study E's routed
+database (7 threads):
+
+.. code-block:: text
+
+   eco: before setup_wns_ps -410.4 setup_tns_ps -25541.6 hold_wns_ps -77.5 hold_tns_ps -13209.3
+   [INFO RSZ-0094] Found 370 endpoints with setup violations.
+   [INFO RSZ-0046] Found 2877 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1921 hold buffers.
+   eco: 3949 cells added, 496 resized, 0 removed
+   eco: 8608 nets changed, 4659 of them still had wires
+   [INFO DRT-0199]   Number of violations = 28424.
+   [INFO DRT-0199]   Number of violations = 1147.
+   [ERROR DRT-1231] Pin g_ingress\[1\].u_ingress.g_buffer\[0\].read_hdr_q\[79\]$_DFF_P_/D does not have access point
+
+The router fell from 28,424 to 1,147 violations in two rounds and then stopped in
+its third on a pin without an access point, about 50 minutes in; the stage writes
+no database and no slack after the repair. The sign-off command's closing notes (section "asap7, at 20,000 cells and more")
+name the same stop after an ECO and its remedy, destroying the named nets' wires as well and
+routing again; the ECO stage does not do that yet, and the top's ECO stays out of
+the flow.

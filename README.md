@@ -120,6 +120,10 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   the ordering partition, with two columns at x 282 and 358 um whose cause was
   not found, its third 2,537, and the router started again on that database
   ended with none after eight more rounds (20 minutes).
+- The top's ECO stage stays out: tried on study E's routed top (study E3), it added
+  3,949 cells for 370 setup and 2,877 hold endpoints, and its router fell to 1,147
+  violations in two rounds, then stopped on a pin without an access point
+  (DRT-1231) before writing a database.
 - The slice does not rebuild to slice-6: from global routing on, slice-7 differs
   on the same flow and thread count, and its ECO router fell only to 6,118
   violations in ten rounds (`runs/slice-7.rst`).

@@ -49,5 +49,6 @@ estimates); from global routing on it did not, on the same flow and thread count
 The global router is the first stage that differs; why it does not repeat on the
 same input was not found. The ECO stage's router began with 48,048 violations
 and fell slowly (16,361, 12,796, 10,133, 8,838, 8,060, 7,656, 7,296, 7,041, 6,642,
-6,118 in rounds 1 to 10, about 8 minutes a round), so the slice's final stage,
-views and sign-off run, and with them the top's run top-8, wait for it.
+6,118, 5,260 and 4,712 in rounds 1 to 12, about 8 minutes a round; round 11 sat at
+90% on two threads for over 20 minutes), so the slice's final stage, views and
+sign-off run, and with them the top's run top-8, wait for it.

@@ -125,8 +125,8 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   violations in two rounds, then stopped on a pin without an access point
   (DRT-1231) before writing a database.
 - The slice does not rebuild to slice-6: from global routing on, slice-7 differs
-  on the same flow and thread count, and its ECO router fell only to 6,118
-  violations in ten rounds (`runs/slice-7.rst`).
+  on the same flow and thread count, and its ECO router fell only to 4,712
+  violations in twelve rounds (`runs/slice-7.rst`).
 - The tree stage reached its hold buffer cap at the top in every run up to top-7
   (10,184 in top-7; with the kit's hold buffers, 8,211 and no cap in study C, hold
   still -58.6 ps): most hold misses run from the root ports into the ingress buffers and

@@ -9,7 +9,13 @@ if {[info exists ::env(FLOW_ECO_OUTPUT)]} {
   set output $::env(FLOW_ECO_OUTPUT)
 }
 set stem [file rootname $output]
-# A level's hook (flow/levels/LEVEL.eco.tcl) may define procedures that the stage calls
+# Repairs that the stage runs, in this order. A level's hook (flow/levels/LEVEL.eco.tcl) may
+# change the list, or hand the routed database on unchanged.
+set eco_repairs {design setup hold}
+# Nets whose wires the stage destroys before the router runs: 'changed' (nets whose pins changed
+# or moved) or 'all' (every signal net, which the router then routes again on the global guides)
+set eco_reroute changed
+set eco_drt_args [list -droute_end_iter 64]
 set hook $::env(FLOW_DIR)/levels/$level.eco.tcl
 if {[file exists $hook]} {
   source $hook
@@ -115,12 +121,20 @@ proc repair_step {command} {
   }
   error "eco: more than 50 nets stopped the repair"
 }
+set repair_commands [dict create \
+  design {repair_design -slew_margin 10 -cap_margin 10} \
+  setup {repair_timing -setup -setup_margin 0 -max_passes 100 -repair_tns 100 -skip_buffer_removal} \
+  hold {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20}]
+# Setup repair runs without buffer removal, which stopped the slice's repair in the incremental
+# router with GRT-0703 (a pin that no global-route segment reaches)
+puts "eco: repairs $eco_repairs"
 if {[catch {
-  repair_step {repair_design -slew_margin 10 -cap_margin 10}
-  # Without buffer removal, which stopped the slice's repair in the incremental router with
-  # GRT-0703 (a pin that no global-route segment reaches)
-  repair_step {repair_timing -setup -setup_margin 0 -max_passes 100 -repair_tns 100 -skip_buffer_removal}
-  repair_step {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20}
+  foreach repair $eco_repairs {
+    if {![dict exists $repair_commands $repair]} {
+      error "eco: unknown repair $repair"
+    }
+    repair_step [dict get $repair_commands $repair]
+  }
 } message]} {
   puts "eco: repair stopped: $message"
   puts "eco: no change, $input goes on as $output"
@@ -157,13 +171,20 @@ foreach inst $kept {
 check_placement -verbose
 
 # Destroy the wires of every net whose pins changed or moved, so that the router connects it
-# again. The repair drops most of them itself, but OpenROAD does not promise it.
+# again. The repair drops most of them itself, but OpenROAD does not promise it. With eco_reroute
+# 'all', every signal net loses its wires.
 set changed 0
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [pin_places $net]} continue
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [pin_places $net]} {
+    if {$eco_reroute eq "all" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    continue
+  }
   incr changed
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -171,11 +192,34 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "eco: $changed nets changed, $destroyed of them still had wires"
+puts "eco: $changed nets changed; wires destroyed on $destroyed nets (reroute $eco_reroute)"
 global_route -end_incremental -congestion_report_file ${stem}_congestion.rpt
 
-# Route the changes
-detailed_route -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1
+# Route the changes. The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the repair did not touch (study E3 of the top-8 record). The net on that pin then loses
+# its wires too and the router runs again, at most ten times; any other error stops the stage.
+for {set tries 0} {1} {incr tries} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc ${stem}_drc.rpt {*}$eco_drt_args -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$tries >= 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+    error $message
+  }
+  set pin [string map {\\ {}} $pin]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: DRT-1231 names pin $pin, whose cell the database does not hold"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  puts "eco: DRT-1231 on pin $pin, net [$net getName] loses its wires and the router runs again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations routing violations left"
 check_antennas -report_file ${stem}_antenna.rpt

@@ -512,6 +512,13 @@ Hook                            What it changes, and why
 ``crt_slice.route.tcl``         at most 40 detailed-routing rounds for the slice: in run slice-6
                                 the router was down to one violation by round 41, and one worker
                                 then held round 53 for over 20 minutes
+``crt_slice.eco.tcl``           no ECO at the slice in this pass: the routed database goes on
+                                unchanged, and the log says so. The repair runs through, but the
+                                repaired slice does not route again: with the 1,334 changed nets
+                                rerouted the stage's router was at 4,712 violations after twelve
+                                rounds (run slice-7), with every net rerouted on its guides at
+                                7,838 after six (run slice-8), where the route stage routed the
+                                slice before repair from the same guides to none in 28
 =============================== ================================================================
 
 ``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations and
@@ -554,6 +561,21 @@ incrementally, and the detailed router connects those nets again before the rows
 are filled with the list of the global route stage. The log gives the slack before
 and after, the cells added and resized, and the number of violations that the
 router left (``5_3_eco_drc.rpt``).
+
+A level's ECO hook can set three variables of the stage: ``eco_repairs``, the
+repairs in their order (``design setup hold`` by default); ``eco_reroute``,
+``changed`` (the default) or ``all``, where every other signal net loses its
+wires too once the incremental global route is closed, and the router routes the
+whole level again on its guides; and ``eco_drt_args``, the router's options
+(``-droute_end_iter 64`` by default). Destroying the other nets' wires before the
+incremental global route is closed made that route work on every net of the slice
+on one thread, still without an end after 17 minutes (run slice-8's first start).
+No level's hook sets ``eco_reroute`` now, and the retry on DRT-1231 below has not
+yet met that error in a flow run.
+When the router stops with DRT-1231 (a pin without an access point), as it did at
+the top on a net that the repair had not touched (top-8 record, study E3), the net
+on that pin loses its wires and the router runs again, up to ten times; any other
+error stops the stage.
 
 Extraction runs in an OpenROAD session of its own, because it rewrites every wire
 of the database that it reads and drops the router's patches. During the repair,

@@ -171,20 +171,13 @@ foreach inst $kept {
 check_placement -verbose
 
 # Destroy the wires of every net whose pins changed or moved, so that the router connects it
-# again. The repair drops most of them itself, but OpenROAD does not promise it. With eco_reroute
-# 'all', every signal net loses its wires.
+# again. The repair drops most of them itself, but OpenROAD does not promise it.
 set changed 0
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [pin_places $net]} {
-    if {$eco_reroute eq "all" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-    continue
-  }
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [pin_places $net]} continue
   incr changed
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -192,8 +185,24 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "eco: $changed nets changed; wires destroyed on $destroyed nets (reroute $eco_reroute)"
+puts "eco: $changed nets changed, $destroyed of them still had wires"
 global_route -end_incremental -congestion_report_file ${stem}_congestion.rpt
+
+# With eco_reroute 'all', every other signal net loses its wires too, once the incremental global
+# route is closed: destroyed before, they made that route work on every net of the slice, on one
+# thread, for over 17 minutes without an end.
+if {$eco_reroute eq "all"} {
+  set others 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr others
+    }
+  }
+  puts "eco: wires destroyed on $others more nets, which the router routes again on their guides"
+}
 
 # Route the changes. The router can stop with DRT-1231 (a pin without an access point) on a net
 # that the repair did not touch (study E3 of the top-8 record). The net on that pin then loses

@@ -41,32 +41,18 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 # within the halo, so a row there reaches its straps only past the partition's ends: in run top-5
 # the cells in the row below the slices' south edges, fed over 130 um of M1 and M2 rail, read up
 # to 11.2% of drop on VDD at sign-off. A placement blockage covers the halo, rounded up to whole
-# rows, over each partition's width, and the tap cells in it go, since no cell is left there to
-# need them. (A blockage over the side halos too failed the placement check on the end caps of
-# the rows cut at the partitions' sides, run top-7's first start.)
+# rows, over each partition's width. (A blockage over the side halos too failed the placement
+# check on the end caps of the rows cut at the partitions' sides, run top-7's first start.) The
+# tap cells in the strips stay: with them removed, the fill and decap cells in the same rows
+# between two partitions lay up to 139.8 um from a tap, and sign-off's tap check failed on 109
+# cells (run top-8's first build, top-8 record).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set keep_out [expr {round(1.08 * $dbu)}]
-set strips {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   foreach {y0 y1} [list [expr {[$box yMin] - $keep_out}] [$box yMin] [$box yMax] [expr {[$box yMax] + $keep_out}]] {
     odb::dbBlockage_create [ord::get_db_block] [$box xMin] $y0 [$box xMax] $y1
-    lappend strips [list [$box xMin] $y0 [$box xMax] $y1]
   }
   puts "grid: placement blockage 1.08 um below and above [$inst getName]"
 }
-set removed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  foreach strip $strips {
-    lassign $strip x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr removed
-      break
-    }
-  }
-}
-puts "grid: $removed tap cells removed from the blockages"

@@ -42,17 +42,36 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 # the cells in the row below the slices' south edges, fed over 130 um of M1 and M2 rail, read up
 # to 11.2% of drop on VDD at sign-off. A placement blockage covers the halo, rounded up to whole
 # rows, over each partition's width. (A blockage over the side halos too failed the placement
-# check on the end caps of the rows cut at the partitions' sides, run top-7's first start.) The
-# tap cells in the strips stay: with them removed, the fill and decap cells in the same rows
-# between two partitions lay up to 139.8 um from a tap, and sign-off's tap check failed on 109
-# cells (run top-8's first build, top-8 record).
+# check on the end caps of the rows cut at the partitions' sides, run top-7's first start.)
+# The tap cells in the strips go for placement, whose check fails on a cell inside a blockage
+# (DPL-0033, top-8 record), and the block keeps their places in the property flow_strip_taps:
+# the top's detailed routing hook puts them back and fills the strips' rows, once the logic is
+# placed and repaired. Left out, the fill cells in those rows between two partitions lay up to
+# 139.8 um from a tap and their n-wells reached none (top-8's first build).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set keep_out [expr {round(1.08 * $dbu)}]
+set strips {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   foreach {y0 y1} [list [expr {[$box yMin] - $keep_out}] [$box yMin] [$box yMax] [expr {[$box yMax] + $keep_out}]] {
     odb::dbBlockage_create [ord::get_db_block] [$box xMin] $y0 [$box xMax] $y1
+    lappend strips [list [$box xMin] $y0 [$box xMax] $y1]
   }
   puts "grid: placement blockage 1.08 um below and above [$inst getName]"
 }
+set taps {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend taps [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+odb::dbStringProperty_create [ord::get_db_block] flow_strip_taps $taps
+puts "grid: [llength $taps] tap cells removed from the blockages, kept in flow_strip_taps"

@@ -27,6 +27,7 @@ top-6   crt_top   203a364    global -351.6   n/a      -113.8    0        stopped
 top-7   crt_top   203a364    global -420.0   n/a      -86.8     0        stopped n/a
 order-5 crt_order 203a364    signed -2.9     -0.011   +8.5      0        0       980
 slice-7 crt_slice 203a364    routed -260.5   -18.68   -54.8     0        0       n/a
+slice-8 crt_slice 203a364    signed -260.5   -18.25   -54.8     0        0       5,886
 ======= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records

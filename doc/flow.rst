@@ -512,13 +512,13 @@ Hook                            What it changes, and why
 ``crt_slice.route.tcl``         at most 40 detailed-routing rounds for the slice: in run slice-6
                                 the router was down to one violation by round 41, and one worker
                                 then held round 53 for over 20 minutes
-``crt_slice.eco.tcl``           no ECO at the slice in this pass: the routed database goes on
-                                unchanged, and the log says so. The repair runs through, but the
-                                repaired slice does not route again: with the 1,334 changed nets
-                                rerouted the stage's router was at 4,712 violations after twelve
-                                rounds (run slice-7), with every net rerouted on its guides at
-                                7,838 after six (run slice-8), where the route stage routed the
-                                slice before repair from the same guides to none in 28
+``crt_slice.eco.tcl``           hold repair only at the slice's ECO stage (since run slice-9).
+                                With all three repairs the repaired slice did not route again:
+                                with the 1,334 changed nets rerouted the stage's router was at
+                                4,712 violations after twelve rounds (run slice-7), with every
+                                net rerouted on its guides at 7,838 after six (run slice-8).
+                                Hold repair alone (222 cells, 426 nets) routed clean in twelve
+                                rounds and took hold from -54.8 to +4.3 ps (run slice-9)
 =============================== ================================================================
 
 ``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations and

@@ -59,6 +59,24 @@ slice is slice-7's before repair:
    func setup_wns_ps -260.5 setup_tns_ps -18684.6 hold_wns_ps -54.8 hold_tns_ps -336.1
    shift setup_wns_ps 4681.1 setup_tns_ps 0.0 hold_wns_ps 9.1 hold_tns_ps 0.0
 
+The whole sign-off run (``signoff run signoff/crt_slice.toml -j 3 --record --out
+build/signoff/crt_slice``, 29 minutes) first failed on hold, which had no pending
+row; with the rows of the new figures it gave:
+
+.. code-block:: text
+
+   FAIL  slack   hold/func/FF: -0.054789 ns, entry_port[41]$_DFF_P_/QN to entry_port[4]$_DFF_P_/SI; 37 of 14000 endpoints miss
+                 setup/func/SS: -0.26053 ns, wb_head[1]$_DFF_P_/QN to snp_cap_line[5]$_DFF_P_/D; 352 of 14000 endpoints miss
+                 output_setup/func/SS: -0.042291 ns, revoke[2]; 27 of 916 endpoints miss
+   OPEN  electrical  slew/func/SS: 257 pins over; worst _28771_/D 0.8249 ns (at most 0.32)
+   OPEN  clocks      slew/func/TT: 250.9 ps (at most 60), g_entry[2].resv_q$_DFF_P_/CLK; 23 of 6252 pins over
+   PASS  drc, lvs, routing, ir, placement, grid, macros, gatesim, mutants, coverage, bench, equiv, sdc, ...
+   SIGNOFF OPEN crt_slice (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every hold miss is into an entry register's scan input. The project's own scripts
+on the final database: utilization after the scan swap 52.9%, SLVT 3.80%, hold
+buffers 9.75% of the cell area, and the scan shift passes on all 14 chains.
+
 .. image:: crt_slice_final_8.png
 
 The routed slice of run slice-8 (slice-7's routed database): the mask and payload

@@ -310,7 +310,12 @@ below and above a partition reach their straps only past the partition's ends, o
 up to 130 um of M1 and M2 rail. In run top-5 the cells placed there read 11.2% of
 drop on VDD at sign-off (record signoff-1). Since run top-7 a placement blockage
 covers those strips, 1.08 um (four rows) below and above each partition over its
-width, and the tap cells in them are removed. A blockage that also covered the
+width, and the tap cells in them are removed for placement, whose check fails on a
+cell inside a blockage; the grid stage keeps their places in the block property
+``flow_strip_taps``, and since run top-8 the top's routing hook removes the
+blockages, puts the taps back and fills the strips' rows before the router runs.
+Left out, the fill cells in those rows between two partitions lay up to 139.8 um
+from a tap and their n-wells reached none (run top-8a). A blockage that also covered the
 side halos failed placement's check on the end caps of the rows cut at the
 partitions' sides. The corners of the halo, beside a partition's south and north
 edges, stay open: the project's own drop check puts its worst cells there (top-8
@@ -508,7 +513,12 @@ Hook                            What it changes, and why
                                 unchanged, and the log says so
 ``crt_top.route.tcl``           at most 24 detailed-routing rounds for the top: in run top-6 the
                                 router was down to two violations by round 22 and held them
-                                through ten more rounds of about three minutes
+                                through ten more rounds of about three minutes. Since run top-8
+                                it also removes the halo strips' placement blockages, puts back
+                                the strips' tap cells that the grid stage removed (their places
+                                are in the block property ``flow_strip_taps``) and fills the
+                                strips' rows: left empty, they failed sign-off's tap and well
+                                checks (run top-8a)
 ``crt_slice.route.tcl``         at most 40 detailed-routing rounds for the slice: in run slice-6
                                 the router was down to one violation by round 41, and one worker
                                 then held round 53 for over 20 minutes

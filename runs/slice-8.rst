@@ -104,3 +104,35 @@ So the slew and setup repairs (83 buffers, 204 resized cells, 29 of them upsized
 and 12 pin swaps) are what the repaired slice did not route with; hold repair alone
 routes clean in 24 minutes. The slice's ECO hook was changed to hold repair only
 after this study, and run slice-9 is that hook at the flow's 8 threads.
+
+Run slice-9: the hold-only ECO hook at the flow's 8 threads
+------------------------------------------------------------
+
+With the hook of commit 0b6f1e4, ``flow/eco.tcl``, ``flow/final.tcl``, the GDS and
+the three views ran at 8 threads on a copy of slice-7's routed database, in a build
+folder of their own. The ECO stage repeated the study's lines and router rounds to
+the digit (1,075 s against 1,411 s on 6 threads):
+
+.. code-block:: text
+
+   eco: setup -260.5 to -260.2 ps, hold -54.8 to 4.3 ps, 222 cells added, 0 resized, 0 routing violations, 1075 s
+
+Its whole sign-off run (from a copy of the slice's configuration that names this
+build folder, ``-j 3``, not recorded) closed hold at every corner and otherwise
+read as slice-8's:
+
+.. code-block:: text
+
+   FAIL  slack   pending/hold/*: nothing fails under the pending row crt_slice:slack:hold/*: remove the row
+                 setup/func/SS: -0.26021 ns, wb_head[1]$_DFF_P_/QN to snp_cap_line[5]$_DFF_P_/D; 355 of 14000 endpoints miss
+                 output_setup/func/SS: -0.040499 ns, revoke[2]; 26 of 916 endpoints miss
+   OPEN  electrical  slew/func/SS: 268 pins over; worst _28771_/D 0.8124 ns
+   OPEN  clocks      slew/func/TT: 251.06 ps (at most 60); 23 of 6252 pins over
+   FAIL  record  hold_slack_ns: 0.004303, recorded as -0.054789 (within 0.0222)
+   PASS  drc, lvs, routing, ir, placement, gatesim, mutants, ...
+   SIGNOFF FAIL crt_slice (not signed off): 25 passed; failed: slack, record; open: clocks, electrical
+
+Both failures say only that this is not the recorded slice-8: the hold row has
+nothing left under it, and hold differs from slice-8's recorded figure. The
+pending list and ``runs/signoff.csv`` stay slice-8's, because top-8 is built on
+slice-8; a top on slice-9's views has not been built.

@@ -198,3 +198,120 @@ no database and no slack after the repair. The sign-off command's closing notes 
 name the same stop after an ECO and its remedy, destroying the named nets' wires as well and
 routing again; the ECO stage does not do that yet, and the top's ECO stays out of
 the flow.
+
+Run top-8a: the top's first build, on slice-7's routed views
+-----------------------------------------------------------
+
+Once slice-7's ECO router was seen not to converge (slice-8 record), the slice's
+final stage and views were written from its routed database without the ECO stage
+(``flow/final.tcl`` and ``flow/abstract.tcl``, one corner a session, into a build
+folder of their own), and the top's flow of commit edb9f95 ran on them and on
+order-5's views from synthesis to GDS (``make flow-crt_top FLOW_TOP_ONLY=1`` with
+that folder as ``FLOW_BUILD``, 7 threads). These views are byte for byte those that
+the flow wrote later, once the slice's hook left the ECO stage out (run slice-8).
+
+.. code-block:: text
+
+   stage        s      figures
+   grid         201    69 tap cells removed from the strips' blockages
+   gpl, place   290    setup -87.4 ps after repair, ideal clocks
+   clock tree   653    7,933 hold buffers (no cap), hold -34.4 ps left (RSZ-0064);
+                       stage: setup -145.2 ps, TNS -5.8 ns, hold -34.7 ps
+   global route 671    no overflow; setup -268.3 ps, hold -58.2 ps (no repair at the top)
+   detail route 2,117  violations 21,717, 4,106, 3,104, 126, 13, 1, 1, 0 in rounds 0 to 7
+   final        174    func: setup -323.4 ps, TNS -23.0 ns, hold -76.8 ps (flow's extraction)
+
+.. image:: crt_top_final_8a.png
+
+The routed top of run top-8a (fillers, decaps and taps left out of the picture).
+
+So the top's flow routes clean on the real views, in eight rounds and 35 minutes,
+where run top-7 fell only from 33,386 to 5,816 in nine rounds. A sign-off run
+without drc (``--only`` with every other check, ``-j 7``, from a copy of the top's
+configuration that names this build folder) gave:
+
+.. code-block:: text
+
+   FAIL  placement    3 of 4 items passed, 93 s
+           fail taps: 139.78 um (at most 30), from FILLER_424_9056 at (490.104, 115.56) to a tap; 109 cells are too far
+   FAIL  lvs          6 of 7 items passed, 935 s
+           fail wells: 2 n-wells reach no tap (fill every row): 490.968,115.83 um, 139.752,115.83 um
+   OPEN  slack        setup/func/SS -0.32341 ns, u_slice3/err_valid to u_apb_regs.errlog_tag[2]; 478 of 23744 endpoints miss
+                      hold/func/FF -0.076836 ns; 1525 of 23738 endpoints miss
+   OPEN  electrical   slew/func/SS: 1086 pins over; worst _24264_/B1 0.6308 ns
+   OPEN  clocks       port_skew/func/SS/clk: 0.11896 ns (at most 0.05555); 112 of 6885 port registers over
+                      slew/func/TT: 128.97 ps (at most 60); 35 of 10066 pins over
+   PASS  routing, mutants, gatesim, bench, coverage, equiv, crossings, structure, grid, macros, sdc, constrained, exceptions
+   FAIL  ir, levels, record   (no sign-off runs of the partitions in the build folder: see below)
+
+Against top-5 (signoff-1), setup went from -429.7 ps on 4,295 endpoints to
+-323.4 ps on 478, hold from -288.5 ps on 9,607 endpoints to -76.8 ps on 1,525, port
+skew from 194.9 to 119.0 ps, and the clock slew misses from 259 pins at 964.8 ps to
+35 at 129.0 ps.
+
+Two failures were new, and both come from the halo strips: the grid stage had
+removed the strips' tap cells, and their blockages kept fill out of the strips'
+rows as well, so the fill and decap cells in the same rows between two partitions
+lay up to 139.8 um from a tap and their n-wells reached none. Keeping the taps in
+the strips failed placement's check (DPL-0033 on the 69 taps, run top-8's first
+start). Since commit 821ea66 the grid stage keeps the removed taps' places in a
+block property, and the top's routing hook removes the blockages, puts the taps
+back and fills the strips' rows before the router runs (on this build's global
+route: 69 taps and 2,037 fill cells, placement check clean).
+
+The drop check passed here (1.62% on VDD, 1.50% on VSS) only because no sign-off run
+of the partitions lay in the build folder: it then draws no power for them
+(``u_slice0`` to ``u_slice3`` and ``u_order`` at 0 W in its script), and the
+``levels`` and ``record`` checks failed for the same reason. That figure says
+nothing about the partitions' share of the drop.
+
+Run top-8
+---------
+
+Run top-8 is ``make -f flow/flow.mk flow-crt_top`` (7 threads) in the flow's build
+folder on the views of slice-8 (the same bytes as top-8a's) and order-5, with the
+flow of commit 821ea66. Its first start, with the strips' tap cells kept through
+placement, failed placement's check (DPL-0033 on the 69 taps); the second start
+rebuilt the top from its grid stage.
+
+.. code-block:: text
+
+   stage        s      figures
+   grid         206    69 tap cells removed from the strips' blockages, kept in flow_strip_taps
+   gpl, place   370    setup -87.4 ps after repair, ideal clocks (top-8a: the same)
+   clock tree   735    7,933 hold buffers; setup -145.2 ps, TNS -5.8 ns, hold -34.7 ps (top-8a: the same)
+   global route 604    no overflow; setup -257.7 ps, hold -46.3 ps (top-8a: -268.3 and -58.2 ps)
+   detail route 2,285  hook: 10 blockages removed, 69 taps put back, 2,037 fill cells placed;
+                       violations 21,117, 4,446, 3,130, 164, 10, 3, 3, 0 in rounds 0 to 7
+   final        184    func: setup -329.2 ps, TNS -18.9 ns, hold -53.6 ps (flow's extraction)
+   gds          25
+
+Up to the tree stage top-8 repeated top-8a line for line; global routing, on the same
+tree-stage database and thread count, did not, as slice-7's did not repeat slice-6's.
+The cause was not found.
+
+.. image:: crt_top_final_8.png
+
+The routed top of run top-8 (fillers, decaps and taps left out of the picture):
+the four slices and the ordering partition along the north edge, the band's logic
+below the ordering partition, and the root ports' pins on the south edge.
+
+Study E4: the ECO stage at the top with its default repairs
+-----------------------------------------------------------
+
+``flow/eco.tcl`` with all three repairs ran on this build's routed database
+(4 threads, the top's hook replaced):
+
+.. code-block:: text
+
+   eco: before setup_wns_ps -323.4 setup_tns_ps -22979.0 hold_wns_ps -76.8 hold_tns_ps -20777.8
+   [INFO RSZ-0051] Resized 641 instances: 328 up, 4 up match, 0 down, 309 VT
+   [INFO RSZ-0046] Found 3142 endpoints with hold violations.
+   eco: 5354 cells added, 535 resized, 0 removed
+   eco: 10803 nets changed, 5449 of them still had wires
+   [INFO DRT-0199]   Number of violations = 32227.   (round 0, 16 minutes, 17.5 GB)
+
+It was stopped after the router's first round, to leave memory and cores to run
+top-8 itself. A repair that changes 10,803 nets at the top costs about a whole
+detailed route, and the slice's ECO router did not converge on far fewer (slice-8
+record), so the top's ECO stays out of the flow.

@@ -682,3 +682,16 @@ cells sit just west of ``u_slice2``'s south-west corner (x 355.4 um, the slice s
 356.4 um), inside the 1 um halo in which the core grid has no strap, where the halo
 strips' blockage, which spans only each partition's width, leaves the rows open. So the top's drop
 is not only the point draw of the check: the row stays a design miss.
+
+On the routed top of run top-8, with the power table of its own sign-off run and
+the partitions' sign-off power of slice-8 and order-5 (93.66 and 32.89 mW), 4
+threads, the spread draw read:
+
+.. code-block:: text
+
+   draw     net  worst                                              partition centres     partition pins, worst
+   spread   VDD  19.81 mV (2.83%), u_slice2's pin at (359.2, 118.6)  0.70% to 1.06%        1.97% to 2.83%
+   spread   VSS  17.09 mV (2.44%), u_slice3's pin at (617.2, 118.2)  0.69% to 0.87%        2.30% to 2.44%
+
+The worst point is now a slice's south corner pin rather than a cell in the halo's
+corner (study E), but the grid still misses 2% at those pins, and the script fails.

@@ -28,6 +28,9 @@ top-7   crt_top   203a364    global -420.0   n/a      -86.8     0        stopped
 order-5 crt_order 203a364    signed -2.9     -0.011   +8.5      0        0       980
 slice-7 crt_slice 203a364    routed -260.5   -18.68   -54.8     0        0       n/a
 slice-8 crt_slice 203a364    signed -260.5   -18.25   -54.8     0        0       5,886
+top-8a  crt_top   203a364    signed -323.4   -20.23   -76.8     0        0       8,428
+slice-9 crt_slice 203a364    signed -260.2   -18.93   +4.3      0        0       5,902
+top-8   crt_top   203a364    signed -329.2   -17.17   -53.6     0        0       8,428
 ======= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -36,12 +39,18 @@ Records
 Each run has a record of the same name in this folder: slice-1, slice-2,
 order-2, top-1, slice-3 with top-2 together, order-3, slice-4, slice-5, top-3,
 order-4, slice-6, top-4, top-5, top-6 and top-7; slice-7 with order-5 together,
-and top-8, which holds six top studies on study views of the slice (not runs of
-the flow, no rows); run top-8 itself waits for the slice's views. Record signoff-1 holds the first
+slice-8 with the study of hold repair alone and run slice-9; and top-8, which
+holds the top studies A to F, E3 and E4 (not runs of the flow, no rows) and runs
+top-8a and top-8. Top-8a was built on slice-7's routed views in a build folder of
+its own and signed off without drc from a copy of the top's configuration; top-8
+is the flow's own build on the same views, signed off without drc. Slice-9 is the
+slice's ECO hook of commit 0b6f1e4 run at 8 threads in a build folder of its own on
+slice-7's routed database; no top is built on it yet. Record signoff-1 holds the first
 ``make signoff`` from a clean checkout, which signed off slice-6, order-4 and
 top-5 whole; the top-5 row gives sign-off's figures from it. The slice-7 row gives the flow's
 own extraction before its ECO stage, whose router had not finished. Top-6 was stopped in
 detailed routing with two violations left, and top-7 in detailed routing for
 time (their records); their rows give global routing's estimates.
-From order-3 on, slack is sign-off's on extracted parasitics with the built
+The DRC column of top-8a and top-8 is the detailed router's count; sign-off's drc
+check did not run on them. From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -5,9 +5,10 @@ The build folder of the earlier runs was gone, so every level was rebuilt from
 the committed files: the slice (run slice-7) and the ordering partition (run
 order-5) from synthesis. While the slice routed, six top studies (A to F)
 ran on study views of the slice, to find why run top-7's detailed routing fell so
-slowly, and the fixes went into the top's flow. Run top-8 itself waits for the
-slice's views: the slice's ECO stage had not finished when this record was
-written (slice-7 record), so there is no top-8 layout yet.
+slowly, and the fixes went into the top's flow. The next session built the top on
+the routed slice's views: run top-8a in a build folder of its own, and run top-8,
+the flow's own build, both to GDS, with their sign-off runs (below, after the
+studies).
 
 Study views
 -----------
@@ -295,6 +296,54 @@ The cause was not found.
 The routed top of run top-8 (fillers, decaps and taps left out of the picture):
 the four slices and the ordering partition along the north edge, the band's logic
 below the ordering partition, and the root ports' pins on the south edge.
+
+Sign-off of top-8
+~~~~~~~~~~~~~~~~~
+
+The partitions were signed off whole first, into ``build/signoff`` (slice-8 and
+order-5, both OPEN), so that the top's ``levels``, ``power`` and ``ir`` checks read
+their runs. The top's run of every check but drc (``signoff run
+signoff/crt_top.toml -j 7 --record --only ...``) was first ended by the kernel's
+out-of-memory killer (its 18.6 GB process, while flat timing and the slice-9
+sign-off ran beside it) and ran again whole, in 56 minutes, into ``build/signoff-runs/top-8``:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 84 s
+   PASS  lvs          7 of 7 items passed, 843 s
+   PASS  routing      6 of 6 items passed, 1149 s
+   PASS  mutants, gatesim, bench, coverage, equiv, crossings, structure, grid, macros, power, corners, parasitics, sdc, constrained, exceptions, goals
+   OPEN  slack        setup/func/SS -0.32915 ns, u_slice3/err_valid to u_apb_regs.errlog_tag[3]; 394 of 23744 endpoints miss
+                      output_setup/func/SS -0.17342 ns, u_slice3/scan_out[7] to scan_out[49]; 33 of 3396
+                      hold/func/FF -0.053607 ns; 1444 of 23738 endpoints miss
+   OPEN  electrical   slew/func/SS: 1132 pins over; worst _22906_/A2 0.6194 ns (at most 0.32)
+   OPEN  clocks       port_skew/func/SS/clk: 0.12871 ns (at most 0.05555); 112 of 6885 port registers over
+                      slew/func/TT: 143.86 ps (at most 60); 38 of 10066 pins over
+   OPEN  ir           drop/VDD: 7.1956 % (at most 2), 50.4 mV at u_slice3 (560.952, 167.217)
+                      drop/VSS: 6.1717 % (at most 2), 43.2 mV at u_slice2 (420.984, 166.833)
+   OPEN  levels       crt_slice, crt_order: their reports say OPEN
+   SIGNOFF PARTIAL crt_top (not signed off): 23 passed; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+The tap and well failures of top-8a are gone. The drop's worst is now at the
+partitions' centres, where the check draws each partition's power at one point;
+the 11.2% of top-5 in the halo rows is gone.
+
+The project's scripts on top-8 and its partitions' sign-off runs (flat timing, the
+clock report and the power ratio read the top's netlist and parasitics that the
+first, killed run had written into ``build/signoff/crt_top`` from the same
+database):
+
+.. code-block:: text
+
+   flat_timing func SS: setup: worst slack -330.3 ps, total negative -163546.0 ps, 2831 violating endpoints
+   flat_timing func FF: hold: worst slack -54.8 ps, total negative -16842.9 ps, 1550 violating endpoints
+   clock_report SS: insertion max 880.3 ps, min 657.5 ps, skew 222.8 ps (limits 595 ps and 100 ps)
+   ir_spread VDD worst 19.81 mV (2.83%) at ir_sink_u_slice2_VDD_227 (359.168, 118.617)
+   power_ratio: standard-cell idle power is 4.6% of the workload's, limit 15%: PASS
+   hold_buffer_area: crt_top hold buffers 9.51% of the cell area against 10%: PASS
+   slvt_share: crt_top SLVT 4.21% against 28%: PASS
+   check_floorplan: crt_top: 0 failed (channels 10.80 um)
+   scan_shift_sim: 18 chains: PASS
 
 Study E4: the ECO stage at the top with its default repairs
 -----------------------------------------------------------

@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 # and 30% on M3 the slice kept 1,459 overflows after 50 rounds (run slice-4).
 set grt_adjustments [list M2 0.3 M3-$::env(FLOW_TOP_LAYER) 0.15]
 set grt_args [list -congestion_iterations 20 -allow_congestion]
+set grt_incremental_args [list -allow_congestion]
 set grt_repair 1
 # A level's hook (flow/levels/LEVEL.grt.tcl) may change these settings
 set hook $::env(FLOW_DIR)/levels/$level.grt.tcl
@@ -39,7 +40,7 @@ if {$grt_repair} {
     puts "hold repair stopped: $message"
   }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/5_1_congestion_incremental.rpt -allow_congestion
+  global_route -end_incremental -congestion_report_file $build/5_1_congestion_incremental.rpt {*}$grt_incremental_args
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min

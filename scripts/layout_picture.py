@@ -1,5 +1,7 @@
 # Layout picture of a placed or routed level, with a detailed router's violations marked when
 # its report is given: layout_picture.py DB.odb PICTURE.png [WIDTH [DRC_REPORT]]
+# With LAYOUT_NETS="NET ..." in the environment, the routed wires of those nets are drawn in
+# orange, with their pins' cells in black.
 import os
 import re
 import struct
@@ -81,6 +83,37 @@ if drc_path:
         y = int((die.yMax() - (float(y0) + float(y1)) / 2 * dbu) * scale)
         fill(x - 1, y - 1, x + 1, y + 1, bytes([0, 0, 0]))
     print(f"layout_picture: {len(boxes)} violations of {drc_path} marked")
+
+# Draw the routed wires of the named nets, segment by segment along each wire path
+def line(xa, ya, xb, yb, color):
+    fill(min(xa, xb), min(ya, yb), max(xa, xb) + 1, max(ya, yb) + 1, color)
+
+for name in os.environ.get("LAYOUT_NETS", "").split():
+    net = block.findNet(name)
+    if net is None or net.getWire() is None:
+        sys.exit(f"layout_picture: net {name} is missing or has no routed wire")
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    previous = None
+    length = 0
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            previous = None
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+            if previous is not None:
+                length += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+                line(int((previous[0] - die.xMin()) * scale), int((die.yMax() - previous[1]) * scale),
+                     int((point[0] - die.xMin()) * scale), int((die.yMax() - point[1]) * scale), bytes([240, 130, 0]))
+            previous = point
+    for iterm in net.getITerms():
+        box = iterm.getInst().getBBox()
+        fill(int((box.xMin() - die.xMin()) * scale) - 1, int((die.yMax() - box.yMax()) * scale) - 1,
+             int((box.xMax() - die.xMin()) * scale) + 2, int((die.yMax() - box.yMin()) * scale) + 2, bytes([0, 0, 0]))
+    print(f"layout_picture: net {name}: {length / block.getDbUnitsPerMicron():.1f} um of routed wire")
 
 # Write the PNG
 rows = b"".join(b"\x00" + bytes(pixels[3 * width * y:3 * width * (y + 1)]) for y in range(height))

@@ -15,6 +15,10 @@ set eco_repairs {design setup hold}
 # Nets whose wires the stage destroys before the router runs: 'changed' (nets whose pins changed
 # or moved) or 'all' (every signal net, which the router then routes again on the global guides)
 set eco_reroute changed
+# Nets that lose their wires once the incremental global route is closed, so that the router
+# connects them again on their guides: the nets of a violation that sign-off's routing check
+# found and the router did not. A level's hook names them.
+set eco_reroute_nets {}
 set eco_drt_args [list -droute_end_iter 64]
 set hook $::env(FLOW_DIR)/levels/$level.eco.tcl
 if {[file exists $hook]} {
@@ -202,6 +206,19 @@ if {$eco_reroute eq "all"} {
     }
   }
   puts "eco: wires destroyed on $others more nets, which the router routes again on their guides"
+}
+
+foreach name $eco_reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name, named for rerouting, is not in the database"
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "eco: net $name, named for rerouting, has no wires"
+  }
+  odb::dbWire_destroy $wire
+  puts "eco: net $name loses its wires, and the router connects it again"
 }
 
 # Route the changes. The router can stop with DRT-1231 (a pin without an access point) on a net

@@ -32,6 +32,7 @@ top-8a   crt_top   203a364    signed -323.4   -20.23   -76.8     0        0     
 slice-9  crt_slice 203a364    signed -260.2   -18.93   +4.3      0        0       5,902
 top-8    crt_top   203a364    signed -329.2   -17.17   -53.6     0        0       8,428
 slice-10 crt_slice 203a364    signed -260.2   -18.93   +4.3      0        0       5,902
+top-9    crt_top   203a364    signed -375.2   -23.06   -53.0     0        1       8,429
 ======== ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -53,5 +54,10 @@ own extraction before its ECO stage, whose router had not finished. Top-6 was st
 detailed routing with two violations left, and top-7 in detailed routing for
 time (their records); their rows give global routing's estimates.
 The DRC column of top-8a and top-8 is the detailed router's count; sign-off's drc
-check did not run on them. From order-3 on, slack is sign-off's on extracted parasitics with the built
+check did not run on them. Top-9's is sign-off's: its drc check passed and its routing
+check found one corner spacing violation that the router had not reported. Slice-10 is
+the slice of the flow's own build (the hold-only ECO stage, repeating slice-9 to the
+digit) on which top-9 is built; record slice-10 also holds the study of the global
+route stage. Record top-9 holds top-9b, the ECO of top-9's routed database that
+reroutes the violation's two nets (no row of its own: its timing is top-9's). From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -463,10 +463,13 @@ sat a quarter pitch off their tracks and detailed routing stopped with DRT-0255
 Routing
 -------
 
-``flow/global_route.tcl`` reserves half of M2 and 30% of M3 for pin access and 20%
-of the layers above, runs ``pin_access`` so that the guides reach the pins' access
+``flow/global_route.tcl`` reserves 30% of M2 for pin access and 15% of the layers
+above (at 50% on M2 and 30% on M3 the slice kept 1,459 overflows after 50 rounds,
+run slice-4), runs ``pin_access`` so that the guides reach the pins' access
 points, and routes. It then repairs slew, capacitance, setup and hold on the
-global-route estimates inside an incremental global route. Last, it fills the rows
+global-route estimates inside an incremental global route. A level's hook may add
+arguments to the first route (``grt_args``) and to the incremental one
+(``grt_incremental_args``), or leave the repair out (``grt_repair``). Last, it fills the rows
 with decap and filler cells of all three threshold flavours, because each flavour
 has its own implant layer, which only its own fillers continue. The fillers are
 placed before detailed routing, so the router sees them.
@@ -509,8 +512,19 @@ Hook                            What it changes, and why
                                 top-3 that route stopped with GRT-0232, and in run top-4 hold
                                 repair on the global routes was still in its first iteration
                                 after 25 minutes
-``crt_top.eco.tcl``             no ECO at the top in this pass: the routed database goes on
-                                unchanged, and the log says so
+``crt_top.eco.tcl``             no timing repair after routing at the top (study E4 of the
+                                top-8 record: the repair changed 10,803 nets); since commit
+                                7559db5 it names the two nets of the corner spacing violation
+                                that sign-off's routing check found on run top-9, which the
+                                stage routes again (top-9b). The names belong to top-9's layout
+``crt_slice.grt.tcl``           the slice's global routes, first and incremental, take the most
+                                critical tenth of the nets first and keep long nets on the less
+                                resistive layers (``-critical_nets_percentage 10
+                                -resistance_aware``): without them the incremental route after
+                                the stage's repair sent critical nets of the slice's full upper
+                                band round under the register files and lost the repaired slack
+                                again, -231.2 ps where the repairs had reached +0.2 ps; with
+                                them -24.4 ps (slice-10 record)
 ``crt_top.route.tcl``           at most 24 detailed-routing rounds for the top: in run top-6 the
                                 router was down to two violations by round 22 and held them
                                 through ten more rounds of about three minutes. Since run top-8
@@ -581,7 +595,11 @@ whole level again on its guides; and ``eco_drt_args``, the router's options
 incremental global route is closed made that route work on every net of the slice
 on one thread, still without an end after 17 minutes (run slice-8's first start).
 No level's hook sets ``eco_reroute`` now, and the retry on DRT-1231 below has not
-yet met that error in a flow run.
+yet met that error in a flow run. A fourth variable, ``eco_reroute_nets``, names nets
+that lose their wires once the incremental global route is closed, so that the
+router connects them again: the nets of a violation that sign-off's routing check
+found and the router did not. A name that the database does not hold, or a net
+without wires, stops the stage.
 When the router stops with DRT-1231 (a pin without an access point), as it did at
 the top on a net that the repair had not touched (top-8 record, study E3), the net
 on that pin loses its wires and the router runs again, up to ten times; any other

@@ -28,13 +28,13 @@ the placed database (``make flow-crt_slice-run``) compared four trees. Latency i
 the mean clock arrival at every flip-flop and register-file clock pin, read as
 the sign-off command's ``sdc.tcl`` reads it, at SS:
 
-============================================== ======== ======== ========
-Tree                                           Least    Most     Mean
-============================================== ======== ======== ========
-SLVT buffers, RTL's RVT gates                  394 ps   511 ps   431 ps
+================================================ ======== ======== ========
+Tree                                             Least    Most     Mean
+================================================ ======== ======== ========
+SLVT buffers, RTL's RVT gates                    394 ps   511 ps   431 ps
 SLVT buffers, SLVT gates (``ICGx4``, ``ICGx2``)  330 ps   409 ps   362 ps
-The same with clusters of 10 within 30 um      339 ps   423 ps   370 ps
-============================================== ======== ======== ========
+The same with clusters of 10 within 30 um        339 ps   423 ps   370 ps
+================================================ ======== ======== ========
 
 The flow now swaps the gates for SLVT ones and builds the tree from SLVT buffers.
 The slice's insertion is still about 60 ps over the plan's 300 ps budget. At

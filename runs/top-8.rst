@@ -201,7 +201,7 @@ routing again; the ECO stage does not do that yet, and the top's ECO stays out o
 the flow.
 
 Run top-8a: the top's first build, on slice-7's routed views
------------------------------------------------------------
+------------------------------------------------------------
 
 Once slice-7's ECO router was seen not to converge (slice-8 record), the slice's
 final stage and views were written from its routed database without the ECO stage

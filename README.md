@@ -89,8 +89,11 @@ Closed:
   level on its routed layout (slice-6, order-4, top-5), and the project's own
   scripts on every level, flat timing across the hierarchy, the clock report and
   the idle power ratio included. Its figures are those of top-5's era. A second
-  `make signoff` from a clean checkout of commit e5ae6d4 was started in this pass
-  and had not ended when these figures were written; nothing of it is recorded.
+  `make signoff` from a clean checkout of commit e5ae6d4 built both partitions and
+  signed them off (both OPEN), but the kernel's out-of-memory killer ended its top's
+  detailed route twice, while other runs of this pass held the memory, so its top
+  and the top's checks failed; a third start in the same clone was left running.
+  Nothing of it is recorded as a result.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5 and top-9,
   with the project's own scripts on them (records slice-10 and top-9). The top's
   drc check passed on the full GDS with both partitions merged in.
@@ -123,8 +126,10 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   The project's own check `scripts/ir_spread.py`, which spreads each partition's
   power over its supply vias, reads 2.83% at the slices' south corner pins: the
   grid misses 2% too.
-- Global routing does not repeat on the same tree-stage database and thread count
-  (top-8 against top-8a, slice-7 against slice-6); the cause was not found.
+- Global routing did not repeat on the same tree-stage database and thread count
+  (top-8 against top-8a, slice-7 against slice-6); the cause was not found. A fresh
+  build from a clean checkout (signoff-2) did repeat slice-7's route, slice-10's ECO
+  and top-9's global route to the digit.
 - The slice (run slice-10): setup -260.2 ps on 355 endpoints, output setup
   -40.5 ps, 268 slew and 23 clock slew misses, and hold buffers at 10.00% of the
   cell area, over the limit by 0.0003 points. The setup and slew misses come from

@@ -108,3 +108,20 @@ flow's run target on top-9's routed database:
    eco: net net7799 loses its wires, and the router connects it again
    router rounds 0 to 2: 32, 8, 0
    eco: setup -375.2 to -375.2 ps, hold -52.6 to -52.6 ps, 0 cells added, 0 resized, 0 routing violations, 1548 s
+
+The five checks that the rerouting can change ran on top-9b (``signoff run
+signoff/crt_top.toml -j 4 --only lock,placement,routing,lvs,drc --out
+build/signoff-runs/top-9b``, 88 minutes, beside other runs):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  routing      6 of 6 items passed, 755 s
+   PASS  lvs          7 of 7 items passed, 1142 s
+   PASS  drc          3 of 3 items passed, 5236 s
+   SIGNOFF PARTIAL crt_top (not signed off): 5 passed; not run: design, bench, coverage, ...
+
+The corner spacing violation is gone, and no check of the five fails. The other checks
+did not run on top-9b; its netlist is top-9's and the flow's extraction reads the same
+slack to the 0.1 ps, but its sign-off figures are top-9's run, not a run of its own.

@@ -31,8 +31,9 @@ included. The figures below come from the runs of the flow files of commit 0b6f1
 views (top-9, SIGNOFF FAIL on one routing violation, every other failure on the
 pending list). Hold is closed inside the slice, and the top's drc check passed on
 the full GDS. The top's one corner spacing violation on M3 was rerouted by the ECO
-stage of commit 7559db5 (top-9b), whose timing repeats top-9's to the 0.1 ps; see
-the top-9 record for the checks run on it.
+stage of commit 7559db5 (top-9b), whose timing repeats top-9's to the 0.1 ps on the
+flow's extraction; sign-off's placement, routing, LVS and drc checks pass on top-9b
+(the other checks did not run on it).
 
 The slice's setup miss was traced to detours: the global route stage's repairs
 reach +0.2 ps, and its incremental route then sends critical nets of the slice's
@@ -68,7 +69,7 @@ reason from a report, a review or a failing test, written in its commit message.
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
 | Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-10, order-4 and top-9 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | slice and ordering pass; top: drc and LVS pass, the routing check found one corner spacing violation, rerouted by the ECO of top-9b | slice-10, order-5, top-9 (sign-off runs), top-9b |
+| DRC and LVS | no error | slice and ordering pass; top: drc and LVS pass, the routing check found one corner spacing violation; on top-9b, after the ECO that reroutes it, routing, drc and LVS pass | slice-10, order-5, top-9 (sign-off runs), top-9b (`--only` run) |
 
 ## What is closed and what is open
 
@@ -114,7 +115,8 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   violations.
 - Top routing: sign-off's routing check found one corner spacing violation on M3
   in top-9 that the router had not reported. The ECO of commit 7559db5 rerouted
-  its two nets (top-9b); the checks run on top-9b are in the top-9 record. The
+  its two nets (top-9b), on which sign-off's placement, routing, LVS and drc checks
+  pass; the other checks did not run on top-9b. The
   names of those nets belong to top-9's layout, and a new build of the top needs
   its own list.
 - Top clocks (top-9): port skew 121.0 ps at SS against 55.6 ps (118 of 6,882

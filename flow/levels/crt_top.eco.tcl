@@ -2,7 +2,8 @@
 # 1,334 nets cost the detailed router as much as a whole route (run slice-6), and the top's
 # repair with all three repairs changed 10,803 nets (study E4 of the top-8 record).
 set eco_repairs {}
-# Sign-off's routing check on run top-9 found one violation that the router had not:
-# Corner_Spacing on M3 between _02541_ and net7799 at (349.011, 69.183 um). Both nets are
-# routed again.
-set eco_reroute_nets {_02541_ net7799}
+# Nets to route again, named from sign-off's routing check of a layout. Run top-9b routed
+# _02541_ and net7799 again (a Corner_Spacing on M3 that the router had not reported); those
+# names belong to top-9's layout, and a name that the database does not hold stops the stage,
+# so the list is empty until sign-off's routing check names nets of the layout being built.
+set eco_reroute_nets {}

@@ -8,6 +8,10 @@
 #     [STUDY_GRT_ARGS="ARGS"]
 # STUDY_MAX_WIRE_UM gives the stage's repair_design a longest wire; STUDY_NETS are nets whose
 # estimated load is reported after each step; STUDY_GRT_ARGS are added to both global routes.
+# With STUDY_ROUTE_ONLY=1 the study ends after the first global route, which is all of the
+# stage at a level whose hook sets grt_repair to 0 (the top); the level is the make target's:
+#   make -f flow/flow.mk FLOW_BUILD=STUDY FLOW_THREADS_crt_top=4 flow-crt_top-run \
+#     FLOW_SCRIPT=flow/studies/slice_grt_steps.tcl STUDY_ROUTE_ONLY=1 [STUDY_GRT_ARGS="ARGS"]
 source $::env(FLOW_DIR)/setup.tcl
 open_stage $build/4_cts.odb
 set ::flow_scan_free 1
@@ -38,6 +42,9 @@ pin_access
 global_route {*}$grt_args {*}$study_args -verbose
 estimate_parasitics -global_routing
 step_report global_route
+if {[info exists ::env(STUDY_ROUTE_ONLY)] && $::env(STUDY_ROUTE_ONLY)} {
+  exit
+}
 
 global_route -start_incremental
 set max_wire {}

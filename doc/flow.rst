@@ -511,12 +511,17 @@ Hook                            What it changes, and why
 ``crt_top.grt.tcl``             no repair inside an incremental global route at the top: in run
                                 top-3 that route stopped with GRT-0232, and in run top-4 hold
                                 repair on the global routes was still in its first iteration
-                                after 25 minutes
+                                after 25 minutes. Since commit 1b3d2d1 the top's global route
+                                takes the slice's arguments (below): on top-9's tree-stage
+                                database its worst setup slack went from -319.8 to -44.6 ps
+                                and hold from -58.3 to -13.4 ps (top-10 record)
 ``crt_top.eco.tcl``             no timing repair after routing at the top (study E4 of the
-                                top-8 record: the repair changed 10,803 nets); since commit
-                                7559db5 it names the two nets of the corner spacing violation
-                                that sign-off's routing check found on run top-9, which the
-                                stage routes again (top-9b). The names belong to top-9's layout
+                                top-8 record: the repair changed 10,803 nets). Commit 7559db5
+                                named the two nets of the corner spacing violation that
+                                sign-off's routing check found on run top-9, which the stage
+                                routed again (top-9b); since those names belong to top-9's
+                                layout, and a name the database does not hold stops the stage,
+                                commit 1b3d2d1 empties the list for the next layout
 ``crt_slice.grt.tcl``           the slice's global routes, first and incremental, take the most
                                 critical tenth of the nets first and keep long nets on the less
                                 resistive layers (``-critical_nets_percentage 10

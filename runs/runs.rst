@@ -51,8 +51,9 @@ slice's ECO hook of commit 0b6f1e4 run at 8 threads in a build folder of its own
 slice-7's routed database; no top is built on it yet. Record signoff-1 holds the first
 ``make signoff`` from a clean checkout, which signed off slice-6, order-4 and
 top-5 whole; the top-5 row gives sign-off's figures from it. Record signoff-2 holds the second, of
-commit e5ae6d4, which repeated slice-10 and top-9 up to the top's global route and
-whose top's detailed route was ended by the kernel's out-of-memory killer. The slice-7 row gives the flow's
+commit e5ae6d4: the kernel's out-of-memory killer ended its top's detailed route in
+its first two starts, and its fourth start signed off every level whole and ran every
+own script, with slice-10's, order-5's and top-9's figures. The slice-7 row gives the flow's
 own extraction before its ECO stage, whose router had not finished. Top-6 was stopped in
 detailed routing with two violations left, and top-7 in detailed routing for
 time (their records); their rows give global routing's estimates.

@@ -89,12 +89,16 @@ Closed:
 - `make signoff` from a clean checkout (signoff-1): a whole `signoff` run of every
   level on its routed layout (slice-6, order-4, top-5), and the project's own
   scripts on every level, flat timing across the hierarchy, the clock report and
-  the idle power ratio included. Its figures are those of top-5's era. A second
-  `make signoff` from a clean checkout of commit e5ae6d4 built both partitions and
-  signed them off (both OPEN), but the kernel's out-of-memory killer ended its top's
-  detailed route twice, while other runs of this pass held the memory, so its top
-  and the top's checks failed; a third start in the same clone was left running.
-  Nothing of it is recorded as a result.
+  the idle power ratio included. Its figures are those of top-5's era.
+- A second `make signoff` from a clean checkout, of commit e5ae6d4 (signoff-2):
+  the kernel's out-of-memory killer ended its top's detailed route in the first
+  two starts, while other runs held the memory, and the end of a working session
+  cut off the third in the top's sign-off run; the fourth start in the same clone
+  found every flow stage built, signed off all three levels whole, drc included,
+  and ran every own script. Its figures in `runs/signoff.csv` equal those of
+  slice-10, order-5 and top-9, and its five failed steps (the top's routing
+  check, slice hold buffers, flat timing, clock report, spread IR drop) are
+  misses of the pending list.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5 and top-9,
   with the project's own scripts on them (records slice-10 and top-9). The top's
   drc check passed on the full GDS with both partitions merged in.

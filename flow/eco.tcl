@@ -232,9 +232,14 @@ for {set tries 0} {1} {incr tries} {
   if {$tries >= 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
     error $message
   }
-  set pin [string map {\\ {}} $pin]
+  # The database keeps the escapes of a name's brackets (study of the top's hold repair in the
+  # top-10 record), so the name is looked up as the router prints it, then without escapes
   set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "eco: DRT-1231 names pin $pin, whose cell the database does not hold"
   }

@@ -34,6 +34,7 @@ top-8    crt_top   203a364    signed -329.2   -17.17   -53.6     0        0     
 slice-10 crt_slice 203a364    signed -260.2   -18.93   +4.3      0        0       5,902
 top-9    crt_top   203a364    signed -375.2   -23.06   -53.0     0        1       8,429
 slice-11 crt_slice 203a364    global -24.4    -0.287   -23.1     0        running n/a
+top-10   crt_top   203a364    signed -73.6    -3.17    -32.2     0        0       8,429
 ======== ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -57,7 +58,10 @@ own script, with slice-10's, order-5's and top-9's figures. The slice-7 row give
 own extraction before its ECO stage, whose router had not finished. Top-6 was stopped in
 detailed routing with two violations left, and top-7 in detailed routing for
 time (their records); their rows give global routing's estimates.
-The DRC column of top-8a and top-8 is the detailed router's count; sign-off's drc
+Record top-10 holds the top's global route study and run top-10, the top on
+slice-10's views with the global route hook of commit 1b3d2d1, signed off whole
+(OPEN, no check failing); its setup figures are the internal paths' (output setup
+-124.0 ps is sign-off's ``setup_slack_ns``). The DRC column of top-8a and top-8 is the detailed router's count; sign-off's drc
 check did not run on them. Top-9's is sign-off's: its drc check passed and its routing
 check found one corner spacing violation that the router had not reported. Slice-10 is
 the slice of the flow's own build (the hold-only ECO stage, repeating slice-9 to the

@@ -9,9 +9,9 @@ at 900 MHz as a top level (`crt_top`: ingress, 4x4 crossbar, APB registers,
 clock root) with two hardened partitions, `crt_slice` (four copies, ten 64x64
 SRAMs each) and `crt_order` (one copy, four 128x64 SRAMs).
 
-![Routed top](runs/crt_top_final_9.png)
+![Routed top](runs/crt_top_final_10.png)
 
-The routed top (run top-9): the four slices and the ordering partition along the
+The routed top (run top-10): the four slices and the ordering partition along the
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
@@ -25,15 +25,18 @@ picture.
 ## Status
 
 **Not signed off.** Every level has been routed to GDS and signed off whole, drc
-included. The figures below come from the runs of the flow files of commit 0b6f1e4
-(`runs/slice-10.rst`, `runs/top-9.rst`): the slice with its hold-only ECO stage
-(slice-10, OPEN), the ordering partition (order-5, OPEN) and the top built on their
-views (top-9, SIGNOFF FAIL on one routing violation, every other failure on the
-pending list). Hold is closed inside the slice, and the top's drc check passed on
-the full GDS. The top's one corner spacing violation on M3 was rerouted by the ECO
-stage of commit 7559db5 (top-9b), whose timing repeats top-9's to the 0.1 ps on the
-flow's extraction; sign-off's placement, routing, LVS and drc checks pass on top-9b
-(the other checks did not run on it).
+included, and no check fails: every open item is on the pending list. The figures
+below come from the slice with its hold-only ECO stage (slice-10, flow files of
+commit 0b6f1e4, OPEN), the ordering partition (order-5, OPEN) and the top built on
+their views with the global route of commit 1b3d2d1 (top-10, OPEN; `runs/slice-10.rst`,
+`runs/top-10.rst`). Hold is closed inside the slice, and the top's drc, LVS and
+routing checks pass on the full GDS.
+
+The top's global route now routes the most critical tenth of the nets first and
+keeps long nets on the less resistive layers. On top-9's placement and clock tree
+this alone took the top's sign-off setup from -375.2 ps (396 endpoints) to -73.6 ps
+(173), hold at FF from -53.0 ps (953 endpoints) to -32.2 ps (124), the slew misses
+at SS from 1,166 to 646 pins, and cleared the clock slew misses (run top-10).
 
 The slice's setup miss was traced to detours: the global route stage's repairs
 reach +0.2 ps, and its incremental route then sends critical nets of the slice's
@@ -41,8 +44,9 @@ full upper band round under the register files (283 um of wire between cells 64 
 apart), which loses 231 ps. Since commit 03b7070 the slice's global routes take the
 most critical tenth of the nets first and keep long nets on the less resistive
 layers, which in the study ended that stage at -24.4 ps instead of -231.2 ps; no
-slice of this flow has been signed off yet (run slice-11 was still routing when
-these figures were written), and no top has been built on it.
+slice of this flow has been signed off yet (run slice-11's detailed router, at
+about 300 violations after 30 rounds, was still running when these figures were
+written), and no top has been built on it.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -52,13 +56,13 @@ reason from a report, a review or a failing test, written in its commit message.
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -260.2 ps, ordering -2.9 ps, top -375.2 ps; flat -377.1 ps | slice-10, order-5, top-9; `scripts/flat_timing.py` on them |
-| Hold, FF, extracted | slack at least 0 | slice +4.3 ps, ordering +8.5 ps, top -53.0 ps (and -63.0 ps at SS); flat -60.5 ps (and -81.3 ps at SS) | slice-10, order-5, top-9; `scripts/flat_timing.py` on them |
-| Core insertion delay | at most 595 ps | 884.5 ps at SS, flat; slices 734.8 to 825.3 ps mean, top flip-flops 808.4 ps mean | `scripts/clock_report.py` on slice-10, order-5, top-9 |
-| Skew across the hierarchy | at most 100 ps | 207.7 ps at SS, 205.2 ps at TT, 209.1 ps at FF, flat | `scripts/clock_report.py` on slice-10, order-5, top-9 |
-| Hold buffers | at most 10% of cell area | slice 10.00% (over by 0.0003 points), ordering 2.07%, top 9.51% | `scripts/hold_buffer_area.py` on slice-10, order-4, top-9 |
-| SLVT share, per level | at most 28% | slice 3.78%, ordering 5.73%, top 4.30% | `scripts/slvt_share.py` on slice-10, order-4, top-9 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.20% (VDD) and 6.17% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.83% (VDD) at the slices' south corner pins | slice-10, order-5, top-9 (sign-off runs); `scripts/ir_spread.py` on top-9 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -260.2 ps, ordering -2.9 ps, top -73.6 ps (output setup -124.0 ps); flat -256.0 ps, inside the slices | slice-10, order-5, top-10; `scripts/flat_timing.py` on them |
+| Hold, FF, extracted | slack at least 0 | slice +4.3 ps, ordering +8.5 ps, top -32.2 ps (and -37.2 ps at SS); flat -35.1 ps (and -39.7 ps at SS) | slice-10, order-5, top-10; `scripts/flat_timing.py` on them |
+| Core insertion delay | at most 595 ps | 825.5 ps at SS, 604.0 ps at FF, flat; slices 734.4 to 766.2 ps mean, top flip-flops 750.6 ps mean | `scripts/clock_report.py` on slice-10, order-5, top-10 |
+| Skew across the hierarchy | at most 100 ps | 193.6 ps at SS, 191.0 ps at TT, 192.8 ps at FF, flat | `scripts/clock_report.py` on slice-10, order-5, top-10 |
+| Hold buffers | at most 10% of cell area | slice 10.00% (over by 0.0003 points), ordering 2.07%, top 9.51% | `scripts/hold_buffer_area.py` on slice-10, order-4, top-10 |
+| SLVT share, per level | at most 28% | slice 3.78%, ordering 5.73%, top 4.30% | `scripts/slvt_share.py` on slice-10, order-4, top-10 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.20% (VDD) and 6.17% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.83% (VDD) at the slices' south corner pins | slice-10, order-5, top-10 (sign-off runs); `scripts/ir_spread.py` on top-10 |
 | Idle over workload power | at most 15% | 4.6% at TT | `scripts/power_ratio.py` on slice-10, order-5, top-9 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
@@ -68,8 +72,8 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-10, order-4 and top-9 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | slice and ordering pass; top: drc and LVS pass, the routing check found one corner spacing violation; on top-9b, after the ECO that reroutes it, routing, drc and LVS pass | slice-10, order-5, top-9 (sign-off runs), top-9b (`--only` run) |
+| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-10, order-4 and top-10 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
+| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-10, order-5, top-10 (sign-off runs) |
 
 ## What is closed and what is open
 
@@ -99,35 +103,30 @@ Closed:
   slice-10, order-5 and top-9, and its five failed steps (the top's routing
   check, slice hold buffers, flat timing, clock report, spread IR drop) are
   misses of the pending list.
-- Whole sign-off runs, drc included, on the layouts of slice-10, order-5 and top-9,
-  with the project's own scripts on them (records slice-10 and top-9). The top's
-  drc check passed on the full GDS with both partitions merged in.
-- Detailed routing at the top: runs top-8 and top-9 routed clean in eight and six
-  rounds (38 and 40 minutes), after the fixes found in the studies of the top-8
-  record.
+- Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9 and
+  top-10, with the project's own scripts on them (records slice-10, top-9 and
+  top-10). On top-10 no check fails; its drc, LVS and routing checks pass on the
+  full GDS with both partitions merged in.
+- Detailed routing at the top: runs top-8, top-9 and top-10 routed clean in eight,
+  six and eight rounds, after the fixes found in the studies of the top-8 record.
 - Hold inside the slice: its ECO stage repairs hold alone and routes clean
   (+4.3 ps at every corner, slice-10).
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top (run top-9): setup -375.2 ps at SS on 396 endpoints, hold -53.0 ps at
-  FF on 953 endpoints and -63.0 ps at SS on 175, output setup -283.9 ps on
-  `scan_out`, 1,166 slew misses at SS; flat timing -377.1 ps setup and -60.5 ps
-  hold at FF (-81.3 ps at SS), every partition boundary missing setup at SS (-26.4
-  to -377.1 ps). The top's ECO stage repairs no timing: tried on top-8a's routed
-  top (study E4), its repair changed 10,803 nets and its router began at 32,227
-  violations.
-- Top routing: sign-off's routing check found one corner spacing violation on M3
-  in top-9 that the router had not reported. The ECO of commit 7559db5 rerouted
-  its two nets (top-9b), on which sign-off's placement, routing, LVS and drc checks
-  pass; the other checks did not run on top-9b. The
-  names of those nets belong to top-9's layout, and a new build of the top needs
-  its own list.
-- Top clocks (top-9): port skew 121.0 ps at SS against 55.6 ps (118 of 6,882
-  port registers), and 55 clock pins over the slew limit at TT (142.5 ps against
-  60, at the ingress read buffers); insertion delay 884.5 ps and skew 207.7 ps at
-  SS, flat (clock report).
-- Top IR drop (top-9): 7.20% on VDD and 6.17% on VSS at sign-off, at the
+- The top (run top-10): setup -73.6 ps at SS on 173 endpoints (`u_slice3`'s error
+  outputs into the APB error log), output setup -124.0 ps on `scan_out`, hold
+  -32.2 ps at FF on 124 endpoints and -37.2 ps at SS on 105 (root-port inputs into
+  the ingress buffers), 646 slew misses at SS; flat timing: every partition boundary
+  misses setup at SS (-20.4 to -126.6 ps), hold -35.1 ps at FF. The top's ECO stage
+  repairs no timing: with all repairs (study E4 on top-8a) it changed 10,803 nets;
+  a study of hold repair alone on top-10 (565 cells, 1,116 nets) took its router
+  to 205 violations in two rounds, then stopped on a flip-flop pin without an
+  access point (DRT-1231) and was not finished (top-10 record).
+- Top clocks (top-10): port skew 109.3 ps at SS against 55.6 ps (110 of 6,882
+  port registers); insertion delay 825.5 ps and skew 193.6 ps at SS, flat (clock
+  report).
+- Top IR drop (top-10): 7.20% on VDD and 6.17% on VSS at sign-off, at the
   partitions' centres, where the check draws each partition's power at one point.
   The project's own check `scripts/ir_spread.py`, which spreads each partition's
   power over its supply vias, reads 2.83% at the slices' south corner pins: the

@@ -600,7 +600,8 @@ whole level again on its guides; and ``eco_drt_args``, the router's options
 incremental global route is closed made that route work on every net of the slice
 on one thread, still without an end after 17 minutes (run slice-8's first start).
 No level's hook sets ``eco_reroute`` now, and the retry on DRT-1231 below has not
-yet met that error in a flow run. A fourth variable, ``eco_reroute_nets``, names nets
+yet met that error in a flow run; it met it in a study of the top's hold repair
+(top-10 record), where it first failed to find the pin's cell. A fourth variable, ``eco_reroute_nets``, names nets
 that lose their wires once the incremental global route is closed, so that the
 router connects them again: the nets of a violation that sign-off's routing check
 found and the router did not. A name that the database does not hold, or a net
@@ -608,7 +609,9 @@ without wires, stops the stage.
 When the router stops with DRT-1231 (a pin without an access point), as it did at
 the top on a net that the repair had not touched (top-8 record, study E3), the net
 on that pin loses its wires and the router runs again, up to ten times; any other
-error stops the stage.
+error stops the stage. The pin's cell is looked up by the name the router prints,
+whose brackets keep their escapes as in the database, then without the escapes
+(commit 725aad2).
 
 Extraction runs in an OpenROAD session of its own, because it rewrites every wire
 of the database that it reads and drops the router's patches. During the repair,

@@ -695,5 +695,5 @@ threads, the spread draw read:
 
 The worst point is now a slice's south corner pin rather than a cell in the halo's
 corner (study E), but the grid still misses 2% at those pins, and the script fails.
-On run top-9 (the same grid, slice-10's sign-off power of 93.69 mW) the script read
-the same figures to the hundredth of a millivolt at the worst points.
+On runs top-9 and top-10 (the same grid, slice-10's sign-off power of 93.69 mW) the
+script read the same figures to the hundredth of a millivolt at the worst points.

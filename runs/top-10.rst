@@ -151,6 +151,9 @@ Against top-9's 884.5 ps and 207.7 ps at SS, on the same clock tree: the clock n
 new routes carry less delay. Spread IR drop (``scripts/ir_spread.py`` on top-10's power
 table): 2.83% on VDD and 2.44% on VSS at the slices' south corner pins, as on top-9.
 
+``scripts/power_ratio.py``: standard-cell idle power 4.6% of the workload's (limit 15%),
+PASS, as on top-9.
+
 Study: hold repair alone at the top's ECO stage
 -----------------------------------------------
 

@@ -63,7 +63,7 @@ reason from a report, a review or a failing test, written in its commit message.
 | Hold buffers | at most 10% of cell area | slice 10.00% (over by 0.0003 points), ordering 2.07%, top 9.51% | `scripts/hold_buffer_area.py` on slice-10, order-4, top-10 |
 | SLVT share, per level | at most 28% | slice 3.78%, ordering 5.73%, top 4.30% | `scripts/slvt_share.py` on slice-10, order-4, top-10 |
 | Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.20% (VDD) and 6.17% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.83% (VDD) at the slices' south corner pins | slice-10, order-5, top-10 (sign-off runs); `scripts/ir_spread.py` on top-10 |
-| Idle over workload power | at most 15% | 4.6% at TT | `scripts/power_ratio.py` on slice-10, order-5, top-9 |
+| Idle over workload power | at most 15% | 4.6% at TT | `scripts/power_ratio.py` on slice-10, order-5, top-10 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
 | Channels between partitions | at most 12 um | 10.8 um | floorplan of top-4 |

@@ -33,7 +33,7 @@ slice-9  crt_slice 203a364    signed -260.2   -18.93   +4.3      0        0     
 top-8    crt_top   203a364    signed -329.2   -17.17   -53.6     0        0       8,428
 slice-10 crt_slice 203a364    signed -260.2   -18.93   +4.3      0        0       5,902
 top-9    crt_top   203a364    signed -375.2   -23.06   -53.0     0        1       8,429
-slice-11 crt_slice 203a364    global -24.4    -0.287   -23.1     0        running n/a
+slice-11 crt_slice 203a364    routed -86.8    -8.25    -16.2     0        342     n/a
 top-10   crt_top   203a364    signed -73.6    -3.17    -32.2     0        0       8,429
 ======== ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
@@ -69,5 +69,6 @@ digit) on which top-9 is built; record slice-10 also holds the study of the glob
 route stage. Record top-9 holds top-9b, the ECO of top-9's routed database that
 reroutes the violation's two nets (no row of its own: its timing is top-9's). Slice-11,
 the slice with the global route hook of commit 03b7070, is in record slice-10; its row
-gives global routing's estimates, since it was still in detailed routing. From order-3 on, slack is sign-off's on extracted parasitics with the built
+gives the ECO stage's extraction of its detailed route, which ended at the hook's 40
+rounds with 342 violations (the router's count), and whose ECO stage was still routing. From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

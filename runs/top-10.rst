@@ -178,6 +178,30 @@ again) could not find the cell, because the database keeps the escapes of the na
 brackets; commit 725aad2 looks the name up as the router prints it first. Started again
 with that fix, the stage took the same path to the same error, destroyed the wires of
 ``net8675`` and started the router again (3,062 violations after its round 0); that
-start was stopped to write the database before routing for a look at the pin, and
-the third start had not reached its router when this record was written. Whether the
-top's hold closes by this stage is not known yet.
+start was stopped, and a third start, whose study copy also writes the database before
+routing, ran to the end in 2,800 s:
+
+.. code-block:: text
+
+   router, first start:  2,875, 205, then DRT-1231 in round 2 (same pin)
+   eco: DRT-1231 on pin g_ingress\[0\]...write_data_q\[497\]$_DFF_P_/D, net net8675 loses its wires and the router runs again
+   router, second start: 3,062, 387, 348, 179, then 177 in each of its 61 further rounds
+   eco: 177 routing violations left
+   eco: setup -122.3 to -122.3 ps, hold -30.0 to -29.1 ps, 565 cells added, 0 resized, 177 routing violations, 2800 s
+   eco: after ... hold_wns_ps -29.1 hold_tns_ps -68.7   (before: -30.0 and -681.9)
+
+Of the 177 violations, 107 are shorts, most on M2; the first ones lie at the root ports'
+pins on the south edge, between a port's net and a new hold buffer's net (``rp0_data[275]``
+and ``net39827`` at (128.7, 2.0 um)), and one beside the DRT-1231 flip-flop between
+``net8620`` and the new buffer ``hold43491``, 1.1 um west of it in the same row. The
+flip-flop itself did not move and its D net kept its wires.
+
+So hold repair alone at the top cut the hold TNS by 90% but not the worst miss (-29.1
+ps, RSZ-0064: the repair could not meet the margin on the worst paths), and its
+buffers at the root ports' pins left shorts that the router did not clear. The hook
+stays without repair. The worst hold paths have no logic: ``rp3_hdr[12]`` arrives 428.4
+ps after the clock edge at FF (the port's input delay) and reaches the ingress flip-flop
+34 ps later, while that flip-flop's clock arrives at 512.1 ps. The same spread of the
+port registers' clock arrivals fails the port skew check (109.3 ps against 55.6 ps), so
+the reading here, not yet tested, is that balancing the port registers' clock would
+serve both checks better than hold buffers at the pins.

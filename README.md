@@ -44,9 +44,10 @@ full upper band round under the register files (283 um of wire between cells 64 
 apart), which loses 231 ps. Since commit 03b7070 the slice's global routes take the
 most critical tenth of the nets first and keep long nets on the less resistive
 layers, which in the study ended that stage at -24.4 ps instead of -231.2 ps; no
-slice of this flow has been signed off yet (run slice-11's detailed router, at
-about 300 violations after 30 rounds, was still running when these figures were
-written), and no top has been built on it.
+slice of this flow has been signed off yet: run slice-11's detailed route misses
+setup by -86.8 ps on extracted parasitics (slice-7's route, under slice-10, by
+-260.5 ps), but it ended at its 40 rounds with 342 violations, and its ECO stage was
+still routing when these figures were written; no top has been built on it.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -139,7 +140,12 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   -40.5 ps, 268 slew and 23 clock slew misses, and hold buffers at 10.00% of the
   cell area, over the limit by 0.0003 points. The setup and slew misses come from
   detours in global routing (slice-10 record); the cure of commit 03b7070 has not
-  yet been signed off.
+  yet been signed off. Its slice (slice-11) routes slowly: 342 violations after the
+  hook's 40 rounds (4.7 hours beside other runs), left to the ECO stage's router.
+- The top's hold misses run from the root ports' pins straight into the ingress
+  registers, whose clock arrives later than the ports' input delay; hold repair at
+  the ECO stage cut the hold TNS by 90% but not the worst miss, and left 177
+  routing violations at the pins (study in the top-10 record).
 - The tree stage at the top needs 7,954 hold buffers (9.51% of the cell area,
   against 10%); most hold misses run from the root ports into the ingress buffers
   and between ingress registers of different ports (top-6 record).

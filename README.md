@@ -28,8 +28,8 @@ picture.
 included, and no check fails: every open item is on the pending list. The figures
 below come from the slice with its hold-only ECO stage (slice-10, flow files of
 commit 0b6f1e4, OPEN), the ordering partition (order-5, OPEN) and the top built on
-their views with the global route of commit 1b3d2d1 (top-10, OPEN; `runs/slice-10.rst`,
-`runs/top-10.rst`). Hold is closed inside the slice, and the top's drc, LVS and
+their views (top-10, flow files of commit 1b3d2d1, whose top global route hook is
+new, OPEN; `runs/slice-10.rst`, `runs/top-10.rst`). Hold is closed inside the slice, and the top's drc, LVS and
 routing checks pass on the full GDS.
 
 The top's global route now routes the most critical tenth of the nets first and

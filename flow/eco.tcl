@@ -19,6 +19,12 @@ set eco_reroute changed
 # connects them again on their guides: the nets of a violation that sign-off's routing check
 # found and the router did not. A level's hook names them.
 set eco_reroute_nets {}
+# Regions of the routed level (x0 y0 x1 y1 in um) whose signal nets the stage routes again: every
+# net with a global-route guide in a region, clock nets left out. With eco_reroute_region_global 1
+# those nets get new guides from the incremental global route, which routes them without the
+# global route stage's arguments; with 0 they keep their guides and lose only their wires.
+set eco_reroute_regions {}
+set eco_reroute_region_global 1
 set eco_drt_args [list -droute_end_iter 64]
 set hook $::env(FLOW_DIR)/levels/$level.eco.tcl
 if {[file exists $hook]} {
@@ -91,6 +97,56 @@ remove_fillers
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3-$::env(FLOW_TOP_LAYER) 0.15
 global_route -start_incremental
+
+# The nets of the reroute regions, from their guides as the global route stage left them
+set region_nets {}
+if {[llength $eco_reroute_regions] > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach region $eco_reroute_regions {
+    if {[llength $region] != 4} {
+      error "eco: reroute region '$region' is not x0 y0 x1 y1"
+    }
+    lassign $region x0 y0 x1 y1
+    lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set hit 0
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$rect xMax] >= $x0 && [$rect xMin] <= $x1 && [$rect yMax] >= $y0 && [$rect yMin] <= $y1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      lappend region_nets $net
+    }
+  }
+  if {[llength $region_nets] == 0} {
+    error "eco: no net has a guide in the reroute regions $eco_reroute_regions"
+  }
+  puts "eco: [llength $region_nets] nets in the reroute regions $eco_reroute_regions"
+  # A pin taken off its net and put back marks the net for the incremental global route
+  if {$eco_reroute_region_global} {
+    set marked 0
+    foreach net $region_nets {
+      set iterms [$net getITerms]
+      if {[llength $iterms] == 0} continue
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+      incr marked
+    }
+    puts "eco: $marked of them get new guides from the incremental global route"
+  }
+}
 
 # Estimate only the nets that the repair changes, from their placement. Every other net keeps
 # its extracted parasitics, which estimate_parasitics would replace.
@@ -206,6 +262,18 @@ if {$eco_reroute eq "all"} {
     }
   }
   puts "eco: wires destroyed on $others more nets, which the router routes again on their guides"
+}
+
+set region_destroyed 0
+foreach net $region_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr region_destroyed
+  }
+}
+if {[llength $region_nets] > 0} {
+  puts "eco: $region_destroyed nets of the reroute regions lose their wires, and the router connects them again"
 }
 
 foreach name $eco_reroute_nets {

@@ -29,6 +29,7 @@ proc level_clock_tree {cts_args} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   trunk_register_taps
+  trunk_leaf_pads
   trunk_balance
   trunk_hold_cells
 }
@@ -323,6 +324,105 @@ proc trunk_register_taps {} {
     puts "clock trunk: register tap [$tap getName] with [llength $pins] register pins"
   }
   }
+}
+
+# Pad the leaf clock buffers whose registers the tree clocks early. Inside the top's register
+# tree the builder balanced the gated branches against the free ones coarsely: in run top-10
+# the 192 free registers of the ingress and crossbar control (next_seq, older, port_reservation,
+# the arbiters and credit counters) were clocked at 592 to 598 ps at SS, about 105 ps before
+# the gated registers around them (mean 703 ps), and sign-off's port skew check failed on them
+# (109.3 ps from the mean against 55.6 ps). Each leaf buffer that drives only registers and
+# whose registers' mean arrival lies more than one and a half pad delays before its tap's mean
+# gets pad buffers ahead of its input, as the taps do in trunk_balance, for at most five rounds.
+proc trunk_leaf_pads {} {
+  global trunk_group_pins trunk_pad
+  set block [ord::get_db_block]
+  set step 15.0
+  set padded [dict create]
+  set added [dict create]
+  set last [dict create]
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    # Leaf nets and their registers' mean arrival, for each register tap
+    set leaves [dict create]
+    dict for {name pins} $trunk_group_pins {
+      set sum 0.0
+      set arrivals [dict create]
+      foreach pin $pins {
+        set arrival [trunk_arrival_ps $pin]
+        set sum [expr {$sum + $arrival}]
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          error "clock trunk: no cell for pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        dict lappend arrivals [[$iterm getNet] getName] $arrival
+      }
+      set mean [expr {$sum / max(1, [llength $pins])}]
+      dict for {net values} $arrivals {
+        dict set leaves $net [list $mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+      }
+    }
+    # Delay per pad buffer, from the leaves padded in the last round
+    set gains {}
+    dict for {net count} $added {
+      lappend gains [expr {([lindex [dict get $leaves $net] 1] - [dict get $last $net]) / $count}]
+    }
+    if {[llength $gains]} {
+      set step [expr {max(4.0, min(40.0, [tcl::mathop::+ {*}$gains] / [llength $gains]))}]
+    }
+    set added [dict create]
+    set last [dict create]
+    set report {}
+    dict for {name leaf} $leaves {
+      lassign $leaf mean arrival count_pins
+      set net [$block findNet $name]
+      set driver ""
+      set registers_only 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+          set registers_only 0
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+      set need [expr {$mean - $arrival}]
+      if {$need < 1.5 * $step} continue
+      set count [expr {int(round($need / $step))}]
+      dict set added $name $count
+      dict set last $name $arrival
+      lappend report [format "%s %d pins %.1f ps before %.1f, %d pads%s" $name $count_pins $need $mean $count \
+        [expr {$registers_only ? "" : " (with other clock sinks)"}]]
+      set in_iterm ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set in_iterm $iterm
+        }
+      }
+      lassign [$driver getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        dict incr padded $name
+        set n [dict get $padded $name]
+        set from [$in_iterm getNet]
+        set pad_net [odb::dbNet_create $block clk_leafpad_${name}_$n]
+        $pad_net setSigType CLOCK
+        $in_iterm disconnect
+        $in_iterm connect $pad_net
+        trunk_buffer clk_leafpad_buf_${name}_$n $trunk_pad $from $pad_net [trunk_um $x] [trunk_um $y]
+      }
+    }
+    puts [format "clock trunk: leaf round %d, %.1f ps a pad buffer, %d leaves padded: %s" $round $step \
+      [dict size $added] [join $report {; }]]
+    if {[dict size $added] == 0} {
+      puts "clock trunk: leaf pad buffers in all: [tcl::mathop::+ 0 {*}[dict values $padded]] on [dict size $padded] leaves"
+      return
+    }
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+  }
+  puts "clock trunk: leaf pad buffers in all: [tcl::mathop::+ 0 {*}[dict values $padded]] on [dict size $padded] leaves, still apart after 5 rounds"
 }
 
 # Arrival of each tap's sinks at the slow corner: a partition's pin plus its internal insertion,

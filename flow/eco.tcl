@@ -25,6 +25,12 @@ set eco_reroute_nets {}
 # global route stage's arguments; with 0 they keep their guides and lose only their wires.
 set eco_reroute_regions {}
 set eco_reroute_region_global 1
+# Regions (x0 y0 x1 y1 in um) whose cells the stage spreads before routing: the standard cells
+# that lie wholly in a region get eco_spread_padding sites of padding on each side and are
+# legalized again with every other cell locked, so that some move out of the region into the
+# free rows nearby (the fillers and decaps are gone by then). Their nets then count as changed.
+set eco_spread_regions {}
+set eco_spread_padding 1
 set eco_drt_args [list -droute_end_iter 64]
 set hook $::env(FLOW_DIR)/levels/$level.eco.tcl
 if {[file exists $hook]} {
@@ -83,9 +89,11 @@ set before [report_slack ${stem}_before.spef before]
 # Remember the cells and nets as routed
 set block [ord::get_db_block]
 set masters [dict create]
+set routed_places [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set routed_places [$inst getName] [$inst getLocation]
 }
 set routed [dict create]
 foreach net [$block getNets] {
@@ -219,12 +227,86 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
 puts "eco: $added cells added, $resized resized, $removed removed"
 
+# Cells of the spread regions, which are legalized again with padding, clock cells left out
+set spread {}
+if {[llength $eco_spread_regions] > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach region $eco_spread_regions {
+    if {[llength $region] != 4} {
+      error "eco: spread region '$region' is not x0 y0 x1 y1"
+    }
+    lassign $region x0 y0 x1 y1
+    lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    if {[string match TAPCELL* [$master getName]]} continue
+    # The clock tree's cells stay where the tree stage put them
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell} continue
+    set rect [$inst getBBox]
+    set hit 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$rect xMin] >= $x0 && [$rect xMax] <= $x1 && [$rect yMin] >= $y0 && [$rect yMax] <= $y1} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      lappend spread $inst
+    }
+  }
+  if {[llength $spread] == 0} {
+    error "eco: no cell lies in the spread regions $eco_spread_regions"
+  }
+  puts "eco: [llength $spread] cells in the spread regions $eco_spread_regions get $eco_spread_padding sites of padding"
+  set names {}
+  set in_spread [dict create]
+  foreach inst $spread {
+    lappend names [$inst getName]
+    dict set in_spread [$inst getName] 1
+  }
+  set unspread {}
+  foreach inst $kept {
+    if {![dict exists $in_spread [$inst getName]]} {
+      lappend unspread $inst
+    }
+  }
+  set kept $unspread
+}
+
 # Legalize the new and resized cells around the others, which are locked in place
 foreach inst $kept {
   $inst setPlacementStatus LOCKED
 }
 set_placement_padding -global -left 0 -right 0
+# The padding goes on the database's cells themselves: get_cells missed the 185 names with
+# escaped brackets in the first study of this step (STA-0349)
+foreach inst $spread {
+  dpl::set_padding_inst $inst $eco_spread_padding $eco_spread_padding
+}
 detailed_placement
+if {[llength $spread] > 0} {
+  set moved 0
+  foreach inst $spread name $names {
+    if {![dict exists $routed_places $name] || [dict get $routed_places $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  puts "eco: $moved of the [llength $spread] cells of the spread regions moved"
+  foreach inst $spread {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
 foreach inst $kept {
   $inst setPlacementStatus PLACED
 }

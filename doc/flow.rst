@@ -439,6 +439,16 @@ before padding and from 494 to 514 ps after, yet hold did not follow: most hold
 misses run from the root ports into the ingress buffers, whose budgets count from
 the registers' mean arrival, and between ingress flip-flops of different ports.
 
+Since commit 4f01ffe the stage pads early leaves before it balances the taps
+(``trunk_leaf_pads``), for port skew rather than hold: each leaf buffer whose
+registers' mean arrival at SS lies more than one and a half pad delays before its
+tap's mean gets ``BUFx2_ASAP7_75t_SL`` pad buffers ahead of its input, for up to five
+rounds. In run top-10 the 192 free control registers of the ingress and crossbar logic
+hung on 16 leaves of the second register tap that the tree builder had left about 105
+ps before the gated registers, and sign-off's port skew check failed on them (109.3 ps
+from the mean against 55.6 ps). On top-10's placement the step added 379 pads on 142
+leaves (top-11 record).
+
 The stage then balances the taps at the slow corner on placement estimates. A
 partition tap's arrival is its pin's arrival plus the partition's internal
 insertion, the mean of the ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -501,7 +511,8 @@ Hook                            What it changes, and why
                                 over the whole band at twice the wire length. The placement
                                 study of run top-5 (``flow/studies/top_place.tcl``) gave the
                                 same wire length on 3 and on 7 threads without it.
-``crt_top.cts.tcl``             the top's clock trunk (above), and, since run top-8, the kit's
+``crt_top.cts.tcl``             the top's clock trunk and, since commit 4f01ffe, its leaf pads
+                                (above), and, since run top-8, the kit's
                                 RVT hold buffers ``HB1xp67`` to ``HB4xp67`` freed for the hold
                                 repair after the tree, which the platform's ``*xp*`` pattern
                                 bars with the half-size cells: with ``BUFx2`` alone the repair
@@ -547,7 +558,11 @@ Hook                            What it changes, and why
                                 4,712 violations after twelve rounds (run slice-7), with every
                                 net rerouted on its guides at 7,838 after six (run slice-8).
                                 Hold repair alone (222 cells, 426 nets) routed clean in twelve
-                                rounds and took hold from -54.8 to +4.3 ps (run slice-9)
+                                rounds and took hold from -54.8 to +4.3 ps (run slice-9).
+                                Since commit 3fed3aa it also spreads and reroutes the control
+                                pins' patch of the south edge, {10 0 32 12} um, where slice-11's
+                                route left 341 of its 342 violations at 92% row use (slice-12
+                                record)
 =============================== ================================================================
 
 ``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations and
@@ -606,6 +621,19 @@ that lose their wires once the incremental global route is closed, so that the
 router connects them again: the nets of a violation that sign-off's routing check
 found and the router did not. A name that the database does not hold, or a net
 without wires, stops the stage.
+Two more pairs, since commits 4f01ffe and 3fed3aa, act on regions of the level
+(x0 y0 x1 y1 in um). ``eco_reroute_regions``: every signal net with a guide in a
+region, clock nets aside, loses its wires after the repair, and with
+``eco_reroute_region_global 1`` (the default) it also gets new guides from the
+incremental global route, which marks it by taking one of its pins off the net and
+putting it back; that route runs without the global route stage's arguments.
+``eco_spread_regions``: the standard cells that lie wholly in a region, the clock
+tree's cells aside, get ``eco_spread_padding`` sites of padding on each side
+(``dpl::set_padding_inst`` on the database's cells) and are legalized again with
+every other cell locked, so that some move into free rows nearby; their nets then
+count as changed, and every other signal net with a guide in the box where the moved
+cells landed gets new guides and wires too. A malformed region, or one that holds no net or no cell, stops the
+stage.
 When the router stops with DRT-1231 (a pin without an access point), as it did at
 the top on a net that the repair had not touched (top-8 record, study E3), the net
 on that pin loses its wires and the router runs again, up to ten times; any other

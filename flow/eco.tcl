@@ -303,6 +303,53 @@ if {[llength $spread] > 0} {
     }
   }
   puts "eco: $moved of the [llength $spread] cells of the spread regions moved"
+  # The moved cells land under other nets' wires, so every signal net with a guide where they
+  # landed is routed again too, on new guides. Without this, the slice's router started at
+  # 28,967 violations and held 11,811 in its fourth round, most of them shorts (the first
+  # start of this stage in the slice-12 record).
+  if {$moved > 0} {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach inst $spread name $names {
+      if {[dict exists $routed_places $name] && [dict get $routed_places $name] eq [$inst getLocation]} continue
+      set rect [$inst getBBox]
+      set x0 [expr {min($x0, [$rect xMin])}]
+      set y0 [expr {min($y0, [$rect yMin])}]
+      set x1 [expr {max($x1, [$rect xMax])}]
+      set y1 [expr {max($y1, [$rect yMax])}]
+    }
+    set in_region [dict create]
+    foreach net $region_nets {
+      dict set in_region [$net getName] 1
+    }
+    set landed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[dict exists $in_region [$net getName]]} continue
+      set hit 0
+      foreach guide [$net getGuides] {
+        set rect [$guide getBox]
+        if {[$rect xMax] >= $x0 && [$rect xMin] <= $x1 && [$rect yMax] >= $y0 && [$rect yMin] <= $y1} {
+          set hit 1
+          break
+        }
+      }
+      if {!$hit} continue
+      set iterms [$net getITerms]
+      if {[llength $iterms] > 0} {
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend region_nets $net
+      incr landed
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "eco: the moved cells lie in (%.2f %.2f) to (%.2f %.2f) um; %d more nets with guides there get new guides and wires" \
+      [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] $landed]
+  }
   foreach inst $spread {
     dpl::set_padding_inst $inst 0 0
   }

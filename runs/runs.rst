@@ -6,36 +6,38 @@ One row for each flow run that decided something. Slack is at the slow corner
 hold, with ideal clocks before the clock tree. Overflow and DRC count stay
 empty until a run reaches global and detailed routing.
 
-======== ========= ========== ====== ======== ======== ========= ======== ======= ===============
-Run      Level     RTL commit Stage  WNS (ps) TNS (ns) Hold (ps) Overflow DRC     Cell area (um2)
-======== ========= ========== ====== ======== ======== ========= ======== ======= ===============
-slice-1  crt_slice ffab61e    placed -375.9   -125.9   -9.0      not run  not run 6,332
-slice-2  crt_slice f57e6ad    placed +3.8     0.0      -10.7     not run  not run 4,783
-order-2  crt_order 2c5c7df    placed +4.4     0.0      -14.8     not run  not run 896
-top-1    crt_top   f57e6ad    placed +2.7     0.0      -6.5      not run  not run 6,677
-slice-3  crt_slice 9dfacba    placed +4.9     0.0      -10.7     not run  not run 4,827
-top-2    crt_top   9dfacba    placed +1.4     0.0      -6.4      not run  not run 6,690
-order-3  crt_order 203a364    signed -0.5     -0.0005  +7.1      0        0       980
-slice-4  crt_slice 203a364    global n/a      n/a      n/a       1,459    not run n/a
-slice-5  crt_slice 203a364    signed -260.5   -18.25   -54.8     0        0       5,886
-top-3    crt_top   203a364    global -659     n/a      -158      182      not run 8,310
-order-4  crt_order 203a364    signed -2.9     -0.011   +8.5      0        0       980
-slice-6  crt_slice 203a364    signed -236.1   -1.675   +2.6      0        0       5,910
-top-4    crt_top   203a364    signed -1141.4  -2180    -294.5    0        open    9,821
-top-5    crt_top   203a364    signed -429.7   -426.4   -288.5    0        0       8,172
-top-6    crt_top   203a364    global -351.6   n/a      -113.8    0        stopped n/a
-top-7    crt_top   203a364    global -420.0   n/a      -86.8     0        stopped n/a
-order-5  crt_order 203a364    signed -2.9     -0.011   +8.5      0        0       980
-slice-7  crt_slice 203a364    routed -260.5   -18.68   -54.8     0        0       n/a
-slice-8  crt_slice 203a364    signed -260.5   -18.25   -54.8     0        0       5,886
-top-8a   crt_top   203a364    signed -323.4   -20.23   -76.8     0        0       8,428
-slice-9  crt_slice 203a364    signed -260.2   -18.93   +4.3      0        0       5,902
-top-8    crt_top   203a364    signed -329.2   -17.17   -53.6     0        0       8,428
-slice-10 crt_slice 203a364    signed -260.2   -18.93   +4.3      0        0       5,902
-top-9    crt_top   203a364    signed -375.2   -23.06   -53.0     0        1       8,429
-slice-11 crt_slice 203a364    routed -86.8    -8.25    -16.2     0        342     n/a
-top-10   crt_top   203a364    signed -73.6    -3.17    -32.2     0        0       8,429
-======== ========= ========== ====== ======== ======== ========= ======== ======= ===============
+========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
+Run       Level     RTL commit Stage  WNS (ps) TNS (ns) Hold (ps) Overflow DRC     Cell area (um2)
+========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
+slice-1   crt_slice ffab61e    placed -375.9   -125.9   -9.0      not run  not run 6,332
+slice-2   crt_slice f57e6ad    placed +3.8     0.0      -10.7     not run  not run 4,783
+order-2   crt_order 2c5c7df    placed +4.4     0.0      -14.8     not run  not run 896
+top-1     crt_top   f57e6ad    placed +2.7     0.0      -6.5      not run  not run 6,677
+slice-3   crt_slice 9dfacba    placed +4.9     0.0      -10.7     not run  not run 4,827
+top-2     crt_top   9dfacba    placed +1.4     0.0      -6.4      not run  not run 6,690
+order-3   crt_order 203a364    signed -0.5     -0.0005  +7.1      0        0       980
+slice-4   crt_slice 203a364    global n/a      n/a      n/a       1,459    not run n/a
+slice-5   crt_slice 203a364    signed -260.5   -18.25   -54.8     0        0       5,886
+top-3     crt_top   203a364    global -659     n/a      -158      182      not run 8,310
+order-4   crt_order 203a364    signed -2.9     -0.011   +8.5      0        0       980
+slice-6   crt_slice 203a364    signed -236.1   -1.675   +2.6      0        0       5,910
+top-4     crt_top   203a364    signed -1141.4  -2180    -294.5    0        open    9,821
+top-5     crt_top   203a364    signed -429.7   -426.4   -288.5    0        0       8,172
+top-6     crt_top   203a364    global -351.6   n/a      -113.8    0        stopped n/a
+top-7     crt_top   203a364    global -420.0   n/a      -86.8     0        stopped n/a
+order-5   crt_order 203a364    signed -2.9     -0.011   +8.5      0        0       980
+slice-7   crt_slice 203a364    routed -260.5   -18.68   -54.8     0        0       n/a
+slice-8   crt_slice 203a364    signed -260.5   -18.25   -54.8     0        0       5,886
+top-8a    crt_top   203a364    signed -323.4   -20.23   -76.8     0        0       8,428
+slice-9   crt_slice 203a364    signed -260.2   -18.93   +4.3      0        0       5,902
+top-8     crt_top   203a364    signed -329.2   -17.17   -53.6     0        0       8,428
+slice-10  crt_slice 203a364    signed -260.2   -18.93   +4.3      0        0       5,902
+top-9     crt_top   203a364    signed -375.2   -23.06   -53.0     0        1       8,429
+slice-11  crt_slice 203a364    routed -86.8    -8.25    -16.2     0        342     n/a
+top-10    crt_top   203a364    signed -73.6    -3.17    -32.2     0        0       8,429
+slice-12a crt_slice 203a364    global -169.7   n/a      -134.0    0        not run n/a
+slice-12b crt_slice 203a364    global -164.9   n/a      -80.1     6,981    not run n/a
+========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
 -------

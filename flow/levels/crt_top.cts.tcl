@@ -17,6 +17,12 @@ set ::trunk_pad BUFx2_ASAP7_75t_SL
 set ::trunk_pitch_um 80.0
 # Gap in x that splits the top's registers and gates into register groups, each with its own tap
 set ::trunk_group_gap_um 40.0
+# Early arrival that a padded leaf keeps, in ps at SS on placement estimates: the leaf pads
+# bring a leaf to this much before its tap's mean, inside sign-off's port skew window (5% of
+# the period, 55.6 ps). Padded to the mean (run top-11), the crossbar's grant registers, which
+# launch into the slices' crossbar inputs, lost the 105 ps that the tree had given them and
+# set the top's worst setup path (-110.1 ps, top-11 record).
+set ::trunk_leaf_keep_ps 40.0
 
 # Called by the clock tree stage with the tree builder's settings
 proc level_clock_tree {cts_args} {
@@ -388,12 +394,12 @@ proc trunk_leaf_pads {} {
         }
       }
       if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-      set need [expr {$mean - $arrival}]
+      set need [expr {$mean - $arrival - $::trunk_leaf_keep_ps}]
       if {$need < 1.5 * $step} continue
       set count [expr {int(round($need / $step))}]
       dict set added $name $count
       dict set last $name $arrival
-      lappend report [format "%s %d pins %.1f ps before %.1f, %d pads%s" $name $count_pins $need $mean $count \
+      lappend report [format "%s %d pins %.1f ps before %.1f, %d pads%s" $name $count_pins [expr {$mean - $arrival}] $mean $count \
         [expr {$registers_only ? "" : " (with other clock sinks)"}]]
       set in_iterm ""
       foreach iterm [$driver getITerms] {

@@ -447,7 +447,11 @@ rounds. In run top-10 the 192 free control registers of the ingress and crossbar
 hung on 16 leaves of the second register tap that the tree builder had left about 105
 ps before the gated registers, and sign-off's port skew check failed on them (109.3 ps
 from the mean against 55.6 ps). On top-10's placement the step added 379 pads on 142
-leaves (top-11 record).
+leaves (top-11 record), and top-11's port skew passed at 43.4 ps. Padded to the mean,
+the crossbar's grant registers lost the early launch into the slices that the tree had
+given them, and set the top's worst setup path; since commit d6857b5 a padded leaf keeps
+40 ps of its early arrival (``trunk_leaf_keep_ps``), inside the port skew window, and
+only the 16 leaves that were about 113 ps early get pads (80 in all).
 
 The stage then balances the taps at the slow corner on placement estimates. A
 partition tap's arrival is its pin's arrival plus the partition's internal
@@ -559,10 +563,11 @@ Hook                            What it changes, and why
                                 net rerouted on its guides at 7,838 after six (run slice-8).
                                 Hold repair alone (222 cells, 426 nets) routed clean in twelve
                                 rounds and took hold from -54.8 to +4.3 ps (run slice-9).
-                                Since commit 3fed3aa it also spreads and reroutes the control
-                                pins' patch of the south edge, {10 0 32 12} um, where slice-11's
-                                route left 341 of its 342 violations at 92% row use (slice-12
-                                record)
+                                Since commit 41c0613 it also routes the nets of the control
+                                pins' patch of the south edge, {11 0 31 12} um, again on new
+                                guides, where slice-11's route left 341 of its 342 violations at
+                                92% row use; spreading the patch's cells as well (commits 3fed3aa
+                                and 6f939a7) left twelve thousand (slice-12 record)
 =============================== ================================================================
 
 ``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations and

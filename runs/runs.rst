@@ -37,6 +37,7 @@ slice-11  crt_slice 203a364    routed -86.8    -8.25    -16.2     0        342  
 top-10    crt_top   203a364    signed -73.6    -3.17    -32.2     0        0       8,429
 slice-12a crt_slice 203a364    global -169.7   n/a      -134.0    0        not run n/a
 slice-12b crt_slice 203a364    global -164.9   n/a      -80.1     6,981    not run n/a
+top-11    crt_top   203a364    signed -110.1   -5.62    -36.7     0        0       8,430
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -72,5 +73,12 @@ route stage. Record top-9 holds top-9b, the ECO of top-9's routed database that
 reroutes the violation's two nets (no row of its own: its timing is top-9's). Slice-11,
 the slice with the global route hook of commit 03b7070, is in record slice-10; its row
 gives the ECO stage's extraction of its detailed route, which ended at the hook's 40
-rounds with 342 violations (the router's count), and whose ECO stage was still routing. From order-3 on, slack is sign-off's on extracted parasitics with the built
+rounds with 342 violations (the router's count), and whose ECO stage was still routing. Record slice-12 holds where slice-11's violations lie, the ECO studies on its routed
+database, slice-12a and slice-12b (two global routes of the slice with other hooks,
+stopped; their rows give the first route's estimates), and the ECO stage of commit
+41c0613 on slice-11, which was still routing. Record top-11 holds the tree study and run
+top-11, the top with the leaf pads of commit 4f01ffe on slice-10's and order-5's views,
+signed off whole (FAIL on the stale clocks row of the pending list alone); its setup
+figures are the internal paths' (output setup -143.8 ps is sign-off's
+``setup_slack_ns``). From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

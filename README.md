@@ -9,9 +9,9 @@ at 900 MHz as a top level (`crt_top`: ingress, 4x4 crossbar, APB registers,
 clock root) with two hardened partitions, `crt_slice` (four copies, ten 64x64
 SRAMs each) and `crt_order` (one copy, four 128x64 SRAMs).
 
-![Routed top](runs/crt_top_final_10.png)
+![Routed top](runs/crt_top_final_11.png)
 
-The routed top (run top-10): the four slices and the ordering partition along the
+The routed top (run top-11): the four slices and the ordering partition along the
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
@@ -28,9 +28,21 @@ picture.
 included, and no check fails: every open item is on the pending list. The figures
 below come from the slice with its hold-only ECO stage (slice-10, flow files of
 commit 0b6f1e4, OPEN), the ordering partition (order-5, OPEN) and the top built on
-their views (top-10, flow files of commit 1b3d2d1, whose top global route hook is
-new, OPEN; `runs/slice-10.rst`, `runs/top-10.rst`). Hold is closed inside the slice, and the top's drc, LVS and
-routing checks pass on the full GDS.
+their views (top-11, flow files of commit 6f939a7, whose top clock tree pads the
+leaves that it clocks early; `runs/slice-10.rst`, `runs/top-11.rst`). Hold is closed
+inside the slice, and the top's drc, LVS and routing checks pass on the full GDS.
+Top-11's sign-off ended FAIL on one item only: its clocks check passed every clock
+item, port skew included, and failed on the pending row that no longer covered a
+miss; the row is gone since.
+
+The top's clock tree now pads the leaf buffers that it had clocked about 105 ps
+before the gated registers: the free control registers of the ingress and crossbar
+logic. On top-9's placement this took port skew at SS from 109.3 ps (110 registers
+over) to 43.4 ps (limit 55.6 ps), the clock skew figure from 153.7 to 69.9 ps, and
+flat skew across the hierarchy from 193.6 to 128.6 ps (run top-11). It also moved
+the crossbar's grant registers' launch into the slices 105 ps later, and top setup
+went from -73.6 to -110.1 ps; commit d6857b5 lets a padded leaf keep 40 ps of its
+early arrival, which run top-12 is building.
 
 The top's global route now routes the most critical tenth of the nets first and
 keeps long nets on the less resistive layers. On top-9's placement and clock tree
@@ -46,8 +58,14 @@ most critical tenth of the nets first and keep long nets on the less resistive
 layers, which in the study ended that stage at -24.4 ps instead of -231.2 ps; no
 slice of this flow has been signed off yet: run slice-11's detailed route misses
 setup by -86.8 ps on extracted parasitics (slice-7's route, under slice-10, by
--260.5 ps), but it ended at its 40 rounds with 342 violations, and its ECO stage was
-still routing when these figures were written; no top has been built on it.
+-260.5 ps), but it ended at its 40 rounds with 342 violations. 341 of them lie in
+one patch of 18 by 8 um at the control pins of the south edge, where the cells fill
+92% of the rows and the resistance-aware route put two to three times slice-7's
+guides on M4 to M6 (record slice-12). Routes that kept those nets low lost the
+setup gain (slice-12a and slice-12b), and spreading the patch's cells in the ECO
+stage left twelve thousand violations; the ECO stage now routes the patch's nets
+again on new guides, which in its study reached 246 violations in 16 rounds, and
+that run was still routing when these figures were written.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -57,14 +75,14 @@ reason from a report, a review or a failing test, written in its commit message.
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -260.2 ps, ordering -2.9 ps, top -73.6 ps (output setup -124.0 ps); flat -256.0 ps, inside the slices | slice-10, order-5, top-10; `scripts/flat_timing.py` on them |
-| Hold, FF, extracted | slack at least 0 | slice +4.3 ps, ordering +8.5 ps, top -32.2 ps (and -37.2 ps at SS); flat -35.1 ps (and -39.7 ps at SS) | slice-10, order-5, top-10; `scripts/flat_timing.py` on them |
-| Core insertion delay | at most 595 ps | 825.5 ps at SS, 604.0 ps at FF, flat; slices 734.4 to 766.2 ps mean, top flip-flops 750.6 ps mean | `scripts/clock_report.py` on slice-10, order-5, top-10 |
-| Skew across the hierarchy | at most 100 ps | 193.6 ps at SS, 191.0 ps at TT, 192.8 ps at FF, flat | `scripts/clock_report.py` on slice-10, order-5, top-10 |
-| Hold buffers | at most 10% of cell area | slice 10.00% (over by 0.0003 points), ordering 2.07%, top 9.51% | `scripts/hold_buffer_area.py` on slice-10, order-4, top-10 |
-| SLVT share, per level | at most 28% | slice 3.78%, ordering 5.73%, top 4.30% | `scripts/slvt_share.py` on slice-10, order-4, top-10 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.20% (VDD) and 6.17% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.83% (VDD) at the slices' south corner pins | slice-10, order-5, top-10 (sign-off runs); `scripts/ir_spread.py` on top-10 |
-| Idle over workload power | at most 15% | 4.6% at TT | `scripts/power_ratio.py` on slice-10, order-5, top-10 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -260.2 ps, ordering -2.9 ps, top -110.1 ps (output setup -143.8 ps); flat -256.0 ps, inside the slices | slice-10, order-5, top-11; `scripts/flat_timing.py` on them |
+| Hold, FF, extracted | slack at least 0 | slice +4.3 ps, ordering +8.5 ps, top -36.7 ps (and -36.5 ps at SS); flat -34.0 ps (and -30.8 ps at SS) | slice-10, order-5, top-11; `scripts/flat_timing.py` on them |
+| Core insertion delay | at most 595 ps | 828.2 ps at SS, 605.5 ps at FF, flat; slices 737.2 to 768.9 ps mean, top flip-flops 742.9 ps mean | `scripts/clock_report.py` on slice-10, order-5, top-11 |
+| Skew across the hierarchy | at most 100 ps | 128.6 ps at SS, 143.1 ps at TT, 152.8 ps at FF, flat | `scripts/clock_report.py` on slice-10, order-5, top-11 |
+| Hold buffers | at most 10% of cell area | slice 10.00% (over by 0.0003 points), ordering 2.07%, top 9.17% | `scripts/hold_buffer_area.py` on slice-10, order-4, top-11 |
+| SLVT share, per level | at most 28% | slice 3.78%, ordering 5.73%, top 5.13% | `scripts/slvt_share.py` on slice-10, order-4, top-11 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.20% (VDD) and 6.17% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.83% (VDD) at the slices' south corner pins | slice-10, order-5, top-11 (sign-off runs); `scripts/ir_spread.py` on top-11 |
+| Idle over workload power | at most 15% | 4.7% at TT | `scripts/power_ratio.py` on slice-10, order-5, top-11 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
 | Channels between partitions | at most 12 um | 10.8 um | floorplan of top-4 |
@@ -73,8 +91,8 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-10, order-4 and top-10 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-10, order-5, top-10 (sign-off runs) |
+| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-10, order-4 and top-11 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
+| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-10, order-5, top-11 (sign-off runs) |
 
 ## What is closed and what is open
 
@@ -104,30 +122,34 @@ Closed:
   slice-10, order-5 and top-9, and its five failed steps (the top's routing
   check, slice hold buffers, flat timing, clock report, spread IR drop) are
   misses of the pending list.
-- Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9 and
-  top-10, with the project's own scripts on them (records slice-10, top-9 and
-  top-10). On top-10 no check fails; its drc, LVS and routing checks pass on the
-  full GDS with both partitions merged in.
-- Detailed routing at the top: runs top-8, top-9 and top-10 routed clean in eight,
-  six and eight rounds, after the fixes found in the studies of the top-8 record.
+- Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9,
+  top-10 and top-11, with the project's own scripts on them (records slice-10,
+  top-9, top-10 and top-11). On top-11 the only failing item was the stale clocks
+  row of the pending list; its drc, LVS and routing checks pass on the full GDS
+  with both partitions merged in.
+- Port skew at the top: 43.4 ps at SS against 55.6 ps, and the clock slew limit,
+  pass on top-11, after the tree stage's leaf pads (commit 4f01ffe).
+- Detailed routing at the top: runs top-8 to top-11 routed clean in eight, six,
+  eight and seven rounds, after the fixes found in the studies of the top-8 record.
 - Hold inside the slice: its ECO stage repairs hold alone and routes clean
   (+4.3 ps at every corner, slice-10).
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top (run top-10): setup -73.6 ps at SS on 173 endpoints (`u_slice3`'s error
-  outputs into the APB error log), output setup -124.0 ps on `scan_out`, hold
-  -32.2 ps at FF on 124 endpoints and -37.2 ps at SS on 105 (root-port inputs into
-  the ingress buffers), 646 slew misses at SS; flat timing: every partition boundary
-  misses setup at SS (-20.4 to -126.6 ps), hold -35.1 ps at FF. The top's ECO stage
+- The top (run top-11): setup -110.1 ps at SS on 254 endpoints (the crossbar's
+  grant registers into `u_slice0`'s crossbar inputs), output setup -143.8 ps on
+  `scan_out` at SS and -4.1 ps at TT, hold -36.7 ps at FF on 210 endpoints
+  (`fab3_snp_valid` into `u_slice3`) and -36.5 ps at SS on 149 (root-port inputs
+  into the ingress buffers), 562 slew misses at SS; flat timing: every partition
+  boundary misses setup at SS (-48.1 to -177.8 ps), hold -34.0 ps at FF. Top-10,
+  before the leaf pads, missed setup by -73.6 ps and hold by -32.2 ps. The top's ECO stage
   repairs no timing: with all repairs (study E4 on top-8a) it changed 10,803 nets;
   a study of hold repair alone on top-10 (565 cells, 1,116 nets) took its router
   to 205 violations in two rounds, then stopped on a flip-flop pin without an
   access point (DRT-1231) and was not finished (top-10 record).
-- Top clocks (top-10): port skew 109.3 ps at SS against 55.6 ps (110 of 6,882
-  port registers); insertion delay 825.5 ps and skew 193.6 ps at SS, flat (clock
-  report).
-- Top IR drop (top-10): 7.20% on VDD and 6.17% on VSS at sign-off, at the
+- Top clocks (top-11): insertion delay 828.2 ps and skew 128.6 ps at SS, flat
+  (clock report), against 595 and 100 ps.
+- Top IR drop (top-11): 7.20% on VDD and 6.17% on VSS at sign-off, at the
   partitions' centres, where the check draws each partition's power at one point.
   The project's own check `scripts/ir_spread.py`, which spreads each partition's
   power over its supply vias, reads 2.83% at the slices' south corner pins: the
@@ -140,14 +162,17 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   -40.5 ps, 268 slew and 23 clock slew misses, and hold buffers at 10.00% of the
   cell area, over the limit by 0.0003 points. The setup and slew misses come from
   detours in global routing (slice-10 record); the cure of commit 03b7070 has not
-  yet been signed off. Its slice (slice-11) routes slowly: 342 violations after the
-  hook's 40 rounds (4.7 hours beside other runs), left to the ECO stage's router.
+  yet been signed off. Its slice (slice-11) does not route clean: 342 violations
+  after the hook's 40 rounds (4.7 hours beside other runs), 341 of them in the
+  crowded patch of the south edge's control pins, where the slice's 7,633 hold
+  buffers put 582 (record slice-12). That crowding comes from the tree stage's
+  hold repair at the control pins and needs a run from the tree stage on.
 - The top's hold misses run from the root ports' pins straight into the ingress
   registers, whose clock arrives later than the ports' input delay; hold repair at
   the ECO stage cut the hold TNS by 90% but not the worst miss, and left 177
   routing violations at the pins (study in the top-10 record).
-- The tree stage at the top needs 7,954 hold buffers (9.51% of the cell area,
-  against 10%); most hold misses run from the root ports into the ingress buffers
+- The tree stage at the top needs 7,657 hold buffers (9.17% of the cell area,
+  against 10%, run top-11); most hold misses run from the root ports into the ingress buffers
   and between ingress registers of different ports (top-6 record).
 - Ordering setup -2.9 ps on 8 endpoints after one ECO round (runs order-4, order-5).
 - The slice's insertion is over the plan's 300 ps budget, and its register files

@@ -126,7 +126,15 @@ build/signoff/crt_top``), took 62 minutes beside slice-11's ECO stage:
 
 The clocks check failed only on the pending list: every clock item passed, port skew
 included, and its pending row was left with nothing to cover. The row is gone from the
-pending list since this run. Against top-10:
+pending list since commit 9dd1658, and the check alone, run again with that list
+(``signoff run signoff/crt_top.toml --only clocks -j 4 --out build/signoff/top11-clocks``,
+60 minutes), passed:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 3566 s
+
+Against top-10:
 
 .. code-block:: text
 

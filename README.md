@@ -33,7 +33,7 @@ leaves that it clocks early; `runs/slice-10.rst`, `runs/top-11.rst`). Hold is cl
 inside the slice, and the top's drc, LVS and routing checks pass on the full GDS.
 Top-11's sign-off ended FAIL on one item only: its clocks check passed every clock
 item, port skew included, and failed on the pending row that no longer covered a
-miss; the row is gone since.
+miss; without the row the check alone passed (16 of 16 items).
 
 The top's clock tree now pads the leaf buffers that it had clocked about 105 ps
 before the gated registers: the free control registers of the ingress and crossbar
@@ -210,4 +210,4 @@ lock,design,bench,mutants` at every level, the slice flow through global
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit e5e2497 in a fresh clone with an empty HOME, passed all 9 steps in 15 minutes, with other runs beside it.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 9dd1658 in a fresh clone with an empty HOME, passed all 9 steps in 16 minutes, with other runs beside it.

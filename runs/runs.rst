@@ -38,6 +38,7 @@ top-10    crt_top   203a364    signed -73.6    -3.17    -32.2     0        0    
 slice-12a crt_slice 203a364    global -169.7   n/a      -134.0    0        not run n/a
 slice-12b crt_slice 203a364    global -164.9   n/a      -80.1     6,981    not run n/a
 top-11    crt_top   203a364    signed -110.1   -5.62    -36.7     0        0       8,430
+top-12    crt_top   203a364    signed -100.8   -3.94    -35.6     0        0       8,416
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -80,5 +81,8 @@ stopped; their rows give the first route's estimates), and the ECO stage of comm
 top-11, the top with the leaf pads of commit 4f01ffe on slice-10's and order-5's views,
 signed off whole (FAIL on the stale clocks row of the pending list alone); its setup
 figures are the internal paths' (output setup -143.8 ps is sign-off's
-``setup_slack_ns``). From order-3 on, slack is sign-off's on extracted parasitics with the built
+``setup_slack_ns``). Record top-12 holds run top-12, the top with padded leaves that keep
+40 ps of early arrival (commit d6857b5), built and signed off whole in a worktree build
+folder: its clocks check failed on clock slew at TT (60.8 ps against 60, 10 pins), with
+no pending row for it, so the flow build and the pending list keep top-11. From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -125,9 +125,8 @@ slice-11 (8 threads, the stamps up to the detailed route up to date):
 
 Both were stopped: the patch's nets had been routed again on new guides to 246
 violations in 16 rounds without the spread, and with it the router held twelve thousand.
-The cause was not found; the spread puts 1,404 cells, about 5 um apart from where they
-were, under the wires of the rows above, and the rerouted nets' new guides were not
-read. Commit 41c0613 keeps the patch's reroute on new guides and drops the spread from
+The cause was not found: the spread puts 1,404 cells, about 5 um from where they were,
+under the wires of the rows above, and the rerouted nets' new guides were not examined. Commit 41c0613 keeps the patch's reroute on new guides and drops the spread from
 the slice's hook.
 
 The ECO stage of commit 41c0613 then ran in the same build folder (8 threads) and
@@ -138,6 +137,12 @@ repeated the new-guides study to the digit, as far as the study went:
    router rounds 0 to 22: 9,021, 2,892, 2,328, 1,881, 1,658, 1,397, 1,220, 1,146, 1,123,
                           1,000, 914, 807, 596, 468, 337, 308, 246, 1,669, 480, 424, 361,
                           287, 287
+   rounds 23 to 39:       287, 266, 349, 262, 258, 197, 192, 192, 190, 190, 510, 265, 249,
+                          249, 249, 249, 242
 
-It held 287 in rounds 21 and 22 and was still routing when this record was written; the
+It hovered between 190 and 290 from round 21 on, with the router's own rip-up rounds
+between, and was still routing (64 rounds at most) when this record was written; the
 slice's final stage, views and sign-off have not run on it, and no top is built on it.
+Rerouting the patch's nets has not cleared it. The reading here, not yet tested, is that
+the cells there have to thin out, which means a run from the tree stage, whose hold
+repair puts the 582 hold buffers at the control pins, or a wider pin band.

@@ -41,8 +41,11 @@ logic. On top-9's placement this took port skew at SS from 109.3 ps (110 registe
 over) to 43.4 ps (limit 55.6 ps), the clock skew figure from 153.7 to 69.9 ps, and
 flat skew across the hierarchy from 193.6 to 128.6 ps (run top-11). It also moved
 the crossbar's grant registers' launch into the slices 105 ps later, and top setup
-went from -73.6 to -110.1 ps; commit d6857b5 lets a padded leaf keep 40 ps of its
-early arrival, which run top-12 is building.
+went from -73.6 to -110.1 ps. Commit d6857b5 lets a padded leaf keep 40 ps of its
+early arrival: run top-12, built in a worktree on the same views, reached setup
+-100.8 ps with port skew still passing (49.6 ps), but its clock slew at TT failed by
+0.8 ps on 10 ingress clock pins, so the flow build and these figures stay top-11's
+(`runs/top-12.rst`).
 
 The top's global route now routes the most critical tenth of the nets first and
 keeps long nets on the less resistive layers. On top-9's placement and clock tree
@@ -64,8 +67,10 @@ one patch of 18 by 8 um at the control pins of the south edge, where the cells f
 guides on M4 to M6 (record slice-12). Routes that kept those nets low lost the
 setup gain (slice-12a and slice-12b), and spreading the patch's cells in the ECO
 stage left twelve thousand violations; the ECO stage now routes the patch's nets
-again on new guides, which in its study reached 246 violations in 16 rounds, and
-that run was still routing when these figures were written.
+again on new guides, and that run hovered between 190 and 290 violations from its
+21st round on (still routing when these figures were written). The reading, not
+yet tested, is that the patch's cells have to thin out, which needs a run from the
+tree stage on.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.

@@ -451,7 +451,9 @@ leaves (top-11 record), and top-11's port skew passed at 43.4 ps. Padded to the 
 the crossbar's grant registers lost the early launch into the slices that the tree had
 given them, and set the top's worst setup path; since commit d6857b5 a padded leaf keeps
 40 ps of its early arrival (``trunk_leaf_keep_ps``), inside the port skew window, and
-only the 16 leaves that were about 113 ps early get pads (80 in all).
+only the 16 leaves that were about 113 ps early get pads (80 in all). Run top-12, built
+so in a worktree, kept port skew passing (49.6 ps) and took setup from -110.1 to -100.8
+ps, but its clock slew at TT failed by 0.8 ps on 10 ingress clock pins (top-12 record).
 
 The stage then balances the taps at the slow corner on placement estimates. A
 partition tap's arrival is its pin's arrival plus the partition's internal

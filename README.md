@@ -153,7 +153,11 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   to 205 violations in two rounds, then stopped on a flip-flop pin without an
   access point (DRT-1231) and was not finished (top-10 record).
 - Top clocks (top-11): insertion delay 828.2 ps and skew 128.6 ps at SS, flat
-  (clock report), against 595 and 100 ps.
+  (clock report), against 595 and 100 ps. Clock slew at TT passes on top-11 by
+  0.4 ps only; the flow at its latest commit (the 40 ps keep of commit d6857b5)
+  builds top-12, whose clock slew at TT fails by 0.8 ps on 10 ingress clock pins.
+  That miss has no pending row, since the flow build's top is top-11, on which a
+  row would stand with nothing failing.
 - Top IR drop (top-11): 7.20% on VDD and 6.17% on VSS at sign-off, at the
   partitions' centres, where the check draws each partition's power at one point.
   The project's own check `scripts/ir_spread.py`, which spreads each partition's

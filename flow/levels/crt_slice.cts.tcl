@@ -1,0 +1,64 @@
+# Clock tree hook of the slice, read by the clock tree stage. It builds the stage's usual tree
+# and first thins out the control pins' patch of the south edge.
+#
+# Slice-11's detailed route left 341 of its 342 violations in one patch of 18 by 8 um there,
+# where the tree stage's hold repair had filled the rows to 92% (582 of the slice's hold
+# buffers, most of them on the paths from the crossbar and permit inputs to their input
+# registers) and the resistance-aware global route climbed two to three times as many nets to
+# M4 to M6 as slice-7's route of the same cells (slice-12 record). The placed cells there fill
+# 55% to 70% of the rows before the tree. Padding each of them by one site a side before the
+# tree keeps the padding through the stage's legalizations, so that its hold buffers land
+# around the patch rather than in its gaps. The padding lives in the placer of this stage only.
+set ::cts_spread_regions {{8 0 36 12}}
+set ::cts_spread_padding 1
+
+# Standard cells, clock gates and taps aside, that lie wholly in a region
+proc cts_spread_cells {regions} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach region $regions {
+    if {[llength $region] != 4} {
+      error "cts: spread region '$region' is not x0 y0 x1 y1"
+    }
+    lassign $region x0 y0 x1 y1
+    lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    if {[string match TAPCELL* [$master getName]] || [string match ICG* [$master getName]]} continue
+    set rect [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$rect xMin] >= $x0 && [$rect xMax] <= $x1 && [$rect yMin] >= $y0 && [$rect yMax] <= $y1} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  if {[llength $cells] == 0} {
+    error "cts: no cell lies in the spread regions $regions"
+  }
+  return $cells
+}
+
+# Called by the clock tree stage with the tree builder's settings
+proc level_clock_tree {cts_args} {
+  set cells [cts_spread_cells $::cts_spread_regions]
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    # On the database's cells themselves: get_cells misses names with escaped brackets
+    dpl::set_padding_inst $inst $::cts_spread_padding $::cts_spread_padding
+  }
+  puts [format "cts: %d cells (%.1f um2) in the spread regions %s get %d sites of padding a side" \
+    [llength $cells] $area $::cts_spread_regions $::cts_spread_padding]
+  clock_tree_synthesis {*}$cts_args
+  repair_clock_nets
+  detailed_placement
+}

@@ -9,6 +9,12 @@
 # 55% to 70% of the rows before the tree. Padding each of them by one site a side before the
 # tree keeps the padding through the stage's legalizations, so that its hold buffers land
 # around the patch rather than in its gaps. The padding lives in the placer of this stage only.
+#
+# The hook also frees the kit's RVT hold buffers (HB1xp67 to HB4xp67) for the hold repair after
+# the tree, which otherwise strings the smallest buffer, BUFx2: slice-10's 7,633 hold buffers
+# take 10.00% of its cell area, at the limit. At the top the same change took the tree stage's
+# hold buffers from 10,186 to 8,211, 7,812 of them HB4xp67, and the router's second round from
+# 14,990 to 4,978 violations (study C of the top-8 record).
 set ::cts_spread_regions {{8 0 36 12}}
 set ::cts_spread_padding 1
 
@@ -61,4 +67,10 @@ proc level_clock_tree {cts_args} {
   clock_tree_synthesis {*}$cts_args
   repair_clock_nets
   detailed_placement
+  set cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+  if {[llength $cells] == 0} {
+    error "cts: no HB*xp67_ASAP7_75t_R cell in the libraries"
+  }
+  unset_dont_use $cells
+  puts "cts: [llength $cells] hold buffer cells freed for hold repair"
 }

@@ -141,8 +141,9 @@ repeated the new-guides study to the digit, as far as the study went:
                           249, 249, 249, 242
 
 It hovered between 190 and 290 from round 21 on, with the router's own rip-up rounds
-between, and was still routing (64 rounds at most) when this record was written; the
-slice's final stage, views and sign-off have not run on it, and no top is built on it.
-Rerouting the patch's nets has not cleared it. The reading here, not yet tested, is that
-the cells there have to thin out, which means a run from the tree stage, whose hold
-repair puts the 582 hold buffers at the control pins, or a wider pin band.
+between. The end of the working session stopped the stage in round 40, 242 violations
+after round 39; the slice's final stage, views and sign-off have not run on it, and no top
+is built on it. Rerouting the patch's nets has not cleared it. The reading here was that the
+cells there have to thin out, which means a run from the tree stage, whose hold repair puts
+the 582 hold buffers at the control pins, or a wider pin band: run slice-13 (its record)
+takes the first way.

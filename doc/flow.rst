@@ -565,11 +565,27 @@ Hook                            What it changes, and why
                                 net rerouted on its guides at 7,838 after six (run slice-8).
                                 Hold repair alone (222 cells, 426 nets) routed clean in twelve
                                 rounds and took hold from -54.8 to +4.3 ps (run slice-9).
-                                Since commit 41c0613 it also routes the nets of the control
+                                Commit 41c0613 had it also route the nets of the control
                                 pins' patch of the south edge, {11 0 31 12} um, again on new
                                 guides, where slice-11's route left 341 of its 342 violations at
-                                92% row use; spreading the patch's cells as well (commits 3fed3aa
-                                and 6f939a7) left twelve thousand (slice-12 record)
+                                92% row use; its router held 190 to 290 violations from round 21
+                                to round 39, and spreading the patch's cells as well (commits
+                                3fed3aa and 6f939a7) left twelve thousand (slice-12 record).
+                                Since commit 07c171a the hook is hold repair alone again
+``crt_slice.cts.tcl``           the slice's tree as the stage builds it, with two changes since
+                                commits 07c171a and 09dff30: the placed cells of the control
+                                pins' patch, {8 0 36 12} um, get one site of padding a side
+                                before the tree, which holds through the stage's legalizations,
+                                so that the hold repair's buffers land around the patch rather
+                                than in its gaps; and the kit's RVT hold buffers ``HB1xp67`` to
+                                ``HB4xp67`` are freed for the hold repair, as at the top. Where
+                                slice-11's route failed, the tree stage had filled the patch's
+                                rows from 55-70% to 92% (slice-12 record)
+``crt_order.eco.tcl``           the ECO stage's three repairs with a setup margin of 10 ps
+                                (``eco_setup_margin_ps``, 0 by default, commit 2eb862f): in run
+                                order-4 the setup repair reached +0.1 ps on its placement
+                                estimates of the nets that it changed, and once they were routed
+                                the stage's extraction read -5.7 ps and sign-off -2.9 ps
 =============================== ================================================================
 
 ``flow/detail_route.tcl`` runs the detailed router for up to 64 iterations and

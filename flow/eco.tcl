@@ -165,7 +165,10 @@ est::set_parasitics_src placement
 
 # Repair slew and capacitance, then setup, then hold. On the slice the first version of this
 # stage stopped in repair_timing with RSZ-0074 (a net whose global route reached one pin of two,
-# run slice-5). Such a net is left as routed: it is marked dont_touch and the repair goes on.
+# run slice-5). Such a net is left as routed: it and the cells on it are marked dont_touch and
+# the repair goes on. With the net alone marked, the ordering partition's repair went on to
+# resize a cell on it and stopped with ODB-0372 (a pin of a dont_touch net disconnected, run
+# order-6).
 # Any other error, or more than 50 such nets, stops the repair, and the routed database then
 # goes on unchanged, which the log says.
 proc repair_step {command} {
@@ -187,8 +190,11 @@ proc repair_step {command} {
     if {$net eq "NULL"} {
       error "eco: RSZ-0074 names net $name, which the database does not hold"
     }
-    puts "eco: RSZ-0074 on net $name, left as routed"
+    puts "eco: RSZ-0074 on net $name, left as routed with its [llength [$net getITerms]] cells"
     $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
   }
   error "eco: more than 50 nets stopped the repair"
 }

@@ -39,6 +39,7 @@ slice-12a crt_slice 203a364    global -169.7   n/a      -134.0    0        not r
 slice-12b crt_slice 203a364    global -164.9   n/a      -80.1     6,981    not run n/a
 top-11    crt_top   203a364    signed -110.1   -5.62    -36.7     0        0       8,430
 top-12    crt_top   203a364    signed -100.8   -3.94    -35.6     0        0       8,416
+order-6   crt_order 203a364    signed +6.6     0.0      +7.9      0        0       981
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -77,12 +78,15 @@ gives the ECO stage's extraction of its detailed route, which ended at the hook'
 rounds with 342 violations (the router's count), and whose ECO stage was still routing. Record slice-12 holds where slice-11's violations lie, the ECO studies on its routed
 database, slice-12a and slice-12b (two global routes of the slice with other hooks,
 stopped; their rows give the first route's estimates), and the ECO stage of commit
-41c0613 on slice-11, which was still routing. Record top-11 holds the tree study and run
+41c0613 on slice-11, which the session's end stopped in round 40 with 242 violations. Record top-11 holds the tree study and run
 top-11, the top with the leaf pads of commit 4f01ffe on slice-10's and order-5's views,
 signed off whole (FAIL on the stale clocks row of the pending list alone); its setup
 figures are the internal paths' (output setup -143.8 ps is sign-off's
 ``setup_slack_ns``). Record top-12 holds run top-12, the top with padded leaves that keep
 40 ps of early arrival (commit d6857b5), built and signed off whole in a worktree build
 folder: its clocks check failed on clock slew at TT (60.8 ps against 60, 10 pins), with
-no pending row for it, so the flow build and the pending list keep top-11. From order-3 on, slack is sign-off's on extracted parasitics with the built
+no pending row for it, so the flow build and the pending list keep top-11. Record order-6
+holds run order-6, the ordering partition with a setup margin of 10 ps in its ECO stage
+(commit 2eb862f) and the stage's fix of commit d8eda4f, signed off whole in the flow's build
+folder: SIGNOFF PASS. From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -27,7 +27,7 @@ picture.
 **Not signed off.** Every level has been routed to GDS and signed off whole, drc
 included, and no check fails: every open item is on the pending list. The figures
 below come from the slice with its hold-only ECO stage (slice-10, flow files of
-commit 0b6f1e4, OPEN), the ordering partition (order-5, OPEN) and the top built on
+commit 0b6f1e4, OPEN), the ordering partition (order-6, SIGNOFF PASS) and the top built on
 their views (top-11, flow files of commit 6f939a7, whose top clock tree pads the
 leaves that it clocks early; `runs/slice-10.rst`, `runs/top-11.rst`). Hold is closed
 inside the slice, and the top's drc, LVS and routing checks pass on the full GDS.
@@ -80,13 +80,13 @@ reason from a report, a review or a failing test, written in its commit message.
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -260.2 ps, ordering -2.9 ps, top -110.1 ps (output setup -143.8 ps); flat -256.0 ps, inside the slices | slice-10, order-5, top-11; `scripts/flat_timing.py` on them |
-| Hold, FF, extracted | slack at least 0 | slice +4.3 ps, ordering +8.5 ps, top -36.7 ps (and -36.5 ps at SS); flat -34.0 ps (and -30.8 ps at SS) | slice-10, order-5, top-11; `scripts/flat_timing.py` on them |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -260.2 ps, ordering +6.6 ps, top -110.1 ps (output setup -143.8 ps); flat -256.0 ps, inside the slices | slice-10, order-6, top-11 (built on order-5); `scripts/flat_timing.py` on them |
+| Hold, FF, extracted | slack at least 0 | slice +4.3 ps, ordering +7.9 ps, top -36.7 ps (and -36.5 ps at SS); flat -34.0 ps (and -30.8 ps at SS) | slice-10, order-6, top-11 (built on order-5); `scripts/flat_timing.py` on them |
 | Core insertion delay | at most 595 ps | 828.2 ps at SS, 605.5 ps at FF, flat; slices 737.2 to 768.9 ps mean, top flip-flops 742.9 ps mean | `scripts/clock_report.py` on slice-10, order-5, top-11 |
 | Skew across the hierarchy | at most 100 ps | 128.6 ps at SS, 143.1 ps at TT, 152.8 ps at FF, flat | `scripts/clock_report.py` on slice-10, order-5, top-11 |
-| Hold buffers | at most 10% of cell area | slice 10.00% (over by 0.0003 points), ordering 2.07%, top 9.17% | `scripts/hold_buffer_area.py` on slice-10, order-4, top-11 |
-| SLVT share, per level | at most 28% | slice 3.78%, ordering 5.73%, top 5.13% | `scripts/slvt_share.py` on slice-10, order-4, top-11 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.20% (VDD) and 6.17% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.83% (VDD) at the slices' south corner pins | slice-10, order-5, top-11 (sign-off runs); `scripts/ir_spread.py` on top-11 |
+| Hold buffers | at most 10% of cell area | slice 10.00% (over by 0.0003 points), ordering 2.08%, top 9.17% | `scripts/hold_buffer_area.py` on slice-10, order-6, top-11 |
+| SLVT share, per level | at most 28% | slice 3.78%, ordering 7.25%, top 5.13% | `scripts/slvt_share.py` on slice-10, order-6, top-11 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.20% (VDD) and 6.17% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.83% (VDD) at the slices' south corner pins | slice-10, order-6, top-11 (sign-off runs); `scripts/ir_spread.py` on top-11 |
 | Idle over workload power | at most 15% | 4.7% at TT | `scripts/power_ratio.py` on slice-10, order-5, top-11 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
@@ -96,13 +96,17 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-10, order-4 and top-11 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-10, order-5, top-11 (sign-off runs) |
+| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-10, order-6 and top-11 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
+| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-10, order-6, top-11 (sign-off runs) |
 
 ## What is closed and what is open
 
 Closed:
 
+- The ordering partition: SIGNOFF PASS, lock included (run order-6, flow of commit d8eda4f).
+  Its ECO stage repairs setup with a margin of 10 ps, and its setup went from -2.9 ps
+  (order-5) to +6.6 ps at SS, hold +7.9 ps at FF. The top in the flow's build folder,
+  top-11, was built on order-5's views; no top is built on order-6's yet.
 - The specification (`doc/plan.rst`, `doc/interface.rst`) and the design review
   (`doc/design_review.rst`) with every finding's fix and covering run.
 - The Murphi message and pipeline models (`make model`, outside CI), whose four
@@ -183,7 +187,6 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
 - The tree stage at the top needs 7,657 hold buffers (9.17% of the cell area,
   against 10%, run top-11); most hold misses run from the root ports into the ingress buffers
   and between ingress registers of different ports (top-6 record).
-- Ordering setup -2.9 ps on 8 endpoints after one ECO round (runs order-4, order-5).
 - The slice's insertion is over the plan's 300 ps budget, and its register files
   are clocked with the flip-flops rather than 40 ps ahead.
 - The size is over the plan's estimate (136,500 against 115,000 cells).

@@ -40,6 +40,7 @@ slice-12b crt_slice 203a364    global -164.9   n/a      -80.1     6,981    not r
 top-11    crt_top   203a364    signed -110.1   -5.62    -36.7     0        0       8,430
 top-12    crt_top   203a364    signed -100.8   -3.94    -35.6     0        0       8,416
 order-6   crt_order 203a364    signed +6.6     0.0      +7.9      0        0       981
+slice-13  crt_slice 203a364    signed -105.9   -8.90    +8.5      0        0       5,618
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -88,5 +89,8 @@ folder: its clocks check failed on clock slew at TT (60.8 ps against 60, 10 pins
 no pending row for it, so the flow build and the pending list keep top-11. Record order-6
 holds run order-6, the ordering partition with a setup margin of 10 ps in its ECO stage
 (commit 2eb862f) and the stage's fix of commit d8eda4f, signed off whole in the flow's build
-folder: SIGNOFF PASS. From order-3 on, slack is sign-off's on extracted parasitics with the built
+folder: SIGNOFF PASS. Record slice-13 holds run slice-13, the slice whose tree stage pads the
+control pins' patch and frees the kit's hold buffers (commits 07c171a and 09dff30), with
+slice-11's global route hook: routed clean in 14 rounds and signed off whole in the flow's
+build folder (OPEN, no check failing). From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

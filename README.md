@@ -15,9 +15,9 @@ The routed top (run top-11): the four slices and the ordering partition along th
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
-![Routed slice partition](runs/crt_slice_final_10.png)
+![Routed slice partition](runs/crt_slice_final_13.png)
 
-The routed slice partition (run slice-10): the mask and payload register files at
+The routed slice partition (run slice-13): the mask and payload register files at
 the west end, the eight data register files in a row across the middle, and the
 crossbar and fabric pins on the south and north edges. Fillers are left out of the
 picture.
@@ -26,11 +26,15 @@ picture.
 
 **Not signed off.** Every level has been routed to GDS and signed off whole, drc
 included, and no check fails: every open item is on the pending list. The figures
-below come from the slice with its hold-only ECO stage (slice-10, flow files of
-commit 0b6f1e4, OPEN), the ordering partition (order-6, SIGNOFF PASS) and the top built on
-their views (top-11, flow files of commit 6f939a7, whose top clock tree pads the
-leaves that it clocks early; `runs/slice-10.rst`, `runs/top-11.rst`). Hold is closed
-inside the slice, and the top's drc, LVS and routing checks pass on the full GDS.
+below come from the slice whose tree stage thins out its control pins' patch (slice-13,
+flow of commit 86518fa, OPEN), the ordering partition (order-6, flow of commit 86518fa,
+SIGNOFF PASS) and the top built on slice-10's and order-5's views (top-11, flow files of
+commit 6f939a7, whose top clock tree pads the leaves that it clocks early;
+`runs/slice-13.rst`, `runs/order-6.rst`, `runs/top-11.rst`). The flat figures across the
+hierarchy (flat timing, clock report) are those of slice-10, order-5 and top-11. A top on
+slice-13's and order-6's views (top-13) was still being built when these figures were
+written. Hold is closed inside both partitions, and the top's drc, LVS and routing checks
+pass on the full GDS.
 Top-11's sign-off ended FAIL on one item only: its clocks check passed every clock
 item, port skew included, and failed on the pending row that no longer covered a
 miss; without the row the check alone passed (16 of 16 items).
@@ -58,19 +62,16 @@ reach +0.2 ps, and its incremental route then sends critical nets of the slice's
 full upper band round under the register files (283 um of wire between cells 64 um
 apart), which loses 231 ps. Since commit 03b7070 the slice's global routes take the
 most critical tenth of the nets first and keep long nets on the less resistive
-layers, which in the study ended that stage at -24.4 ps instead of -231.2 ps; no
-slice of this flow has been signed off yet: run slice-11's detailed route misses
-setup by -86.8 ps on extracted parasitics (slice-7's route, under slice-10, by
--260.5 ps), but it ended at its 40 rounds with 342 violations. 341 of them lie in
-one patch of 18 by 8 um at the control pins of the south edge, where the cells fill
-92% of the rows and the resistance-aware route put two to three times slice-7's
-guides on M4 to M6 (record slice-12). Routes that kept those nets low lost the
-setup gain (slice-12a and slice-12b), and spreading the patch's cells in the ECO
-stage left twelve thousand violations; the ECO stage now routes the patch's nets
-again on new guides, and that run hovered between 190 and 290 violations from its
-21st round on (still routing when these figures were written). The reading, not
-yet tested, is that the patch's cells have to thin out, which needs a run from the
-tree stage on.
+layers. Its first slice (slice-11) did not route clean: 341 of its 342 violations lay
+in one patch of 18 by 8 um at the control pins of the south edge, where the tree
+stage's hold repair had filled 92% of the rows (record slice-12). Since commits
+07c171a and 09dff30 the slice's tree stage pads the patch's placed cells before the
+tree and frees the kit's hold buffers for its hold repair: run slice-13 holds 2,929
+hold buffers after that stage instead of 7,487 (183 in the patch instead of 552),
+routed clean in 14 rounds, and signed off at setup -105.9 ps (slice-10: -260.2 ps),
+output setup -8.3 ps (-40.5 ps), 102 slew misses at SS (268), clock slew 84.3 ps on 3
+pins (251.1 ps on 23), hold +8.5 ps, and hold buffers at 5.47% of the cell area
+(10.00%).
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -80,13 +81,13 @@ reason from a report, a review or a failing test, written in its commit message.
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -260.2 ps, ordering +6.6 ps, top -110.1 ps (output setup -143.8 ps); flat -256.0 ps, inside the slices | slice-10, order-6, top-11 (built on order-5); `scripts/flat_timing.py` on them |
-| Hold, FF, extracted | slack at least 0 | slice +4.3 ps, ordering +7.9 ps, top -36.7 ps (and -36.5 ps at SS); flat -34.0 ps (and -30.8 ps at SS) | slice-10, order-6, top-11 (built on order-5); `scripts/flat_timing.py` on them |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -105.9 ps, ordering +6.6 ps, top -110.1 ps (output setup -143.8 ps); flat -256.0 ps, inside the slices | slice-13, order-6, top-11 (built on slice-10 and order-5); `scripts/flat_timing.py` on slice-10, order-5, top-11 |
+| Hold, FF, extracted | slack at least 0 | slice +8.5 ps, ordering +7.9 ps, top -36.7 ps (and -36.5 ps at SS); flat -34.0 ps (and -30.8 ps at SS) | slice-13, order-6, top-11 (built on slice-10 and order-5); `scripts/flat_timing.py` on slice-10, order-5, top-11 |
 | Core insertion delay | at most 595 ps | 828.2 ps at SS, 605.5 ps at FF, flat; slices 737.2 to 768.9 ps mean, top flip-flops 742.9 ps mean | `scripts/clock_report.py` on slice-10, order-5, top-11 |
 | Skew across the hierarchy | at most 100 ps | 128.6 ps at SS, 143.1 ps at TT, 152.8 ps at FF, flat | `scripts/clock_report.py` on slice-10, order-5, top-11 |
-| Hold buffers | at most 10% of cell area | slice 10.00% (over by 0.0003 points), ordering 2.08%, top 9.17% | `scripts/hold_buffer_area.py` on slice-10, order-6, top-11 |
-| SLVT share, per level | at most 28% | slice 3.78%, ordering 7.25%, top 5.13% | `scripts/slvt_share.py` on slice-10, order-6, top-11 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.20% (VDD) and 6.17% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.83% (VDD) at the slices' south corner pins | slice-10, order-6, top-11 (sign-off runs); `scripts/ir_spread.py` on top-11 |
+| Hold buffers | at most 10% of cell area | slice 5.47%, ordering 2.08%, top 9.17% | `scripts/hold_buffer_area.py` on slice-13, order-6, top-11 |
+| SLVT share, per level | at most 28% | slice 4.13%, ordering 7.25%, top 5.13% | `scripts/slvt_share.py` on slice-13, order-6, top-11 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.20% (VDD) and 6.17% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.83% (VDD) at the slices' south corner pins | slice-13, order-6, top-11 (sign-off runs); `scripts/ir_spread.py` on top-11 |
 | Idle over workload power | at most 15% | 4.7% at TT | `scripts/power_ratio.py` on slice-10, order-5, top-11 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
@@ -96,8 +97,8 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-10, order-6 and top-11 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-10, order-6, top-11 (sign-off runs) |
+| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-13, order-6 and top-11 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
+| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-13, order-6, top-11 (sign-off runs) |
 
 ## What is closed and what is open
 
@@ -132,8 +133,8 @@ Closed:
   check, slice hold buffers, flat timing, clock report, spread IR drop) are
   misses of the pending list.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9,
-  top-10 and top-11, with the project's own scripts on them (records slice-10,
-  top-9, top-10 and top-11). On top-11 the only failing item was the stale clocks
+  top-10, top-11, slice-13 and order-6, with the project's own scripts on them (records
+  slice-10, top-9, top-10, top-11, slice-13 and order-6). On top-11 the only failing item was the stale clocks
   row of the pending list; its drc, LVS and routing checks pass on the full GDS
   with both partitions merged in.
 - Port skew at the top: 43.4 ps at SS against 55.6 ps, and the clock slew limit,
@@ -141,7 +142,9 @@ Closed:
 - Detailed routing at the top: runs top-8 to top-11 routed clean in eight, six,
   eight and seven rounds, after the fixes found in the studies of the top-8 record.
 - Hold inside the slice: its ECO stage repairs hold alone and routes clean
-  (+4.3 ps at every corner, slice-10).
+  (+8.5 ps at FF, slice-13), and its hold buffers, 5.47% of the cell area (slice-13;
+  slice-10: 10.00%, over the limit), since its tree stage's hold repair may use the
+  kit's hold buffers.
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
@@ -171,15 +174,11 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   (top-8 against top-8a, slice-7 against slice-6); the cause was not found. A fresh
   build from a clean checkout (signoff-2) did repeat slice-7's route, slice-10's ECO
   and top-9's global route to the digit.
-- The slice (run slice-10): setup -260.2 ps on 355 endpoints, output setup
-  -40.5 ps, 268 slew and 23 clock slew misses, and hold buffers at 10.00% of the
-  cell area, over the limit by 0.0003 points. The setup and slew misses come from
-  detours in global routing (slice-10 record); the cure of commit 03b7070 has not
-  yet been signed off. Its slice (slice-11) does not route clean: 342 violations
-  after the hook's 40 rounds (4.7 hours beside other runs), 341 of them in the
-  crowded patch of the south edge's control pins, where the slice's 7,633 hold
-  buffers put 582 (record slice-12). That crowding comes from the tree stage's
-  hold repair at the control pins and needs a run from the tree stage on.
+- The slice (run slice-13): setup -105.9 ps on 302 endpoints (wb_head to
+  snp_cap_line, as in slice-10), output setup -8.3 ps on 7, 102 slew misses at SS
+  and 3 clock pins at 84.3 ps of slew at TT. Its ECO stage repairs hold alone, since
+  with setup repair the repaired slice did not route again on slice-7's route
+  (slice-7 and slice-8 records).
 - The top's hold misses run from the root ports' pins straight into the ingress
   registers, whose clock arrives later than the ports' input delay; hold repair at
   the ECO stage cut the hold TNS by 90% but not the worst miss, and left 177

@@ -580,7 +580,10 @@ Hook                            What it changes, and why
                                 than in its gaps; and the kit's RVT hold buffers ``HB1xp67`` to
                                 ``HB4xp67`` are freed for the hold repair, as at the top. Where
                                 slice-11's route failed, the tree stage had filled the patch's
-                                rows from 55-70% to 92% (slice-12 record)
+                                rows from 55-70% to 92% (slice-12 record). Run slice-13: 2,929
+                                hold buffers after the stage instead of 7,487, routed clean in
+                                14 rounds, setup -105.9 ps at sign-off against slice-10's
+                                -260.2 ps, hold buffers 5.47% of the cell area (slice-13 record)
 ``crt_order.eco.tcl``           the ECO stage's three repairs with a setup margin of 10 ps
                                 (``eco_setup_margin_ps``, 0 by default, commit 2eb862f): in run
                                 order-4 the setup repair reached +0.1 ps on its placement

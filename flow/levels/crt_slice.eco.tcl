@@ -1,10 +1,14 @@
-# ECO hook of the slice: hold repair only. With all three repairs (336 cells added, 204
-# resized, 1,334 nets changed) the repaired slice did not route again: the stage's router was at
-# 4,712 violations after twelve rounds with the changed nets rerouted (run slice-7) and at
-# 7,838 after six with every net rerouted on its guides (run slice-8). Hold repair alone added
-# 222 cells and changed 426 nets, and the router left none in twelve rounds (slice-8 record,
-# study of the hold repair). Setup and slew stay as routed, in the pending list.
-set eco_repairs {hold}
+# ECO hook of the slice: setup and hold repair, without the slew and capacitance repair.
+#
+# On slice-7's route, with all three repairs (336 cells added, 204 resized, 1,334 nets
+# changed), the repaired slice did not route again: the stage's router was at 4,712 violations
+# after twelve rounds with the changed nets rerouted (run slice-7) and at 7,838 after six with
+# every net rerouted on its guides (run slice-8), so from run slice-9 to run slice-13 the hook
+# repaired hold alone. On slice-13's route, whose tree stage thins out the control pins' patch,
+# a study of setup and hold repair (74 cells added, 298 resized, 1,103 nets changed) routed
+# clean and took setup from -105.8 to -43.0 ps and the total from -8.93 to -0.52 ns on the
+# stage's extraction (slice-13 record).
+set eco_repairs {setup hold}
 # The control pins' patch of the south edge, where slice-11's detailed route left 341 of its
 # 342 violations, is thinned out by the clock tree stage's hook since run slice-13. Routing the
 # patch's nets again here on new guides (eco_reroute_regions {{11 0 31 12}} with

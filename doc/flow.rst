@@ -558,7 +558,7 @@ Hook                            What it changes, and why
 ``crt_slice.route.tcl``         at most 40 detailed-routing rounds for the slice: in run slice-6
                                 the router was down to one violation by round 41, and one worker
                                 then held round 53 for over 20 minutes
-``crt_slice.eco.tcl``           hold repair only at the slice's ECO stage (since run slice-9).
+``crt_slice.eco.tcl``           hold repair only at the slice's ECO stage from run slice-9 on.
                                 With all three repairs the repaired slice did not route again:
                                 with the 1,334 changed nets rerouted the stage's router was at
                                 4,712 violations after twelve rounds (run slice-7), with every
@@ -571,7 +571,11 @@ Hook                            What it changes, and why
                                 92% row use; its router held 190 to 290 violations from round 21
                                 to round 39, and spreading the patch's cells as well (commits
                                 3fed3aa and 6f939a7) left twelve thousand (slice-12 record).
-                                Since commit 07c171a the hook is hold repair alone again
+                                Commit 07c171a made the hook hold repair alone again. Since
+                                commit a031640 it repairs setup and hold: on slice-13's route,
+                                whose tree stage thins out the patch, a study of it routed
+                                clean and took setup from -105.8 to -43.0 ps on the stage's
+                                extraction (slice-13 record)
 ``crt_slice.cts.tcl``           the slice's tree as the stage builds it, with two changes since
                                 commits 07c171a and 09dff30: the placed cells of the control
                                 pins' patch, {8 0 36 12} um, get one site of padding a side

@@ -150,3 +150,27 @@ Every slice miss got smaller, and the hold buffer area is no longer a miss. The 
 the pending list now carry slice-13's figures, and the hold buffer row is gone. The setup miss
 that is left (wb_head to snp_cap_line, the same class as slice-10's) is what the hold-only ECO
 stage leaves of the routed -105.8 ps; the stage does not repair setup (slice-8 record).
+
+Study: setup and hold repair at the ECO stage
+---------------------------------------------
+
+Since slice-13's route converged in half of slice-7's rounds, the ECO stage's setup repair,
+which had not routed again on slice-7's route, was tried on slice-13's routed database: a
+study copy of the flow whose slice hook holds ``set eco_repairs {setup hold}`` (4 threads,
+``FLOW_ECO_INPUT`` slice-13's ``5_2_route.odb``, output in a study folder), in 2,112 s:
+
+.. code-block:: text
+
+   eco: before setup_wns_ps -105.8 setup_tns_ps -8931.1 hold_wns_ps -3.1 hold_tns_ps -3.1
+   eco: repairs setup hold
+   [INFO RSZ-0094] Found 312 endpoints with setup violations.
+   setup repair: final WNS +0.084 ps on its estimates; 354 resized (263 of them a faster
+                 threshold voltage), 2 cloned, 37 pin swaps; hold repair: 72 buffers
+   eco: 74 cells added, 298 resized, 0 removed
+   eco: 1103 nets changed, 0 of them still had wires
+   router rounds 0 to 6: 11,538, 1,495, 974, 95, 47, 47, 0
+   eco: after setup_wns_ps -43.0 setup_tns_ps -519.8 hold_wns_ps 8.5 hold_tns_ps 0.0
+
+It routed clean, and setup went from -105.8 to -43.0 ps, the total from -8.93 to -0.52 ns.
+The repair's +0.084 ps on placement estimates came out 43 ps lower once routed and extracted.
+Commit a031640 makes this the slice's ECO hook (run slice-14).

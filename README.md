@@ -221,4 +221,4 @@ lock,design,bench,mutants` at every level, the slice flow through global
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 9dd1658 in a fresh clone with an empty HOME, passed all 9 steps in 16 minutes, with other runs beside it.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit a378c8a in a fresh clone with an empty HOME, passed all 9 steps in 15 minutes, with other runs beside it.

@@ -41,6 +41,7 @@ top-11    crt_top   203a364    signed -110.1   -5.62    -36.7     0        0    
 top-12    crt_top   203a364    signed -100.8   -3.94    -35.6     0        0       8,416
 order-6   crt_order 203a364    signed +6.6     0.0      +7.9      0        0       981
 slice-13  crt_slice 203a364    signed -105.9   -8.90    +8.5      0        0       5,618
+slice-14  crt_slice 203a364    signed -43.0    -0.52    +8.5      0        0       5,622
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -92,5 +93,8 @@ holds run order-6, the ordering partition with a setup margin of 10 ps in its EC
 folder: SIGNOFF PASS. Record slice-13 holds run slice-13, the slice whose tree stage pads the
 control pins' patch and frees the kit's hold buffers (commits 07c171a and 09dff30), with
 slice-11's global route hook: routed clean in 14 rounds and signed off whole in the flow's
-build folder (OPEN, no check failing). From order-3 on, slack is sign-off's on extracted parasitics with the built
+build folder (OPEN, no check failing). Record slice-14 holds run slice-14, slice-13's route
+with the ECO stage's setup and hold repair (commit a031640), signed off whole in a worktree
+build folder without the lock beside it (FAIL only on the output setup row, which no longer
+covered a miss). From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

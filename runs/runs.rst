@@ -42,6 +42,7 @@ top-12    crt_top   203a364    signed -100.8   -3.94    -35.6     0        0    
 order-6   crt_order 203a364    signed +6.6     0.0      +7.9      0        0       981
 slice-13  crt_slice 203a364    signed -105.9   -8.90    +8.5      0        0       5,618
 slice-14  crt_slice 203a364    signed -43.0    -0.52    +8.5      0        0       5,622
+top-13    crt_top   203a364    signed -74.2    -2.39    -32.1     0        0       8,255
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -96,5 +97,8 @@ slice-11's global route hook: routed clean in 14 rounds and signed off whole in 
 build folder (OPEN, no check failing). Record slice-14 holds run slice-14, slice-13's route
 with the ECO stage's setup and hold repair (commit a031640), signed off whole in a worktree
 build folder without the lock beside it (FAIL only on the output setup row, which no longer
-covered a miss). From order-3 on, slack is sign-off's on extracted parasitics with the built
+covered a miss). Record top-13 holds run top-13, the top on slice-13's and order-6's views
+with the flow of commit 86518fa, built in a worktree and signed off whole in the flow's build
+folder: FAIL only on the clock slew at TT of one register's clock pin, which had no pending
+row then. From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -9,15 +9,15 @@ at 900 MHz as a top level (`crt_top`: ingress, 4x4 crossbar, APB registers,
 clock root) with two hardened partitions, `crt_slice` (four copies, ten 64x64
 SRAMs each) and `crt_order` (one copy, four 128x64 SRAMs).
 
-![Routed top](runs/crt_top_final_11.png)
+![Routed top](runs/crt_top_final_13.png)
 
-The routed top (run top-11): the four slices and the ordering partition along the
+The routed top (run top-13): the four slices and the ordering partition along the
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
-![Routed slice partition](runs/crt_slice_final_13.png)
+![Routed slice partition](runs/crt_slice_final_14.png)
 
-The routed slice partition (run slice-13): the mask and payload register files at
+The routed slice partition (run slice-14): the mask and payload register files at
 the west end, the eight data register files in a row across the middle, and the
 crossbar and fabric pins on the south and north edges. Fillers are left out of the
 picture.
@@ -25,19 +25,17 @@ picture.
 ## Status
 
 **Not signed off.** Every level has been routed to GDS and signed off whole, drc
-included, and no check fails: every open item is on the pending list. The figures
-below come from the slice whose tree stage thins out its control pins' patch (slice-13,
-flow of commit 86518fa, OPEN), the ordering partition (order-6, flow of commit 86518fa,
-SIGNOFF PASS) and the top built on slice-10's and order-5's views (top-11, flow files of
-commit 6f939a7, whose top clock tree pads the leaves that it clocks early;
-`runs/slice-13.rst`, `runs/order-6.rst`, `runs/top-11.rst`). The flat figures across the
-hierarchy (flat timing, clock report) are those of slice-10, order-5 and top-11. A top on
-slice-13's and order-6's views (top-13) was still being built when these figures were
-written. Hold is closed inside both partitions, and the top's drc, LVS and routing checks
-pass on the full GDS.
-Top-11's sign-off ended FAIL on one item only: its clocks check passed every clock
-item, port skew included, and failed on the pending row that no longer covered a
-miss; without the row the check alone passed (16 of 16 items).
+included. The figures below come from the slice whose tree stage thins out its control
+pins' patch and whose ECO stage repairs setup and hold (slice-14, flow of commit
+a031640, OPEN), the ordering partition (order-6, SIGNOFF PASS) and the top built on
+slice-13's and order-6's views (top-13, flow of commit 86518fa; slice-14 has the same
+route as slice-13 and differs from it by its ECO stage; `runs/slice-14.rst`,
+`runs/order-6.rst`, `runs/top-13.rst`). The flat figures across the hierarchy (flat
+timing, clock report, spread IR drop) are those of slice-13, order-6 and top-13. Hold
+is closed inside both partitions, and the top's drc, LVS and routing checks pass on the
+full GDS. Top-13's sign-off ended FAIL on one item only, the clock slew at TT on one
+register's clock pin (97.4 ps against 60 ps), which had no pending row; the row is in
+the pending list now. Every other open item was on the pending list.
 
 The top's clock tree now pads the leaf buffers that it had clocked about 105 ps
 before the gated registers: the free control registers of the ingress and crossbar
@@ -48,8 +46,10 @@ the crossbar's grant registers' launch into the slices 105 ps later, and top set
 went from -73.6 to -110.1 ps. Commit d6857b5 lets a padded leaf keep 40 ps of its
 early arrival: run top-12, built in a worktree on the same views, reached setup
 -100.8 ps with port skew still passing (49.6 ps), but its clock slew at TT failed by
-0.8 ps on 10 ingress clock pins, so the flow build and these figures stay top-11's
-(`runs/top-12.rst`).
+0.8 ps on 10 ingress clock pins (`runs/top-12.rst`). Run top-13 (the same 40 ps, on a new
+placement with slice-13's and order-6's views) reached setup -74.2 ps on 123 endpoints,
+port skew 36.2 ps, and its clock slew at TT failed on one pin of the same ingress read
+clock's tree (`runs/top-13.rst`).
 
 The top's global route now routes the most critical tenth of the nets first and
 keeps long nets on the less resistive layers. On top-9's placement and clock tree
@@ -71,7 +71,10 @@ hold buffers after that stage instead of 7,487 (183 in the patch instead of 552)
 routed clean in 14 rounds, and signed off at setup -105.9 ps (slice-10: -260.2 ps),
 output setup -8.3 ps (-40.5 ps), 102 slew misses at SS (268), clock slew 84.3 ps on 3
 pins (251.1 ps on 23), hold +8.5 ps, and hold buffers at 5.47% of the cell area
-(10.00%).
+(10.00%). On that route the ECO stage's setup repair, which had not routed again on
+slice-7's, now routes clean: since commit a031640 the slice's ECO stage repairs setup
+and hold, and run slice-14 signed off at setup -43.0 ps on 37 endpoints with output
+setup met.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -81,13 +84,13 @@ reason from a report, a review or a failing test, written in its commit message.
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -105.9 ps, ordering +6.6 ps, top -110.1 ps (output setup -143.8 ps); flat -256.0 ps, inside the slices | slice-13, order-6, top-11 (built on slice-10 and order-5); `scripts/flat_timing.py` on slice-10, order-5, top-11 |
-| Hold, FF, extracted | slack at least 0 | slice +8.5 ps, ordering +7.9 ps, top -36.7 ps (and -36.5 ps at SS); flat -34.0 ps (and -30.8 ps at SS) | slice-13, order-6, top-11 (built on slice-10 and order-5); `scripts/flat_timing.py` on slice-10, order-5, top-11 |
-| Core insertion delay | at most 595 ps | 828.2 ps at SS, 605.5 ps at FF, flat; slices 737.2 to 768.9 ps mean, top flip-flops 742.9 ps mean | `scripts/clock_report.py` on slice-10, order-5, top-11 |
-| Skew across the hierarchy | at most 100 ps | 128.6 ps at SS, 143.1 ps at TT, 152.8 ps at FF, flat | `scripts/clock_report.py` on slice-10, order-5, top-11 |
-| Hold buffers | at most 10% of cell area | slice 5.47%, ordering 2.08%, top 9.17% | `scripts/hold_buffer_area.py` on slice-13, order-6, top-11 |
-| SLVT share, per level | at most 28% | slice 4.13%, ordering 7.25%, top 5.13% | `scripts/slvt_share.py` on slice-13, order-6, top-11 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.20% (VDD) and 6.17% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.83% (VDD) at the slices' south corner pins | slice-13, order-6, top-11 (sign-off runs); `scripts/ir_spread.py` on top-11 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -43.0 ps, ordering +6.6 ps, top -74.2 ps (output setup -147.6 ps); flat -193.7 ps, on the slices' crossbar inputs | slice-14, order-6, top-13 (built on slice-13 and order-6); `scripts/flat_timing.py` on slice-13, order-6, top-13 |
+| Hold, FF, extracted | slack at least 0 | slice +8.5 ps, ordering +7.9 ps, top -32.1 ps (and -32.4 ps at SS); flat -31.7 ps (and -24.6 ps at SS) | slice-14, order-6, top-13 (built on slice-13 and order-6); `scripts/flat_timing.py` on slice-13, order-6, top-13 |
+| Core insertion delay | at most 595 ps | 774.0 ps at SS, 624.7 ps at TT, 547.6 ps at FF, flat; slices 712.8 to 734.4 ps mean, top flip-flops 704.4 ps mean, at SS | `scripts/clock_report.py` on slice-13, order-6, top-13 |
+| Skew across the hierarchy | at most 100 ps | 107.6 ps at SS, 109.1 ps at TT, 115.3 ps at FF, flat | `scripts/clock_report.py` on slice-13, order-6, top-13 |
+| Hold buffers | at most 10% of cell area | slice 5.48%, ordering 2.08%, top 9.15% | `scripts/hold_buffer_area.py` on slice-14, order-6, top-13 |
+| SLVT share, per level | at most 28% | slice 4.75%, ordering 7.25%, top 4.71% | `scripts/slvt_share.py` on slice-14, order-6, top-13 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.04% (VDD) and 6.03% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.77% (VDD) and 2.39% (VSS) at the slices' south corner pins | slice-14, order-6, top-13 (sign-off runs); `scripts/ir_spread.py` on top-13 |
 | Idle over workload power | at most 15% | 4.7% at TT | `scripts/power_ratio.py` on slice-10, order-5, top-11 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
@@ -97,8 +100,8 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-13, order-6 and top-11 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-13, order-6, top-11 (sign-off runs) |
+| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-14, order-6 and top-13 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
+| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-14, order-6, top-13 (sign-off runs) |
 
 ## What is closed and what is open
 
@@ -106,8 +109,7 @@ Closed:
 
 - The ordering partition: SIGNOFF PASS, lock included (run order-6, flow of commit d8eda4f).
   Its ECO stage repairs setup with a margin of 10 ps, and its setup went from -2.9 ps
-  (order-5) to +6.6 ps at SS, hold +7.9 ps at FF. The top in the flow's build folder,
-  top-11, was built on order-5's views; no top is built on order-6's yet.
+  (order-5) to +6.6 ps at SS, hold +7.9 ps at FF. Top-13 is built on its views.
 - The specification (`doc/plan.rst`, `doc/interface.rst`) and the design review
   (`doc/design_review.rst`) with every finding's fix and covering run.
 - The Murphi message and pipeline models (`make model`, outside CI), whose four
@@ -133,58 +135,58 @@ Closed:
   check, slice hold buffers, flat timing, clock report, spread IR drop) are
   misses of the pending list.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9,
-  top-10, top-11, slice-13 and order-6, with the project's own scripts on them (records
-  slice-10, top-9, top-10, top-11, slice-13 and order-6). On top-11 the only failing item was the stale clocks
-  row of the pending list; its drc, LVS and routing checks pass on the full GDS
-  with both partitions merged in.
-- Port skew at the top: 43.4 ps at SS against 55.6 ps, and the clock slew limit,
-  pass on top-11, after the tree stage's leaf pads (commit 4f01ffe).
-- Detailed routing at the top: runs top-8 to top-11 routed clean in eight, six,
-  eight and seven rounds, after the fixes found in the studies of the top-8 record.
-- Hold inside the slice: its ECO stage repairs hold alone and routes clean
-  (+8.5 ps at FF, slice-13), and its hold buffers, 5.47% of the cell area (slice-13;
-  slice-10: 10.00%, over the limit), since its tree stage's hold repair may use the
-  kit's hold buffers.
+  top-10, top-11, slice-13, order-6, slice-14 and top-13, with the project's own
+  scripts on them (records slice-10, top-9, top-10, top-11, slice-13, order-6,
+  slice-14 and top-13). On top-13 the drc, LVS and routing checks pass on the full
+  GDS with both partitions merged in.
+- Port skew at the top: 36.2 ps at SS against 55.6 ps on top-13 (43.4 ps on top-11),
+  since the tree stage's leaf pads (commit 4f01ffe).
+- Detailed routing at every level: runs top-8 to top-13 routed clean in six to nine
+  rounds, after the fixes found in the studies of the top-8 record; slice-13 in 14
+  rounds, and slice-14's ECO stage with setup and hold repair in 7.
+- Hold inside the slice: its ECO stage routes clean with hold repair (+8.5 ps at FF,
+  slice-14), and its hold buffers take 5.48% of the cell area (slice-14; slice-10:
+  10.00%, over the limit), since its tree stage's hold repair may use the kit's hold
+  buffers.
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top (run top-11): setup -110.1 ps at SS on 254 endpoints (the crossbar's
-  grant registers into `u_slice0`'s crossbar inputs), output setup -143.8 ps on
-  `scan_out` at SS and -4.1 ps at TT, hold -36.7 ps at FF on 210 endpoints
-  (`fab3_snp_valid` into `u_slice3`) and -36.5 ps at SS on 149 (root-port inputs
-  into the ingress buffers), 562 slew misses at SS; flat timing: every partition
-  boundary misses setup at SS (-48.1 to -177.8 ps), hold -34.0 ps at FF. Top-10,
-  before the leaf pads, missed setup by -73.6 ps and hold by -32.2 ps. The top's ECO stage
-  repairs no timing: with all repairs (study E4 on top-8a) it changed 10,803 nets;
-  a study of hold repair alone on top-10 (565 cells, 1,116 nets) took its router
-  to 205 violations in two rounds, then stopped on a flip-flop pin without an
-  access point (DRT-1231) and was not finished (top-10 record).
-- Top clocks (top-11): insertion delay 828.2 ps and skew 128.6 ps at SS, flat
-  (clock report), against 595 and 100 ps. Clock slew at TT passes on top-11 by
-  0.4 ps only; the flow at its latest commit (the 40 ps keep of commit d6857b5)
-  builds top-12, whose clock slew at TT fails by 0.8 ps on 10 ingress clock pins.
-  That miss has no pending row, since the flow build's top is top-11, on which a
-  row would stand with nothing failing.
-- Top IR drop (top-11): 7.20% on VDD and 6.17% on VSS at sign-off, at the
+- The top (run top-13): setup -74.2 ps at SS on 123 endpoints (`u_slice3/err_valid`
+  into the APB registers' error log), output setup -147.6 ps on `scan_out` at SS and
+  -0.02 ps at TT, hold -32.1 ps at FF on 269 endpoints (`fab3_snp_valid` into
+  `u_slice3`) and -32.4 ps at SS on 152 (root-port inputs into the ingress buffers),
+  508 slew misses at SS; flat timing: setup misses at every partition boundary at SS,
+  worst -193.7 ps into `u_slice1`'s crossbar inputs, whose first cells are the slice's
+  hold buffers, hold -31.7 ps at FF into `u_slice3`. The top's ECO stage repairs no
+  timing: with all repairs (study E4 on top-8a) it changed 10,803 nets; a study of hold
+  repair alone on top-10 (565 cells, 1,116 nets) took its router to 205 violations in
+  two rounds, then stopped on a flip-flop pin without an access point (DRT-1231) and
+  was not finished (top-10 record).
+- Top clocks (top-13): insertion delay 774.0 ps at SS and 624.7 ps at TT, skew 107.6,
+  109.1 and 115.3 ps at SS, TT and FF, flat (clock report), against 595 and 100 ps.
+  Clock slew at TT 97.4 ps on one register of an ingress buffer's read clock tree,
+  whose 173 sinks the tree builder leaves unclustered (top-12: 60.8 ps on 10 pins of
+  the same trees); no run has tried a smaller leaf for them.
+- Top IR drop (top-13): 7.04% on VDD and 6.03% on VSS at sign-off, at the
   partitions' centres, where the check draws each partition's power at one point.
   The project's own check `scripts/ir_spread.py`, which spreads each partition's
-  power over its supply vias, reads 2.83% at the slices' south corner pins: the
-  grid misses 2% too.
+  power over its supply vias, reads 2.77% (VDD) and 2.39% (VSS) at the slices' south
+  corner pins: the grid misses 2% too.
 - Global routing did not repeat on the same tree-stage database and thread count
   (top-8 against top-8a, slice-7 against slice-6); the cause was not found. A fresh
   build from a clean checkout (signoff-2) did repeat slice-7's route, slice-10's ECO
   and top-9's global route to the digit.
-- The slice (run slice-13): setup -105.9 ps on 302 endpoints (wb_head to
-  snp_cap_line, as in slice-10), output setup -8.3 ps on 7, 102 slew misses at SS
-  and 3 clock pins at 84.3 ps of slew at TT. Its ECO stage repairs hold alone, since
-  with setup repair the repaired slice did not route again on slice-7's route
-  (slice-7 and slice-8 records).
+- The slice (run slice-14): setup -43.0 ps on 37 endpoints (wb_head to
+  snp_cap_line), 97 slew misses at SS and 3 clock pins at 84.2 ps of slew at TT. Its
+  ECO stage repairs setup and hold since commit a031640; the repair reached +0.08 ps on
+  its placement estimates, and the routed, extracted slack came out 43 ps lower. No top
+  is built on slice-14's views yet.
 - The top's hold misses run from the root ports' pins straight into the ingress
   registers, whose clock arrives later than the ports' input delay; hold repair at
   the ECO stage cut the hold TNS by 90% but not the worst miss, and left 177
   routing violations at the pins (study in the top-10 record).
-- The tree stage at the top needs 7,657 hold buffers (9.17% of the cell area,
-  against 10%, run top-11); most hold misses run from the root ports into the ingress buffers
+- The tree stage at the top needs 7,486 hold buffers (9.15% of the cell area,
+  against 10%, run top-13); most hold misses run from the root ports into the ingress buffers
   and between ingress registers of different ports (top-6 record).
 - The slice's insertion is over the plan's 300 ps budget, and its register files
   are clocked with the flip-flops rather than 40 ps ahead.

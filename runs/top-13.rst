@@ -39,7 +39,7 @@ Own scripts on top-13
 ---------------------
 
 Run in the flow's build folder on slice-13's, order-6's and top-13's sign-off layouts and
-parasitics, while top-13's sign-off went on:
+parasitics, while top-13's sign-off went on (the spread IR drop and the power ratio after it):
 
 .. code-block:: text
 
@@ -64,6 +64,9 @@ parasitics, while top-13's sign-off went on:
    slvt_share: crt_top SLVT 4.71% against 28%: PASS
    check_floorplan: crt_top: 0 failed
    scan_shift_sim: PASS (18 chains)
+   ir_spread: VDD worst 19.37 mV (2.77%) at u_slice2's south corner pins, VSS 16.71 mV (2.39%)
+              at u_slice3's (top-11: 2.83% and 2.44%): FAIL against 2%
+   power_ratio: standard-cell idle power is 5.0% of the workload's, limit 15%: PASS
 
 The worst setup across the hierarchy now lies on the slices' crossbar inputs, where the
 first cell inside the slice is one of its hold buffers (``u_slice1/hold11653``): with the

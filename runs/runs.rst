@@ -97,7 +97,7 @@ slice-11's global route hook: routed clean in 14 rounds and signed off whole in 
 build folder (OPEN, no check failing). Record slice-14 holds run slice-14, slice-13's route
 with the ECO stage's setup and hold repair (commit a031640), signed off whole in a worktree
 build folder without the lock beside it (FAIL only on the output setup row, which no longer
-covered a miss). Record top-13 holds run top-13, the top on slice-13's and order-6's views
+covered a miss), and again in the flow's build folder, lock included (OPEN, no check failing). Record top-13 holds run top-13, the top on slice-13's and order-6's views
 with the flow of commit 86518fa, built in a worktree and signed off whole in the flow's build
 folder: FAIL only on the clock slew at TT of one register's clock pin, which had no pending
 row then. From order-3 on, slack is sign-off's on extracted parasitics with the built

@@ -70,4 +70,15 @@ SLVT share                       4.13%            4.75%
 Floorplan and scan               0 failed         0 failed; scan shift PASS (14 chains)
 ================================ ================ ================
 
+Once top-13's sign-off and own scripts were done, slice-14's stages were copied into the
+flow's build folder (slice-13's kept aside), where the make finds every stage of the slice up
+to date at commit a031640, and the slice was signed off again there with the pending list of
+commit 4283882 (``-j 6``, 20 minutes):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   OPEN  slack, clocks, electrical: the figures above, each under its pending row
+   SIGNOFF OPEN crt_slice (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 No top is built on slice-14's views yet: top-13 was built on slice-13's.

@@ -74,7 +74,8 @@ pins (251.1 ps on 23), hold +8.5 ps, and hold buffers at 5.47% of the cell area
 (10.00%). On that route the ECO stage's setup repair, which had not routed again on
 slice-7's, now routes clean: since commit a031640 the slice's ECO stage repairs setup
 and hold, and run slice-14 signed off at setup -43.0 ps on 37 endpoints with output
-setup met.
+setup met, in a worktree and again in the flow's build folder, lock included (OPEN, no
+check failing).
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -223,4 +224,4 @@ lock,design,bench,mutants` at every level, the slice flow through global
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit a378c8a in a fresh clone with an empty HOME, passed all 9 steps in 15 minutes, with other runs beside it.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 15f7250 in a fresh clone with an empty HOME, passed all 9 steps in 15 minutes, with other runs beside it.

@@ -23,6 +23,19 @@ set ::trunk_group_gap_um 40.0
 # launch into the slices' crossbar inputs, lost the 105 ps that the tree had given them and
 # set the top's worst setup path (-110.1 ps, top-11 record).
 set ::trunk_leaf_keep_ps 40.0
+# Leaf split: a leaf clock net whose driver and sinks span more than trunk_split_um of
+# half-perimeter is split into groups of at most trunk_split_group_um each, and every group but
+# the one nearest the leaf buffer gets a buffer of its own, of the leaf buffer's kind, beside it
+# and driven from the leaf buffer's input; a leaf buffer more than trunk_split_group_um from the
+# group that stays on it moves to that group. The tree builder does not cluster the ingress read
+# clocks' 173 sinks and builds H-trees whose leaves reach 84 to 131 um with 6 to 10 sinks
+# (top-13's tree stage), some with the leaf buffer 60 um from its sinks. On those leaves the tree
+# stage's own estimates at TT gave 88 to 98 ps at the registers' clock pins from a leaf buffer
+# that switches in 12 ps, and sign-off's clock slew check failed at TT on one of them (97.4 ps,
+# run top-13). On top-13's tree-stage database the split took 22 leaves apart with 46 buffers
+# and brought the worst clock-pin slew at TT on estimates from 98.4 to 32.9 ps.
+set ::trunk_split_um 50.0
+set ::trunk_split_group_um 25.0
 
 # Called by the clock tree stage with the tree builder's settings
 proc level_clock_tree {cts_args} {
@@ -31,6 +44,7 @@ proc level_clock_tree {cts_args} {
   detailed_placement
   clock_tree_synthesis {*}$cts_args -clk_nets [join $trunk_gated_nets " "]
   trunk_check_clones
+  trunk_split_leaves
   detailed_placement
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
@@ -81,6 +95,117 @@ proc trunk_check_clones {} {
   if {$left} {
     error "clock trunk: $left cloned clock nets without a tree"
   }
+}
+
+# Split a list of {x y iterm} places in two at the median of the longer side, until each part
+# spans at most trunk_split_group_um of half-perimeter
+proc trunk_split_groups {places} {
+  set xs [lmap p $places {lindex $p 0}]
+  set ys [lmap p $places {lindex $p 1}]
+  set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $places] < 2 || $w + $h <= $::trunk_split_group_um} {
+    return [list $places]
+  }
+  set sorted [lsort -real -index [expr {$w >= $h ? 0 : 1}] $places]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [trunk_split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+    [trunk_split_groups [lrange $sorted $half end]]]
+}
+
+# Split and move the long leaves of the built tree (see trunk_split_um above)
+proc trunk_split_leaves {} {
+  set block [ord::get_db_block]
+  set split 0
+  set added 0
+  set report {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set places {}
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      set master [$inst getMaster]
+      # The tree builder's dummy loads stay with the leaf buffer
+      if {[string match clkload* [$inst getName]]} {
+        lappend loads $inst
+        continue
+      }
+      # Only the tree's last level: its sinks are registers and clock gates
+      if {[$master isBlock] || [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+        set leaf 0
+        break
+      }
+      set box [$inst getBBox]
+      lappend places [list [trunk_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [trunk_um [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm]
+    }
+    if {!$leaf || $driver eq "" || [llength $places] < 2} continue
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set box [$driver getBBox]
+    set dx [trunk_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set dy [trunk_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set xs [concat $dx [lmap p $places {lindex $p 0}]]
+    set ys [concat $dy [lmap p $places {lindex $p 1}]]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $::trunk_split_um} continue
+    set groups [trunk_split_groups $places]
+    # The group nearest the leaf buffer stays on it
+    set best -1
+    set best_d 1e12
+    set centres {}
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      set group [lindex $groups $g]
+      set cx [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
+      lappend centres [list $cx $cy]
+      set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$d < $best_d} {
+        set best $g
+        set best_d $d
+      }
+    }
+    set in_net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set in_net [$iterm getNet]
+      }
+    }
+    set master [[$driver getMaster] getName]
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      if {$g == $best} continue
+      incr added
+      set new_net [odb::dbNet_create $block clk_split_${added}]
+      $new_net setSigType CLOCK
+      foreach place [lindex $groups $g] {
+        set iterm [lindex $place 2]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      lassign [lindex $centres $g] cx cy
+      trunk_buffer clk_split_buf_${added} $master $in_net $new_net $cx $cy
+    }
+    # A leaf buffer far from the group that stays on it moves to that group, with its dummy loads
+    set moved ""
+    if {$best_d > $::trunk_split_group_um} {
+      lassign [lindex $centres $best] cx cy
+      $driver setLocation [trunk_dbu $cx] [trunk_dbu $cy]
+      foreach load $loads {
+        $load setLocation [trunk_dbu $cx] [trunk_dbu $cy]
+      }
+      set moved [format ", leaf buffer moved %.1f um" $best_d]
+    }
+    incr split
+    lappend report [format "%s %d sinks over %.1f um in %d groups%s" [$net getName] [llength $places] $span [llength $groups] $moved]
+  }
+  puts "clock trunk: $split leaves split, $added leaf buffers added: [join $report {; }]"
 }
 
 proc trunk_um {dbu_value} {

@@ -455,6 +455,22 @@ only the 16 leaves that were about 113 ps early get pads (80 in all). Run top-12
 so in a worktree, kept port skew passing (49.6 ps) and took setup from -110.1 to -100.8
 ps, but its clock slew at TT failed by 0.8 ps on 10 ingress clock pins (top-12 record).
 
+Since commit 0031ce8 the stage first splits the tree's long leaves
+(``trunk_split_leaves``). The tree builder clusters the sinks of a gated clock only on
+nets larger than the ingress read clocks (173 sinks; the 685-sink write clocks are
+clustered) and builds H-trees over them, whose leaves in top-13's tree stage reached 84
+to 131 um of half-perimeter with 6 to 10 registers, some with the leaf buffer 60 um from
+its registers. There a ``BUFx16f_ASAP7_75t_SL`` leaf buffer that switches in 12 ps gave
+88 to 98 ps at the registers' clock pins at TT on the stage's estimates, and sign-off's
+clock slew check failed at TT on one of them (97.4 ps, run top-13). Each leaf whose
+buffer and sinks span more than 50 um is cut at the median of its longer side until
+every group spans at most 25 um; each group but the one nearest the leaf buffer gets a
+buffer of the leaf buffer's kind at its centre, driven from the leaf buffer's input, and
+a leaf buffer more than 25 um from its own group moves to it, with the tree builder's
+dummy loads. On top-13's tree-stage database (an OpenROAD script that runs the step and
+reads the slews at TT on placement estimates) the step split 22 leaves with 46 buffers
+and took the worst clock-pin slew from 98.4 to 32.9 ps, with none above 60 ps.
+
 The stage then balances the taps at the slow corner on placement estimates. A
 partition tap's arrival is its pin's arrival plus the partition's internal
 insertion, the mean of the ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -518,6 +534,7 @@ Hook                            What it changes, and why
                                 study of run top-5 (``flow/studies/top_place.tcl``) gave the
                                 same wire length on 3 and on 7 threads without it.
 ``crt_top.cts.tcl``             the top's clock trunk and, since commit 4f01ffe, its leaf pads
+                                and, since commit 0031ce8, its leaf split
                                 (above), and, since run top-8, the kit's
                                 RVT hold buffers ``HB1xp67`` to ``HB4xp67`` freed for the hold
                                 repair after the tree, which the platform's ``*xp*`` pattern

@@ -143,7 +143,8 @@ flow-$(1)-report: flow-$(1)-place
 
 flow-$(1)-cts: flow-$(1)-place
 	$$($(1)_ENV) $(FLOW_STAGE) --name 4_cts --dir $$($(1)_DIR) --outputs 4_cts.odb \
-	  --inputs $(FLOW_DIR)/cts.tcl $(wildcard $(FLOW_DIR)/levels/$(1).cts.tcl) $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --inputs $(FLOW_DIR)/cts.tcl $(wildcard $(FLOW_DIR)/levels/$(1).cts.tcl) \
+	  $(if $(wildcard $(FLOW_DIR)/levels/$(1).cts.tcl),$(FLOW_DIR)/levels/clock_leaves.tcl) $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
 	  --after $$($(1)_STAMPS)/3_3_place.sha --env $$($(1)_BACK_NAMES) -- $(OPENROAD) $(FLOW_DIR)/cts.tcl
 
 flow-$(1)-grt: flow-$(1)-cts

@@ -18,6 +18,14 @@
 set ::cts_spread_regions {{8 0 36 12}}
 set ::cts_spread_padding 1
 
+# Leaf split after the tree (flow/levels/clock_leaves.tcl). The tree builder builds H-trees over
+# the entry clocks without clustering their sinks; on slice-14's tree stage their leaves spanned
+# up to 118 um of half-perimeter with 9 to 11 registers, and sign-off's clock slew check read
+# 84.2 ps at TT on g_entry[13].resv_q's clock pin (59.0 ps on the tree stage's estimates).
+set ::cts_split_um 50.0
+set ::cts_split_group_um 25.0
+source $::env(FLOW_DIR)/levels/clock_leaves.tcl
+
 # Standard cells, clock gates and taps aside, that lie wholly in a region
 proc cts_spread_cells {regions} {
   set block [ord::get_db_block]
@@ -66,6 +74,7 @@ proc level_clock_tree {cts_args} {
     [llength $cells] $area $::cts_spread_regions $::cts_spread_padding]
   clock_tree_synthesis {*}$cts_args
   repair_clock_nets
+  cts_split_leaves $::cts_split_um $::cts_split_group_um
   detailed_placement
   set cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
   if {[llength $cells] == 0} {

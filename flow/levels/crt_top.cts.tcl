@@ -37,6 +37,8 @@ set ::trunk_leaf_keep_ps 40.0
 set ::trunk_split_um 50.0
 set ::trunk_split_group_um 25.0
 
+source $::env(FLOW_DIR)/levels/clock_leaves.tcl
+
 # Called by the clock tree stage with the tree builder's settings
 proc level_clock_tree {cts_args} {
   global trunk_gated_nets
@@ -44,7 +46,7 @@ proc level_clock_tree {cts_args} {
   detailed_placement
   clock_tree_synthesis {*}$cts_args -clk_nets [join $trunk_gated_nets " "]
   trunk_check_clones
-  trunk_split_leaves
+  cts_split_leaves $::trunk_split_um $::trunk_split_group_um
   detailed_placement
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
@@ -97,148 +99,12 @@ proc trunk_check_clones {} {
   }
 }
 
-# Split a list of {x y iterm} places in two at the median of the longer side, until each part
-# spans at most trunk_split_group_um of half-perimeter
-proc trunk_split_groups {places} {
-  set xs [lmap p $places {lindex $p 0}]
-  set ys [lmap p $places {lindex $p 1}]
-  set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $places] < 2 || $w + $h <= $::trunk_split_group_um} {
-    return [list $places]
-  }
-  set sorted [lsort -real -index [expr {$w >= $h ? 0 : 1}] $places]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [trunk_split_groups [lrange $sorted 0 [expr {$half - 1}]]] \
-    [trunk_split_groups [lrange $sorted $half end]]]
-}
-
-# Split and move the long leaves of the built tree (see trunk_split_um above)
-proc trunk_split_leaves {} {
-  set block [ord::get_db_block]
-  set split 0
-  set added 0
-  set report {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set places {}
-    set loads {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-        continue
-      }
-      if {![$iterm isInputSignal]} continue
-      set master [$inst getMaster]
-      # The tree builder's dummy loads stay with the leaf buffer
-      if {[string match clkload* [$inst getName]]} {
-        lappend loads $inst
-        continue
-      }
-      # Only the tree's last level: its sinks are registers and clock gates
-      if {[$master isBlock] || [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
-        set leaf 0
-        break
-      }
-      set box [$inst getBBox]
-      lappend places [list [trunk_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [trunk_um [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm]
-    }
-    if {!$leaf || $driver eq "" || [llength $places] < 2} continue
-    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
-    set box [$driver getBBox]
-    set dx [trunk_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set dy [trunk_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set xs [concat $dx [lmap p $places {lindex $p 0}]]
-    set ys [concat $dy [lmap p $places {lindex $p 1}]]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span <= $::trunk_split_um} continue
-    set groups [trunk_split_groups $places]
-    # The group nearest the leaf buffer stays on it
-    set best -1
-    set best_d 1e12
-    set centres {}
-    for {set g 0} {$g < [llength $groups]} {incr g} {
-      set group [lindex $groups $g]
-      set cx [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]] / [llength $group]}]
-      set cy [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
-      lappend centres [list $cx $cy]
-      set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
-      if {$d < $best_d} {
-        set best $g
-        set best_d $d
-      }
-    }
-    set in_net ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set in_net [$iterm getNet]
-      }
-    }
-    set master [[$driver getMaster] getName]
-    for {set g 0} {$g < [llength $groups]} {incr g} {
-      if {$g == $best} continue
-      incr added
-      set new_net [odb::dbNet_create $block clk_split_${added}]
-      $new_net setSigType CLOCK
-      foreach place [lindex $groups $g] {
-        set iterm [lindex $place 2]
-        $iterm disconnect
-        $iterm connect $new_net
-      }
-      lassign [lindex $centres $g] cx cy
-      trunk_buffer clk_split_buf_${added} $master $in_net $new_net $cx $cy
-    }
-    # A leaf buffer far from the group that stays on it moves to that group, with its dummy loads
-    set moved ""
-    if {$best_d > $::trunk_split_group_um} {
-      lassign [lindex $centres $best] cx cy
-      $driver setLocation [trunk_dbu $cx] [trunk_dbu $cy]
-      foreach load $loads {
-        $load setLocation [trunk_dbu $cx] [trunk_dbu $cy]
-      }
-      set moved [format ", leaf buffer moved %.1f um" $best_d]
-    }
-    incr split
-    lappend report [format "%s %d sinks over %.1f um in %d groups%s" [$net getName] [llength $places] $span [llength $groups] $moved]
-  }
-  puts "clock trunk: $split leaves split, $added leaf buffers added: [join $report {; }]"
-}
-
 proc trunk_um {dbu_value} {
   return [expr {double($dbu_value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
 proc trunk_dbu {um} {
   return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-}
-
-# Create a buffer at a place, from one net to another
-proc trunk_buffer {name master in_net out_net x_um y_um} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master]
-  if {$master eq "NULL"} {
-    error "clock trunk: no cell $master"
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [trunk_dbu $x_um] [trunk_dbu $y_um]
-  $inst setPlacementStatus PLACED
-  set in_pin ""
-  set out_pin ""
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    if {[$mterm getIoType] eq "INPUT"} {
-      set in_pin [$mterm getName]
-    } elseif {[$mterm getIoType] eq "OUTPUT"} {
-      set out_pin [$mterm getName]
-    }
-  }
-  [$inst findITerm $in_pin] connect $in_net
-  [$inst findITerm $out_pin] connect $out_net
-  return $inst
 }
 
 # The trunk's net at a distance from the west edge: the one whose repeater stands west of it
@@ -315,7 +181,7 @@ proc trunk_build {} {
   for {set i 0} {$i <= $count} {incr i} {
     set net [odb::dbNet_create $block clk_trunk_$i]
     $net setSigType CLOCK
-    trunk_buffer clk_trunk_buf_$i $trunk_repeater $in_net $net [expr {$west + $i * $trunk_pitch_um}] $trunk_y
+    cts_buffer clk_trunk_buf_$i $trunk_repeater $in_net $net [expr {$west + $i * $trunk_pitch_um}] $trunk_y
     lappend trunk_nets $net
     set in_net $net
   }
@@ -332,7 +198,7 @@ proc trunk_build {} {
     $net setSigType CLOCK
     $iterm disconnect
     $iterm connect $net
-    trunk_buffer clk_tap_buf_$name $trunk_repeater [trunk_net_at $x] $net $x $trunk_y
+    cts_buffer clk_tap_buf_$name $trunk_repeater [trunk_net_at $x] $net $x $trunk_y
     dict set trunk_tap $name [list clk_tap_buf_$name [trunk_internal_ps [[$inst getMaster] getName]] "$name/[[$iterm getMTerm] getName]"]
   }
 
@@ -378,8 +244,8 @@ proc trunk_build {} {
     }
     set cx [expr {$sx / [llength $group]}]
     set cy [expr {$sy / [llength $group]}]
-    trunk_buffer clk_head_buf_regs_$k $trunk_repeater [trunk_net_at $cx] $head $cx $trunk_y
-    trunk_buffer clk_tap_buf_regs_$k $trunk_repeater $head $regs $cx $trunk_y
+    cts_buffer clk_head_buf_regs_$k $trunk_repeater [trunk_net_at $cx] $head $cx $trunk_y
+    cts_buffer clk_tap_buf_regs_$k $trunk_repeater $head $regs $cx $trunk_y
     lappend trunk_register_nets $regs
     lappend ::trunk_head_nets [$head getName]
     puts [format "clock trunk: register group %d, %d pins from x %.1f to %.1f um, tap at (%.1f, %.1f) um" $k [llength $group] \
@@ -541,7 +407,7 @@ proc trunk_leaf_pads {} {
         $pad_net setSigType CLOCK
         $in_iterm disconnect
         $in_iterm connect $pad_net
-        trunk_buffer clk_leafpad_buf_${name}_$n $trunk_pad $from $pad_net [trunk_um $x] [trunk_um $y]
+        cts_buffer clk_leafpad_buf_${name}_$n $trunk_pad $from $pad_net [trunk_um $x] [trunk_um $y]
       }
     }
     puts [format "clock trunk: leaf round %d, %.1f ps a pad buffer, %d leaves padded: %s" $round $step \
@@ -624,7 +490,7 @@ proc trunk_balance {} {
         $net setSigType CLOCK
         $in_iterm disconnect
         $in_iterm connect $net
-        trunk_buffer clk_pad_buf_${name}_$n $trunk_pad $from $net [trunk_um $x] [trunk_um $y]
+        cts_buffer clk_pad_buf_${name}_$n $trunk_pad $from $net [trunk_um $x] [trunk_um $y]
       }
     }
     set last $arrivals

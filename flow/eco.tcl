@@ -35,6 +35,9 @@ set eco_drt_args [list -droute_end_iter 64]
 # Setup margin of the setup repair in ps: the repair times the nets that it changes on placement
 # estimates, and once they are routed and extracted the slack comes out below what it reached
 set eco_setup_margin_ps 0
+# Arguments of the incremental global route's end, which routes the changed nets: a level's hook
+# may add -allow_congestion, as the global route stage has, and leave the overflow to the router
+set eco_grt_incremental_args {}
 set hook $::env(FLOW_DIR)/levels/$level.eco.tcl
 if {[file exists $hook]} {
   source $hook
@@ -384,7 +387,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed nets changed, $destroyed of them still had wires"
-global_route -end_incremental -congestion_report_file ${stem}_congestion.rpt
+global_route -end_incremental -congestion_report_file ${stem}_congestion.rpt {*}$eco_grt_incremental_args
 
 # With eco_reroute 'all', every other signal net loses its wires too, once the incremental global
 # route is closed: destroyed before, they made that route work on every net of the slice, on one

@@ -15,3 +15,8 @@ set eco_repairs {setup hold}
 # eco_reroute_region_global 1) held slice-11's router between 190 and 290 violations from its
 # 21st round to its 40th, and spreading its cells here as well left 12,097 after five rounds
 # (slice-12 record).
+# On slice-15's route, whose tree stage splits the long leaves (94 more clock buffers), the
+# incremental global route of the 1,252 nets that the repair changed stopped with GRT-0116
+# (congestion) and the stage with it. The global route stage allows congestion in its own
+# incremental route, and so does this stage now; the router clears the overflow.
+set eco_grt_incremental_args {-allow_congestion}

@@ -592,7 +592,11 @@ Hook                            What it changes, and why
                                 commit a031640 it repairs setup and hold: on slice-13's route,
                                 whose tree stage thins out the patch, a study of it routed
                                 clean and took setup from -105.8 to -43.0 ps on the stage's
-                                extraction (slice-13 record)
+                                extraction (slice-13 record). Since commit 6f2d7f8 the
+                                incremental global route of the changed nets allows congestion
+                                (``eco_grt_incremental_args``), as the global route stage's own
+                                does: on slice-15's route the 1,252 changed nets stopped it with
+                                GRT-0116 (slice-15 record)
 ``crt_slice.cts.tcl``           the slice's tree as the stage builds it, with two changes since
                                 commits 07c171a and 09dff30: the placed cells of the control
                                 pins' patch, {8 0 36 12} um, get one site of padding a side
@@ -604,7 +608,11 @@ Hook                            What it changes, and why
                                 rows from 55-70% to 92% (slice-12 record). Run slice-13: 2,929
                                 hold buffers after the stage instead of 7,487, routed clean in
                                 14 rounds, setup -105.9 ps at sign-off against slice-10's
-                                -260.2 ps, hold buffers 5.47% of the cell area (slice-13 record)
+                                -260.2 ps, hold buffers 5.47% of the cell area (slice-13 record).
+                                Since commit 2e52143 it also splits the tree's long leaves, as
+                                the top does (``cts_split_leaves``, above): on slice-14's
+                                tree-stage database 33 leaves with 94 buffers, worst clock-pin
+                                slew at TT on estimates from 59.0 to 34.8 ps
 ``crt_order.eco.tcl``           the ECO stage's three repairs with a setup margin of 10 ps
                                 (``eco_setup_margin_ps``, 0 by default, commit 2eb862f): in run
                                 order-4 the setup repair reached +0.1 ps on its placement

@@ -43,6 +43,8 @@ order-6   crt_order 203a364    signed +6.6     0.0      +7.9      0        0    
 slice-13  crt_slice 203a364    signed -105.9   -8.90    +8.5      0        0       5,618
 slice-14  crt_slice 203a364    signed -43.0    -0.52    +8.5      0        0       5,622
 top-13    crt_top   203a364    signed -74.2    -2.39    -32.1     0        0       8,255
+top-15    crt_top   203a364    routed -124.5   -4.91    -23.9     0        0       n/a
+slice-15  crt_slice 203a364    signed -20.9    -0.25    +4.7      0        0       5,653
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -100,5 +102,11 @@ build folder without the lock beside it (FAIL only on the output setup row, whic
 covered a miss), and again in the flow's build folder, lock included (OPEN, no check failing). Record top-13 holds run top-13, the top on slice-13's and order-6's views
 with the flow of commit 86518fa, built in a worktree and signed off whole in the flow's build
 folder: FAIL only on the clock slew at TT of one register's clock pin, which had no pending
-row then. From order-3 on, slack is sign-off's on extracted parasitics with the built
+row then. Record top-15 holds run top-14, the flow of top-13 on slice-14's and order-6's views,
+stopped after its tree stage as the baseline of the leaf split (no row), run top-15, the leaf
+split of commit 0031ce8 from top-14's placement, routed to GDS and not signed off (its row gives
+the final stage's extraction), and a study of hold repair in the top's ECO stage. Record
+slice-15 holds run slice-15, the slice's leaf split (commit 2e52143) from slice-14's placement,
+whose ECO stage's first start stopped on GRT-0116, signed off in the flow's build folder, and a
+study of a second ECO pass with slew repair. From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

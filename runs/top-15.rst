@@ -73,6 +73,36 @@ On the final layout and its parasitics the clock-pin script reads the worst slew
 
 The routed top of run top-15 (fillers, decaps and taps left out of the picture).
 
+Study: hold repair in the top's ECO stage
+------------------------------------------
+
+The top's ECO hook does no repair (study E4 of the top-8 record). On top-13's final layout an
+OpenSTA script of the project's own sorted the hold misses at FF: 175 endpoints from input
+ports into the top's registers (worst -31.2 ps, root ports into the ingress buffers), 159
+between the top's registers (worst -14.8 ps) and 2 from input ports into partition pins
+(worst -35.9 ps, ``fab3_snp_valid`` into ``u_slice3``). On that last path hold and setup both
+miss: the slice's fast view asks 172.6 ps of hold at ``fab_snp_valid`` and its slow view 247.9
+ps of setup, the path misses setup by 12.6 ps at SS, and a delay that cures hold at FF adds
+about twice as much at SS. That window is the slice's input budget, which the top cannot
+repair.
+
+The study ran the flow's ECO stage (``flow/eco.tcl``) on top-15's routed database with the
+top's hook set to hold repair alone, on 4 threads, in a study folder:
+
+.. code-block:: text
+
+   eco: before setup_wns_ps -124.5 setup_tns_ps -4906.3 hold_wns_ps -23.9 hold_tns_ps -1068.0
+   eco: repairs hold
+   eco: 975 cells added, 0 resized, 0 removed; 1918 nets changed
+   router rounds 0 to 63: 3,049, 249, 3,315, 499, 484, 258, 252, then 250 in every round to 63
+   eco: after setup_wns_ps -124.3 setup_tns_ps -4920.1 hold_wns_ps -18.2 hold_tns_ps -110.7
+   eco: 250 routing violations, 2,980 s
+
+The router did not converge: 250 violations were left (140 M2 shorts, 48 end-of-line
+keep-outs on M2, the rest spacing on M2 to M4), spread over the ingress region from x 120
+to 360 um. Hold went from -23.9 to -18.2 ps and its total from -1.07 to -0.11 ns. The hook
+was not changed, and top-16 runs the ECO stage without repair as before.
+
 Sign-off
 --------
 

@@ -15,9 +15,9 @@ The routed top (run top-13): the four slices and the ordering partition along th
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
-![Routed slice partition](runs/crt_slice_final_14.png)
+![Routed slice partition](runs/crt_slice_final_15.png)
 
-The routed slice partition (run slice-14): the mask and payload register files at
+The routed slice partition (run slice-15): the mask and payload register files at
 the west end, the eight data register files in a row across the middle, and the
 crossbar and fabric pins on the south and north edges. Fillers are left out of the
 picture.
@@ -26,11 +26,10 @@ picture.
 
 **Not signed off.** Every level has been routed to GDS and signed off whole, drc
 included. The figures below come from the slice whose tree stage thins out its control
-pins' patch and whose ECO stage repairs setup and hold (slice-14, flow of commit
-a031640, OPEN), the ordering partition (order-6, SIGNOFF PASS) and the top built on
-slice-13's and order-6's views (top-13, flow of commit 86518fa; slice-14 has the same
-route as slice-13 and differs from it by its ECO stage; `runs/slice-14.rst`,
-`runs/order-6.rst`, `runs/top-13.rst`). The flat figures across the hierarchy (flat
+pins' patch and splits the tree's long leaves, and whose ECO stage repairs setup and hold
+(slice-15, flow of commits 2e52143 and 6f2d7f8, OPEN, `runs/slice-15.rst`), the ordering partition (order-6, SIGNOFF PASS) and the top built on
+slice-13's and order-6's views (top-13, flow of commit 86518fa; `runs/order-6.rst`,
+`runs/top-13.rst`). The flat figures across the hierarchy (flat
 timing, clock report, spread IR drop) are those of slice-13, order-6 and top-13. Hold
 is closed inside both partitions, and the top's drc, LVS and routing checks pass on the
 full GDS. Top-13's sign-off ended FAIL on one item only, the clock slew at TT on one
@@ -75,7 +74,10 @@ pins (251.1 ps on 23), hold +8.5 ps, and hold buffers at 5.47% of the cell area
 slice-7's, now routes clean: since commit a031640 the slice's ECO stage repairs setup
 and hold, and run slice-14 signed off at setup -43.0 ps on 37 endpoints with output
 setup met, in a worktree and again in the flow's build folder, lock included (OPEN, no
-check failing).
+check failing). Since commit 2e52143 the slice's tree stage also splits the tree's long
+leaves, as the top's does: run slice-15 signed off OPEN (no check failing) at setup -16.5
+ps on 9 endpoints, output setup -20.9 ps on 19, hold +4.7 ps, and clock slew 35.9 ps at
+TT (84.2 ps on slice-14), which closes the slice's clock slew miss.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -85,13 +87,13 @@ reason from a report, a review or a failing test, written in its commit message.
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -43.0 ps, ordering +6.6 ps, top -74.2 ps (output setup -147.6 ps); flat -193.7 ps, on the slices' crossbar inputs | slice-14, order-6, top-13 (built on slice-13 and order-6); `scripts/flat_timing.py` on slice-13, order-6, top-13 |
-| Hold, FF, extracted | slack at least 0 | slice +8.5 ps, ordering +7.9 ps, top -32.1 ps (and -32.4 ps at SS); flat -31.7 ps (and -24.6 ps at SS) | slice-14, order-6, top-13 (built on slice-13 and order-6); `scripts/flat_timing.py` on slice-13, order-6, top-13 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -16.5 ps (output setup -20.9 ps), ordering +6.6 ps, top -74.2 ps (output setup -147.6 ps); flat -193.7 ps, on the slices' crossbar inputs | slice-15, order-6, top-13 (built on slice-13 and order-6); `scripts/flat_timing.py` on slice-13, order-6, top-13 |
+| Hold, FF, extracted | slack at least 0 | slice +4.7 ps, ordering +7.9 ps, top -32.1 ps (and -32.4 ps at SS); flat -31.7 ps (and -24.6 ps at SS) | slice-15, order-6, top-13 (built on slice-13 and order-6); `scripts/flat_timing.py` on slice-13, order-6, top-13 |
 | Core insertion delay | at most 595 ps | 774.0 ps at SS, 624.7 ps at TT, 547.6 ps at FF, flat; slices 712.8 to 734.4 ps mean, top flip-flops 704.4 ps mean, at SS | `scripts/clock_report.py` on slice-13, order-6, top-13 |
 | Skew across the hierarchy | at most 100 ps | 107.6 ps at SS, 109.1 ps at TT, 115.3 ps at FF, flat | `scripts/clock_report.py` on slice-13, order-6, top-13 |
-| Hold buffers | at most 10% of cell area | slice 5.48%, ordering 2.08%, top 9.15% | `scripts/hold_buffer_area.py` on slice-14, order-6, top-13 |
-| SLVT share, per level | at most 28% | slice 4.75%, ordering 7.25%, top 4.71% | `scripts/slvt_share.py` on slice-14, order-6, top-13 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.04% (VDD) and 6.03% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.77% (VDD) and 2.39% (VSS) at the slices' south corner pins | slice-14, order-6, top-13 (sign-off runs); `scripts/ir_spread.py` on top-13 |
+| Hold buffers | at most 10% of cell area | slice 5.54%, ordering 2.08%, top 9.15% | `scripts/hold_buffer_area.py` on slice-15, order-6, top-13 |
+| SLVT share, per level | at most 28% | slice 4.99%, ordering 7.25%, top 4.71% | `scripts/slvt_share.py` on slice-15, order-6, top-13 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.04% (VDD) and 6.03% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.77% (VDD) and 2.39% (VSS) at the slices' south corner pins | slice-15, order-6, top-13 (sign-off runs); `scripts/ir_spread.py` on top-13 |
 | Idle over workload power | at most 15% | 5.0% at TT | `scripts/power_ratio.py` on slice-13, order-6, top-13 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
@@ -101,8 +103,8 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-14, order-6 and top-13 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-14, order-6, top-13 (sign-off runs) |
+| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-15, order-6 and top-13 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
+| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-15, order-6, top-13 (sign-off runs) |
 
 ## What is closed and what is open
 
@@ -136,17 +138,18 @@ Closed:
   check, slice hold buffers, flat timing, clock report, spread IR drop) are
   misses of the pending list.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9,
-  top-10, top-11, slice-13, order-6, slice-14 and top-13, with the project's own
+  top-10, top-11, slice-13, order-6, slice-14, top-13 and slice-15, with the project's own
   scripts on them (records slice-10, top-9, top-10, top-11, slice-13, order-6,
-  slice-14 and top-13). On top-13 the drc, LVS and routing checks pass on the full
+  slice-14, top-13 and slice-15). On top-13 the drc, LVS and routing checks pass on the full
   GDS with both partitions merged in.
 - Port skew at the top: 36.2 ps at SS against 55.6 ps on top-13 (43.4 ps on top-11),
   since the tree stage's leaf pads (commit 4f01ffe).
 - Detailed routing at every level: runs top-8 to top-13 routed clean in six to nine
   rounds, after the fixes found in the studies of the top-8 record; slice-13 in 14
-  rounds, and slice-14's ECO stage with setup and hold repair in 7.
-- Hold inside the slice: its ECO stage routes clean with hold repair (+8.5 ps at FF,
-  slice-14), and its hold buffers take 5.48% of the cell area (slice-14; slice-10:
+  rounds, slice-14's ECO stage with setup and hold repair in 7, and slice-15 in 15
+  rounds and its ECO stage in 10.
+- Hold inside the slice: its ECO stage routes clean with hold repair (+4.7 ps at FF,
+  slice-15), and its hold buffers take 5.54% of the cell area (slice-15; slice-10:
   10.00%, over the limit), since its tree stage's hold repair may use the kit's hold
   buffers.
 
@@ -177,11 +180,13 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   (top-8 against top-8a, slice-7 against slice-6); the cause was not found. A fresh
   build from a clean checkout (signoff-2) did repeat slice-7's route, slice-10's ECO
   and top-9's global route to the digit.
-- The slice (run slice-14): setup -43.0 ps on 37 endpoints (wb_head to
-  snp_cap_line), 97 slew misses at SS and 3 clock pins at 84.2 ps of slew at TT. Its
-  ECO stage repairs setup and hold since commit a031640; the repair reached +0.08 ps on
-  its placement estimates, and the routed, extracted slack came out 43 ps lower. No top
-  is built on slice-14's views yet.
+- The slice (run slice-15): setup -16.5 ps on 9 endpoints (wb_head to snp_cap_line),
+  output setup -20.9 ps on 19 revoke outputs, 109 slew misses at SS and 6 at TT. Its
+  ECO stage's setup repair met every endpoint on its placement estimates (+0.13 ps);
+  routed and extracted, they came out up to 21 ps lower. A second ECO pass with slew
+  repair routed clean but took setup to -777.3 ps through its long-wire buffers (study
+  in the slice-15 record). The slice's clock slew closed with the leaf split (35.9 ps
+  at TT against 60 ps; slice-14: 84.2 ps on 3 pins).
 - The top's hold misses run from the root ports' pins straight into the ingress
   registers, whose clock arrives later than the ports' input delay; hold repair at
   the ECO stage cut the hold TNS by 90% but not the worst miss, and left 177

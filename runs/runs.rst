@@ -44,7 +44,8 @@ slice-13  crt_slice 203a364    signed -105.9   -8.90    +8.5      0        0    
 slice-14  crt_slice 203a364    signed -43.0    -0.52    +8.5      0        0       5,622
 top-13    crt_top   203a364    signed -74.2    -2.39    -32.1     0        0       8,255
 top-15    crt_top   203a364    routed -124.5   -4.91    -23.9     0        0       n/a
-slice-15  crt_slice 203a364    signed -20.9    -0.25    +4.7      0        0       5,653
+slice-15  crt_slice 203a364    signed -16.5    -0.06    +4.7      0        0       5,653
+top-16    crt_top   203a364    signed -75.4    -5.24    -21.0     0        0       8,392
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -108,5 +109,8 @@ split of commit 0031ce8 from top-14's placement, routed to GDS and not signed of
 the final stage's extraction), and a study of hold repair in the top's ECO stage. Record
 slice-15 holds run slice-15, the slice's leaf split (commit 2e52143) from slice-14's placement,
 whose ECO stage's first start stopped on GRT-0116, signed off in the flow's build folder, and a
-study of a second ECO pass with slew repair. From order-3 on, slack is sign-off's on extracted parasitics with the built
+study of a second ECO pass with slew repair. Record top-16 holds run top-16, the top on
+slice-15's and order-6's views with the flow of commit 408095c, built in a worktree and signed
+off whole in the flow's build folder: FAIL only on port skew, which had no pending row then.
+From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

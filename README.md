@@ -9,9 +9,9 @@ at 900 MHz as a top level (`crt_top`: ingress, 4x4 crossbar, APB registers,
 clock root) with two hardened partitions, `crt_slice` (four copies, ten 64x64
 SRAMs each) and `crt_order` (one copy, four 128x64 SRAMs).
 
-![Routed top](runs/crt_top_final_13.png)
+![Routed top](runs/crt_top_final_16.png)
 
-The routed top (run top-13): the four slices and the ordering partition along the
+The routed top (run top-16): the four slices and the ordering partition along the
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
@@ -27,14 +27,24 @@ picture.
 **Not signed off.** Every level has been routed to GDS and signed off whole, drc
 included. The figures below come from the slice whose tree stage thins out its control
 pins' patch and splits the tree's long leaves, and whose ECO stage repairs setup and hold
-(slice-15, flow of commits 2e52143 and 6f2d7f8, OPEN, `runs/slice-15.rst`), the ordering partition (order-6, SIGNOFF PASS) and the top built on
-slice-13's and order-6's views (top-13, flow of commit 86518fa; `runs/order-6.rst`,
-`runs/top-13.rst`). The flat figures across the hierarchy (flat
-timing, clock report, spread IR drop) are those of slice-13, order-6 and top-13. Hold
-is closed inside both partitions, and the top's drc, LVS and routing checks pass on the
-full GDS. Top-13's sign-off ended FAIL on one item only, the clock slew at TT on one
-register's clock pin (97.4 ps against 60 ps), which had no pending row; the row is in
-the pending list now. Every other open item was on the pending list.
+(slice-15, flow of commits 2e52143 and 6f2d7f8, OPEN, `runs/slice-15.rst`), the ordering
+partition (order-6, SIGNOFF PASS, `runs/order-6.rst`) and the top built on slice-15's and
+order-6's views (top-16, flow of commit 408095c, `runs/top-16.rst`). The flat figures
+across the hierarchy (flat timing, clock report, spread IR drop) are those of slice-15,
+order-6 and top-16. Hold is closed inside both partitions, and the top's drc, LVS and
+routing checks pass on the full GDS. Top-16's sign-off ended FAIL on one check, port skew
+(77.7 ps against 55.6 ps on 4 registers of one ingress write clock leaf), which passed on
+top-13 and had no pending row; the row is in the pending list now. Every other open item
+was on the pending list.
+
+Since commits 0031ce8 and 2e52143 the tree stages of the top and the slice split the
+trees' long leaves: the tree builder builds H-trees over gated clocks with few sinks
+without clustering them, and their leaves reached 84 to 131 um (top) and 69 to 118 um
+(slice) with the leaf buffer up to 60 um from its registers. On the top's own run on
+slice-14's views (top-15, `runs/top-15.rst`) the worst clock-pin slew at TT fell from
+97.4 ps (top-13) to 32.0 ps; on slice-15 from 84.2 to 35.9 ps, which closes the slice's
+clock slew miss. On top-16 one register that the tree builder hangs on an upper-level
+net of a write clock's tree, not on a leaf, reads 61.0 ps against 60 ps.
 
 The top's clock tree now pads the leaf buffers that it had clocked about 105 ps
 before the gated registers: the free control registers of the ingress and crossbar
@@ -87,13 +97,13 @@ reason from a report, a review or a failing test, written in its commit message.
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -16.5 ps (output setup -20.9 ps), ordering +6.6 ps, top -74.2 ps (output setup -147.6 ps); flat -193.7 ps, on the slices' crossbar inputs | slice-15, order-6, top-13 (built on slice-13 and order-6); `scripts/flat_timing.py` on slice-13, order-6, top-13 |
-| Hold, FF, extracted | slack at least 0 | slice +4.7 ps, ordering +7.9 ps, top -32.1 ps (and -32.4 ps at SS); flat -31.7 ps (and -24.6 ps at SS) | slice-15, order-6, top-13 (built on slice-13 and order-6); `scripts/flat_timing.py` on slice-13, order-6, top-13 |
-| Core insertion delay | at most 595 ps | 774.0 ps at SS, 624.7 ps at TT, 547.6 ps at FF, flat; slices 712.8 to 734.4 ps mean, top flip-flops 704.4 ps mean, at SS | `scripts/clock_report.py` on slice-13, order-6, top-13 |
-| Skew across the hierarchy | at most 100 ps | 107.6 ps at SS, 109.1 ps at TT, 115.3 ps at FF, flat | `scripts/clock_report.py` on slice-13, order-6, top-13 |
-| Hold buffers | at most 10% of cell area | slice 5.54%, ordering 2.08%, top 9.15% | `scripts/hold_buffer_area.py` on slice-15, order-6, top-13 |
-| SLVT share, per level | at most 28% | slice 4.99%, ordering 7.25%, top 4.71% | `scripts/slvt_share.py` on slice-15, order-6, top-13 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.04% (VDD) and 6.03% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.77% (VDD) and 2.39% (VSS) at the slices' south corner pins | slice-15, order-6, top-13 (sign-off runs); `scripts/ir_spread.py` on top-13 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -16.5 ps (output setup -20.9 ps), ordering +6.6 ps, top -75.4 ps (output setup -129.5 ps); flat -247.6 ps, on the slices' crossbar inputs | slice-15, order-6, top-16; `scripts/flat_timing.py` on slice-15, order-6, top-16 |
+| Hold, FF, extracted | slack at least 0 | slice +4.7 ps, ordering +7.9 ps, top -21.0 ps (and -21.4 ps at SS); flat -21.3 ps (and -14.7 ps at SS) | slice-15, order-6, top-16; `scripts/flat_timing.py` on slice-15, order-6, top-16 |
+| Core insertion delay | at most 595 ps | 801.0 ps at SS, 639.6 ps at TT, 557.7 ps at FF, flat; slices 720.8 to 738.9 ps mean, top flip-flops 717.8 ps mean, at SS | `scripts/clock_report.py` on slice-15, order-6, top-16 |
+| Skew across the hierarchy | at most 100 ps | 128.5 ps at SS, 121.7 ps at TT, 123.4 ps at FF, flat | `scripts/clock_report.py` on slice-15, order-6, top-16 |
+| Hold buffers | at most 10% of cell area | slice 5.54%, ordering 2.08%, top 10.30% | `scripts/hold_buffer_area.py` on slice-15, order-6, top-16 |
+| SLVT share, per level | at most 28% | slice 4.99%, ordering 7.25%, top 4.49% | `scripts/slvt_share.py` on slice-15, order-6, top-16 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.05% (VDD) and 6.05% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.77% (VDD) and 2.39% (VSS) at the slices' south corner pins | slice-15, order-6, top-16 (sign-off runs); `scripts/ir_spread.py` on top-16 |
 | Idle over workload power | at most 15% | 5.0% at TT | `scripts/power_ratio.py` on slice-13, order-6, top-13 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
@@ -103,8 +113,8 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-15, order-6 and top-13 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-15, order-6, top-13 (sign-off runs) |
+| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-15, order-6 and top-16 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
+| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-15, order-6, top-16 (sign-off runs) |
 
 ## What is closed and what is open
 
@@ -138,13 +148,13 @@ Closed:
   check, slice hold buffers, flat timing, clock report, spread IR drop) are
   misses of the pending list.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9,
-  top-10, top-11, slice-13, order-6, slice-14, top-13 and slice-15, with the project's own
-  scripts on them (records slice-10, top-9, top-10, top-11, slice-13, order-6,
-  slice-14, top-13 and slice-15). On top-13 the drc, LVS and routing checks pass on the full
-  GDS with both partitions merged in.
-- Port skew at the top: 36.2 ps at SS against 55.6 ps on top-13 (43.4 ps on top-11),
-  since the tree stage's leaf pads (commit 4f01ffe).
-- Detailed routing at every level: runs top-8 to top-13 routed clean in six to nine
+  top-10, top-11, slice-13, order-6, slice-14, top-13, slice-15 and top-16, with the
+  project's own scripts on them (records slice-10, top-9, top-10, top-11, slice-13,
+  order-6, slice-14, top-13, slice-15 and top-16). On top-16 the drc, LVS and routing
+  checks pass on the full GDS with both partitions merged in.
+- The slice's clock slew: 35.9 ps at TT against 60 ps on slice-15 (84.2 ps on slice-14),
+  since its tree stage splits long leaves (commit 2e52143).
+- Detailed routing at every level: runs top-8 to top-16 routed clean in five to nine
   rounds, after the fixes found in the studies of the top-8 record; slice-13 in 14
   rounds, slice-14's ECO stage with setup and hold repair in 7, and slice-15 in 15
   rounds and its ECO stage in 10.
@@ -155,27 +165,29 @@ Closed:
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top (run top-13): setup -74.2 ps at SS on 123 endpoints (`u_slice3/err_valid`
-  into the APB registers' error log), output setup -147.6 ps on `scan_out` at SS and
-  -0.02 ps at TT, hold -32.1 ps at FF on 269 endpoints (`fab3_snp_valid` into
-  `u_slice3`) and -32.4 ps at SS on 152 (root-port inputs into the ingress buffers),
-  508 slew misses at SS; flat timing: setup misses at every partition boundary at SS,
-  worst -193.7 ps into `u_slice1`'s crossbar inputs, whose first cells are the slice's
-  hold buffers, hold -31.7 ps at FF into `u_slice3`. The top's ECO stage repairs no
-  timing: with all repairs (study E4 on top-8a) it changed 10,803 nets; a study of hold
-  repair alone on top-10 (565 cells, 1,116 nets) took its router to 205 violations in
-  two rounds, then stopped on a flip-flop pin without an access point (DRT-1231) and
-  was not finished (top-10 record).
-- Top clocks (top-13): insertion delay 774.0 ps at SS and 624.7 ps at TT, skew 107.6,
-  109.1 and 115.3 ps at SS, TT and FF, flat (clock report), against 595 and 100 ps.
-  Clock slew at TT 97.4 ps on one register of an ingress buffer's read clock tree,
-  whose 173 sinks the tree builder leaves unclustered (top-12: 60.8 ps on 10 pins of
-  the same trees); no run has tried a smaller leaf for them.
-- Top IR drop (top-13): 7.04% on VDD and 6.03% on VSS at sign-off, at the
+- The top (run top-16): setup -75.4 ps at SS on 229 endpoints (`u_slice3/err_valid`
+  into the APB registers' error log), output setup -129.5 ps on `scan_out` at SS, hold
+  -21.0 ps at FF on 191 endpoints and -21.4 ps at SS on 108 (root-port inputs into the
+  ingress buffers), 640 slew misses at SS, 156 at TT and 144 at FF; flat timing: setup
+  misses at every partition boundary at SS, worst -247.6 ps into `u_slice1`'s crossbar
+  inputs, whose first cells are the slice's hold buffers, hold -21.3 ps at FF into
+  `u_slice3`. The top's ECO stage repairs no timing: with all repairs (study E4 on
+  top-8a) it changed 10,803 nets, and with hold repair alone on top-15's route (975
+  cells, 1,918 nets) its router held 250 violations from round 7 to round 63 (top-15
+  record). One hold miss, `fab3_snp_valid` into `u_slice3` (top-13), misses setup as
+  well at SS, so it is a budget of the slice's input, not a repair at the top.
+- Top clocks (top-16): insertion delay 801.0 ps at SS and 639.6 ps at TT, skew 128.5,
+  121.7 and 123.4 ps at SS, TT and FF, flat (clock report), against 595 and 100 ps.
+  Clock slew at TT 61.0 ps against 60 ps on one register that the tree builder hangs
+  on an upper-level net of a write clock's tree, which the leaf split leaves alone.
+  Port skew 77.7 ps at SS against 55.6 ps on 4 registers of one write clock leaf of
+  `g_ingress[2]` (36.2 ps on top-13); cause not traced. The top's hold buffers take
+  10.30% of the cell area against 10% (8,548, run top-16; top-13: 9.15%).
+- Top IR drop (top-16): 7.05% on VDD and 6.05% on VSS at sign-off, at the
   partitions' centres, where the check draws each partition's power at one point.
   The project's own check `scripts/ir_spread.py`, which spreads each partition's
   power over its supply vias, reads 2.77% (VDD) and 2.39% (VSS) at the slices' south
-  corner pins: the grid misses 2% too.
+  corner pins (top-16): the grid misses 2% too.
 - Global routing did not repeat on the same tree-stage database and thread count
   (top-8 against top-8a, slice-7 against slice-6); the cause was not found. A fresh
   build from a clean checkout (signoff-2) did repeat slice-7's route, slice-10's ECO
@@ -191,8 +203,8 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   registers, whose clock arrives later than the ports' input delay; hold repair at
   the ECO stage cut the hold TNS by 90% but not the worst miss, and left 177
   routing violations at the pins (study in the top-10 record).
-- The tree stage at the top needs 7,486 hold buffers (9.15% of the cell area,
-  against 10%, run top-13); most hold misses run from the root ports into the ingress buffers
+- The tree stage at the top needs 8,548 hold buffers (10.30% of the cell area,
+  against 10%, run top-16); most hold misses run from the root ports into the ingress buffers
   and between ingress registers of different ports (top-6 record).
 - The slice's insertion is over the plan's 300 ps budget, and its register files
   are clocked with the flip-flops rather than 40 ps ahead.
@@ -229,4 +241,4 @@ lock,design,bench,mutants` at every level, the slice flow through global
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 15f7250 in a fresh clone with an empty HOME, passed all 9 steps in 15 minutes, with other runs beside it.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 2babefd in a fresh clone with an empty HOME, passed all 9 steps in 15 minutes, with other runs beside it.

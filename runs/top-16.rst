@@ -81,7 +81,7 @@ registers of ``g_ingress[2].u_ingress.g_buffer[0]``'s write-side control (``writ
 ``write_seq_q``) on one leaf of that buffer's write clock, ``clkbuf_leaf_53``, arrive 77.7 ps
 after the mean at SS. That leaf's 9 registers span 28 um; it was neither split nor padded, and
 the cause of its late arrival was not traced. The pending list now has a row for it (run
-top-16), and one for the top's hold buffers, which the project's script reads at 10.30% of the
+top-16; no sign-off run has read that list yet), and one for the top's hold buffers, which the project's script reads at 10.30% of the
 cell area against 10% (8,548 buffers, all from the tree stage's hold repair; top-13: 9.15%).
 
 Own scripts on top-16

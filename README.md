@@ -42,7 +42,8 @@ trees' long leaves: the tree builder builds H-trees over gated clocks with few s
 without clustering them, and their leaves reached 84 to 131 um (top) and 69 to 118 um
 (slice) with the leaf buffer up to 60 um from its registers. On the top's own run on
 slice-14's views (top-15, `runs/top-15.rst`) the worst clock-pin slew at TT fell from
-97.4 ps (top-13) to 32.0 ps; on slice-15 from 84.2 to 35.9 ps, which closes the slice's
+97.4 ps (top-13, sign-off) to 32.0 ps (the project's clock-pin script; top-15 was not
+signed off); on slice-15 from 84.2 to 35.9 ps (sign-off), which closes the slice's
 clock slew miss. On top-16 one register that the tree builder hangs on an upper-level
 net of a write clock's tree, not on a leaf, reads 61.0 ps against 60 ps.
 

@@ -116,6 +116,7 @@ parasitics, beside top-16's sign-off:
    scan_shift_sim: PASS (18 chains)
    ir_spread: VDD worst 19.41 mV (2.77%) at u_slice2's south corner pins, VSS 16.75 mV (2.39%)
               at u_slice3's (top-13: 2.77% and 2.39%): FAIL against 2%
+   power_ratio: standard-cell idle power is 5.3% of the workload's, limit 15%: PASS (top-13: 5.0%)
 
 ================================ ================ ================
 Figure                           top-13           top-16

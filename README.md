@@ -105,7 +105,7 @@ reason from a report, a review or a failing test, written in its commit message.
 | Hold buffers | at most 10% of cell area | slice 5.54%, ordering 2.08%, top 10.30% | `scripts/hold_buffer_area.py` on slice-15, order-6, top-16 |
 | SLVT share, per level | at most 28% | slice 4.99%, ordering 7.25%, top 4.49% | `scripts/slvt_share.py` on slice-15, order-6, top-16 |
 | Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.05% (VDD) and 6.05% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.77% (VDD) and 2.39% (VSS) at the slices' south corner pins | slice-15, order-6, top-16 (sign-off runs); `scripts/ir_spread.py` on top-16 |
-| Idle over workload power | at most 15% | 5.0% at TT | `scripts/power_ratio.py` on slice-13, order-6, top-13 |
+| Idle over workload power | at most 15% | 5.3% at TT | `scripts/power_ratio.py` on slice-15, order-6, top-16 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
 | Channels between partitions | at most 12 um | 10.8 um | floorplan of top-4 |

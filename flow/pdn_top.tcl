@@ -13,8 +13,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+# M8 and M9 carry no signal at the top (its signals stop at M7), so their straps stand at a
+# quarter of the pitch that runs top-5 to top-16 had (21.6 um). Sign-off's drop check draws each
+# partition's current where the partition's M6 supply pins cross its centre line, and the
+# current ran along those pins to the nearest M7 strap and on to sparse M8 and M9 straps: 7.05%
+# on VDD at u_slice3's centre in run top-16 against 2%. A grid study on top-16's floorplan with
+# the solver and the partitions' sign-off power (cells left out, top-17 record) gave 47.9 mV for
+# the old grid, 19.2 mV with M8 and M9 at 10.8 um and the partitions' M7 at 5.4 um, 15.5 mV with
+# M8 and M9 at 5.4 um, and 5.4 mV with the partitions' M7 at 2.7 um as well.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -24,7 +32,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M6 pins join M7 straps that cross them
+# Partitions: their M6 pins join M7 straps that cross them, at a quarter of the core grid's M7
+# pitch (the top's signals hardly cross the partitions, which lie along the north edge with
+# their pins on their south edges)
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -33,7 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partitions] \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
 

@@ -36,6 +36,27 @@ set ::trunk_leaf_keep_ps 40.0
 # and brought the worst clock-pin slew at TT on estimates from 98.4 to 32.9 ps.
 set ::trunk_split_um 50.0
 set ::trunk_split_group_um 25.0
+# Repeaters ahead of far clock cells: the split places each new leaf buffer at its group's
+# centre and drives it from the leaf buffer's input net, so that net reaches out to groups up to
+# 118 um from its driver, and the tree builder's own H-trees over the gated clocks hang buffers
+# and clock gates on long wires too. On top-16's tree-stage database, on placement estimates at
+# SS, the split buffers' inputs switched in 26 to 466 ps (18 over 150 ps); a leaf buffer of
+# g_ingress[2]'s write clock hung 103.5 ps of wire behind its driver (344 ps of slew); and the
+# write-side registers of that clock arrived up to 964.6 ps against a mean of 798.1 ps, and set
+# sign-off's port skew (77.7 ps against 55.6 ps at SS, run top-16). Each buffer of the tree
+# builder's, the split's or the upper-register step's, and each clock gate, more than
+# trunk_repeat_um from its input net's driver gets a chain of repeaters, evenly spaced on the
+# way and at most trunk_repeat_um apart, of its own kind (a gate: of its driver's kind). On
+# top-16's placement (tree stage study, top-17 record) the stage added 237 repeaters ahead of
+# 210 cells; the latest register came at 886.1 ps against a mean of 787.2 ps, the registers
+# more than 55.6 ps from the mean went from 943 to 417, the worst clock-pin slew at SS from
+# 87.4 to 33.2 ps, and the hold repair after the tree from 8,548 (run top-16) to 8,194 buffers.
+set ::trunk_repeat_um 40.0
+# Registers on upper-level tree nets: the tree builder hangs some registers on a net that drives
+# leaf buffers, beside them, and on top-16 one such register lay 46 um from its driver on 111.8
+# um of wire and read 61.0 ps at TT (sign-off's clock slew limit is 60 ps). Registers on such a
+# net that lie more than trunk_split_group_um from its driver get leaf buffers of their own, one
+# for each group of at most trunk_split_group_um, with repeaters as above.
 
 source $::env(FLOW_DIR)/levels/clock_leaves.tcl
 
@@ -47,6 +68,8 @@ proc level_clock_tree {cts_args} {
   clock_tree_synthesis {*}$cts_args -clk_nets [join $trunk_gated_nets " "]
   trunk_check_clones
   cts_split_leaves $::trunk_split_um $::trunk_split_group_um
+  trunk_upper_registers $::trunk_split_group_um
+  trunk_repeaters $::trunk_repeat_um
   detailed_placement
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
@@ -54,6 +77,111 @@ proc level_clock_tree {cts_args} {
   trunk_leaf_pads
   trunk_balance
   trunk_hold_cells
+}
+
+# Centre of a cell, in um
+proc trunk_centre {inst} {
+  set box [$inst getBBox]
+  return [list [trunk_um [expr {([$box xMin] + [$box xMax]) / 2}]] [trunk_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Give the registers that hang far from their driver on an upper-level clock net (one that also
+# drives clock buffers) leaf buffers of their own, of the kind of the net's buffer sinks
+proc trunk_upper_registers {far_um} {
+  set block [ord::get_db_block]
+  set added 0
+  set report {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set buffers {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master] && ![string match clkload* [$inst getName]]} {
+        lappend buffers $master
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {^(ICG|INV|HB|CKINV)} $master] && ![[$inst getMaster] isBlock]} {
+        lappend far [concat [trunk_centre $inst] [list $iterm]]
+      }
+    }
+    if {$driver eq "" || [llength $buffers] == 0 || [llength $far] == 0} continue
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    lassign [trunk_centre $driver] dx dy
+    set far [lsearch -all -inline -not -exact [lmap p $far {expr {abs([lindex $p 0] - $dx) + abs([lindex $p 1] - $dy) > $far_um ? $p : ""}}] ""]
+    if {[llength $far] == 0} continue
+    set master [lindex [lsort $buffers] end]
+    foreach group [cts_split_groups $far $far_um] {
+      incr added
+      set new_net [odb::dbNet_create $block clk_upper_${added}]
+      $new_net setSigType CLOCK
+      foreach place $group {
+        set iterm [lindex $place 2]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      set cx [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
+      cts_buffer clk_upper_buf_${added} $master $net $new_net $cx $cy
+      lappend report [format "%s: %d registers at (%.1f, %.1f) um, %.1f um from its driver" [$net getName] [llength $group] $cx $cy \
+        [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+    }
+  }
+  puts "clock trunk: $added leaf buffers for registers on upper-level nets: [join $report {; }]"
+}
+
+# Chain repeaters ahead of each buffer of the tree builder's, the split's or the upper-register
+# step's, and each clock gate, that lies more than repeat_um from its input net's driver
+proc trunk_repeaters {repeat_um} {
+  set block [ord::get_db_block]
+  set added 0
+  set chains 0
+  set report {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clk_(split|upper)_buf_|clkbuf_)} [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} continue
+    set in_iterm ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set in_iterm $iterm
+      }
+    }
+    set driver ""
+    foreach iterm [[$in_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [trunk_centre $driver] dx dy
+    lassign [trunk_centre $inst] bx by
+    set d [expr {abs($bx - $dx) + abs($by - $dy)}]
+    set count [expr {int(ceil($d / $repeat_um)) - 1}]
+    if {$count < 1} continue
+    # A gate gets repeaters of its driver's kind
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUF} $master]} {
+      set master [[$driver getMaster] getName]
+      if {![regexp {^BUF} $master]} continue
+    }
+    incr chains
+    for {set i 1} {$i <= $count} {incr i} {
+      incr added
+      set f [expr {double($i) / ($count + 1)}]
+      set from [$in_iterm getNet]
+      set net [odb::dbNet_create $block clk_repeat_${added}]
+      $net setSigType CLOCK
+      $in_iterm disconnect
+      $in_iterm connect $net
+      cts_buffer clk_repeat_buf_${added} $master $from $net [expr {$dx + $f * ($bx - $dx)}] [expr {$dy + $f * ($by - $dy)}]
+    }
+    lappend report [format "%s %.1f um, %d" [$inst getName] $d $count]
+  }
+  puts "clock trunk: $added repeaters ahead of $chains far leaf buffers: [join $report {; }]"
 }
 
 # Free the kit's RVT hold buffers (HB1xp67 to HB4xp67) for the repair after the tree, which

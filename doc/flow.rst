@@ -305,6 +305,29 @@ partition, M7 straps join the partition's M6 pins. The M6 to M7 and M8 to M9 via
 are given cut pitches of 78 nm and 114 nm, because the default arrays break the
 deck's via spacing.
 
+Since commit 96172de the M8 and M9 straps (1.6 um wide, VDD and VSS 0.4 um apart)
+stand at a pitch of 5.4 um instead of 21.6 um, and the M7 straps over the partitions
+at 2.7 um instead of 10.8 um. M8 and M9 carry no signal at the top, and the top's
+signals hardly cross the partitions, which lie along the north edge with their pins
+on their south edges. Sign-off's drop check feeds the top at its M9 pins and draws
+each partition's current where the partition's M6 supply pins cross its centre line:
+from there the current ran along the M6 pins to the nearest M7 strap, up to 7.8 um
+away, and on through sparse M8 and M9 straps, and the check read 7.05% on VDD at
+``u_slice3``'s centre in run top-16 against 2%. A grid study on top-16's floorplan
+(``flow/studies/top_grid_drop.tcl``: taps and a candidate grid, then the solver with
+the partitions' sign-off power at their terminals and no cell power) gave:
+
+======================================================== ===========================
+Grid                                                     worst drop on VDD
+======================================================== ===========================
+runs top-5 to top-16 (M7 over partitions 10.8 um, M8     47.9 mV
+and M9 21.6 um)
+M7 over partitions at 5.4 um                             36.0 mV
+and M8 and M9 at 10.8 um                                 19.2 mV
+and M8 and M9 at 5.4 um                                  15.5 mV
+and M7 over partitions at 2.7 um (commit 96172de)        5.4 mV
+======================================================== ===========================
+
 The core grid has no strap within 1 um of a partition, so the rows in that halo
 below and above a partition reach their straps only past the partition's ends, over
 up to 130 um of M1 and M2 rail. In run top-5 the cells placed there read 11.2% of
@@ -471,6 +494,35 @@ dummy loads. On top-13's tree-stage database (an OpenROAD script that runs the s
 reads the slews at TT on placement estimates) the step split 22 leaves with 46 buffers
 and took the worst clock-pin slew from 98.4 to 32.9 ps, with none above 60 ps.
 
+The split feeds each new leaf buffer from the old one's input net, at its group's
+centre, so that net reaches out up to 118 um, and the tree builder's own H-trees over
+the gated clocks hang buffers and clock gates on long wires as well. On top-16's
+tree stage, on placement estimates at SS, the split buffers' inputs switched in 26 to
+466 ps, one leaf buffer of ``g_ingress[2]``'s write clock hung 103.5 ps of wire behind
+its driver, and the write-side registers of that clock came up to 964.6 ps against
+the core clock's mean of 801.2 ps; in sign-off, four of them set port skew (77.7 ps
+against 55.6 ps, run top-16). Since commit 96172de each buffer of the tree builder's
+or the split's, and each clock gate, that lies more than 40 um from its input net's
+driver gets a chain of repeaters, evenly spaced and at most 40 um apart
+(``trunk_repeaters``), and registers that the tree builder hangs more than 25 um from
+the driver of an upper-level net, one that drives leaf buffers, get leaf buffers of
+their own (``trunk_upper_registers``; one register on top-16, 46 um from its driver,
+read 61.0 ps at TT against sign-off's 60 ps). On top-16's placement (the tree stage
+of commit 96172de run as a study; ``flow/studies/top_clock_arrivals.tcl`` reads the
+core clock's register arrivals and slews at SS on placement estimates):
+
+=========================================== ================ ================
+Tree stage on top-16's placement            top-16           commit 96172de
+=========================================== ================ ================
+repeaters                                   none             237 ahead of 210
+latest register                             964.6 ps         886.1 ps
+mean                                        801.2 ps         790.4 ps
+registers over 55.6 ps from the mean        1,047            614
+worst clock-pin slew at SS                  87.4 ps          33.2 ps
+hold buffers after the tree                 8,548            8,194
+setup after the tree                        -140.08 ps       -142.69 ps
+=========================================== ================ ================
+
 The stage then balances the taps at the slow corner on placement estimates. A
 partition tap's arrival is its pin's arrival plus the partition's internal
 insertion, the mean of the ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -542,10 +594,16 @@ Hook                            What it changes, and why
                                 reached its cap with 10,186 buffers packed beside the ingress
                                 registers, with the kit's hold buffers it needed 8,211 (top-8
                                 record, studies A and C)
-``crt_top.grt.tcl``             no repair inside an incremental global route at the top: in run
-                                top-3 that route stopped with GRT-0232, and in run top-4 hold
-                                repair on the global routes was still in its first iteration
-                                after 25 minutes. Since commit 1b3d2d1 the top's global route
+``crt_top.grt.tcl``             no repair inside an incremental global route at the top from
+                                run top-4 to top-16: in run top-3 that route stopped with
+                                GRT-0232, and in run top-4 hold repair on the global routes was
+                                still in its first iteration after 25 minutes. Since commit
+                                96172de the top repairs slew and capacitance there, but neither
+                                setup nor hold (``grt_repair_setup``, ``grt_repair_hold``): on
+                                top-16's tree-stage database the slew repair inserted 310
+                                buffers on 342 nets, and the setup repair after it stopped the
+                                stage with GRT-0183 (heap underflow in the incremental route's
+                                3D maze routing) in its first pass. Since commit 1b3d2d1 the top's global route
                                 takes the slice's arguments (below): on top-9's tree-stage
                                 database its worst setup slack went from -319.8 to -44.6 ps
                                 and hold from -58.3 to -13.4 ps (top-10 record)

@@ -42,15 +42,15 @@ set ::trunk_split_group_um 25.0
 # and clock gates on long wires too. On top-16's tree-stage database, on placement estimates at
 # SS, the split buffers' inputs switched in 26 to 466 ps (18 over 150 ps); a leaf buffer of
 # g_ingress[2]'s write clock hung 103.5 ps of wire behind its driver (344 ps of slew); and the
-# write-side registers of that clock arrived up to 964.6 ps against a mean of 798.1 ps, and set
-# sign-off's port skew (77.7 ps against 55.6 ps at SS, run top-16). Each buffer of the tree
+# write-side registers of that clock arrived up to 964.6 ps against the core clock's mean of
+# 801.2 ps, and set sign-off's port skew (77.7 ps against 55.6 ps at SS, run top-16). Each buffer of the tree
 # builder's, the split's or the upper-register step's, and each clock gate, more than
 # trunk_repeat_um from its input net's driver gets a chain of repeaters, evenly spaced on the
 # way and at most trunk_repeat_um apart, of its own kind (a gate: of its driver's kind). On
 # top-16's placement (tree stage study, top-17 record) the stage added 237 repeaters ahead of
-# 210 cells; the latest register came at 886.1 ps against a mean of 787.2 ps, the registers
-# more than 55.6 ps from the mean went from 943 to 417, the worst clock-pin slew at SS from
-# 87.4 to 33.2 ps, and the hold repair after the tree from 8,548 (run top-16) to 8,194 buffers.
+# 210 cells; the latest register came at 886.1 ps against a mean of 790.4 ps, the registers
+# more than 55.6 ps from the mean went from 1,047 to 614 (flow/studies/top_clock_arrivals.tcl),
+# the worst clock-pin slew at SS from 87.4 to 33.2 ps, and the hold repair after the tree from 8,548 (run top-16) to 8,194 buffers.
 set ::trunk_repeat_um 40.0
 # Registers on upper-level tree nets: the tree builder hangs some registers on a net that drives
 # leaf buffers, beside them, and on top-16 one such register lay 46 um from its driver on 111.8

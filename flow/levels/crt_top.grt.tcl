@@ -1,15 +1,12 @@
-# Global routing hook of the top: repair slew and capacitance on the global routes, but neither
-# setup nor hold. In run top-3 the incremental route after the repairs stopped with GRT-0232
-# (congestion too high; the stage now lets it through congestion), and in run top-4, after the
-# 10,214 hold buffers of the clock tree stage, hold repair on the global routes was still in its
-# first iteration after 25 minutes. From run top-4 to top-16 the top repaired nothing here, and
-# top-16 signed off with 640 slew misses at SS. On top-16's tree-stage database (top-17 record)
-# the slew and capacitance repair took 343 slew misses on the global routes away with 310
-# buffers in 8 minutes, but the setup repair after it stopped the stage with GRT-0183 (heap
-# underflow in the incremental route's 3D maze routing) in its first pass.
-set grt_repair 1
-set grt_repair_setup 0
-set grt_repair_hold 0
+# Global routing hook of the top: no repair inside an incremental global route. In run top-3
+# that route stopped with GRT-0232 (congestion too high; the stage now lets it through
+# congestion), and in run top-4, after the 10,214 hold buffers of the clock tree stage, hold
+# repair on the global routes was still in its first iteration after 25 minutes. Commit 96172de
+# let the top repair slew and capacitance there (top-16 signed off with 640 slew misses at SS),
+# but on top-17's route the incremental route stopped the stage with GRT-0183 (heap underflow in
+# its 3D maze routing) inside the slew repair, as it had inside the setup repair on top-16's
+# tree-stage database (top-17 record).
+set grt_repair 0
 # Route the most critical tenth of the nets first and keep long nets on the less resistive
 # layers, as in the slice's hook. On top-9's tree-stage database the global route's worst setup
 # slack went from -319.8 ps to -44.6 ps (143 endpoints missing, TNS -1.66 ns), and its wire

@@ -553,7 +553,8 @@ run slice-4), runs ``pin_access`` so that the guides reach the pins' access
 points, and routes. It then repairs slew, capacitance, setup and hold on the
 global-route estimates inside an incremental global route. A level's hook may add
 arguments to the first route (``grt_args``) and to the incremental one
-(``grt_incremental_args``), or leave the repair out (``grt_repair``). Last, it fills the rows
+(``grt_incremental_args``), or leave the repair out (``grt_repair``), or its setup or hold
+part (``grt_repair_setup``, ``grt_repair_hold``, since commit 96172de). Last, it fills the rows
 with decap and filler cells of all three threshold flavours, because each flavour
 has its own implant layer, which only its own fillers continue. The fillers are
 placed before detailed routing, so the router sees them.
@@ -597,13 +598,14 @@ Hook                            What it changes, and why
 ``crt_top.grt.tcl``             no repair inside an incremental global route at the top from
                                 run top-4 to top-16: in run top-3 that route stopped with
                                 GRT-0232, and in run top-4 hold repair on the global routes was
-                                still in its first iteration after 25 minutes. Since commit
-                                96172de the top repairs slew and capacitance there, but neither
+                                still in its first iteration after 25 minutes. Commit 96172de
+                                let the top repair slew and capacitance there, but neither
                                 setup nor hold (``grt_repair_setup``, ``grt_repair_hold``): on
-                                top-16's tree-stage database the slew repair inserted 310
-                                buffers on 342 nets, and the setup repair after it stopped the
-                                stage with GRT-0183 (heap underflow in the incremental route's
-                                3D maze routing) in its first pass. Since commit 1b3d2d1 the top's global route
+                                top-16's tree-stage database the setup repair after the slew
+                                repair had stopped the stage with GRT-0183 (heap underflow in
+                                the incremental route's 3D maze routing). In run top-17 the
+                                slew repair stopped with the same error, and commit 6831b80
+                                takes the repair out again (top-17 record). Since commit 1b3d2d1 the top's global route
                                 takes the slice's arguments (below): on top-9's tree-stage
                                 database its worst setup slack went from -319.8 to -44.6 ps
                                 and hold from -58.3 to -13.4 ps (top-10 record)

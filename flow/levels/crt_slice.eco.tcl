@@ -20,3 +20,10 @@ set eco_repairs {setup hold}
 # (congestion) and the stage with it. The global route stage allows congestion in its own
 # incremental route, and so does this stage now; the router clears the overflow.
 set eco_grt_incremental_args {-allow_congestion}
+# Repair setup with a margin of 25 ps. On slice-15's route the repair met every endpoint on its
+# placement estimates (+0.13 ps), and routed and extracted they came out up to 21 ps lower
+# (setup -16.5 ps, output setup -20.9 ps at sign-off). With the margin, the stage on slice-15's
+# route added 129 cells and resized 552 (slice-15: 119 and 321), routed clean, and read +6.9 ps
+# of setup and +9.5 ps of hold on its extraction, and +25.3 ps on the revoke outputs (study in
+# the top-17 record).
+set eco_setup_margin_ps 25

@@ -553,8 +553,7 @@ run slice-4), runs ``pin_access`` so that the guides reach the pins' access
 points, and routes. It then repairs slew, capacitance, setup and hold on the
 global-route estimates inside an incremental global route. A level's hook may add
 arguments to the first route (``grt_args``) and to the incremental one
-(``grt_incremental_args``), or leave the repair out (``grt_repair``), or its setup or hold
-part (``grt_repair_setup``, ``grt_repair_hold``, since commit 96172de). Last, it fills the rows
+(``grt_incremental_args``), or leave the repair out (``grt_repair``). Last, it fills the rows
 with decap and filler cells of all three threshold flavours, because each flavour
 has its own implant layer, which only its own fillers continue. The fillers are
 placed before detailed routing, so the router sees them.
@@ -600,12 +599,14 @@ Hook                            What it changes, and why
                                 GRT-0232, and in run top-4 hold repair on the global routes was
                                 still in its first iteration after 25 minutes. Commit 96172de
                                 let the top repair slew and capacitance there, but neither
-                                setup nor hold (``grt_repair_setup``, ``grt_repair_hold``): on
+                                setup nor hold (switches that commit added to the stage): on
                                 top-16's tree-stage database the setup repair after the slew
                                 repair had stopped the stage with GRT-0183 (heap underflow in
                                 the incremental route's 3D maze routing). In run top-17 the
-                                slew repair stopped with the same error, and commit 6831b80
-                                takes the repair out again (top-17 record). Since commit 1b3d2d1 the top's global route
+                                slew repair stopped with the same error; commit 6831b80 takes
+                                the repair out again, and the commit after e768d84 the switches,
+                                so that the partitions' global route stages keep their keys
+                                (top-17 record). Since commit 1b3d2d1 the top's global route
                                 takes the slice's arguments (below): on top-9's tree-stage
                                 database its worst setup slack went from -319.8 to -44.6 ps
                                 and hold from -58.3 to -13.4 ps (top-10 record)

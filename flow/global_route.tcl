@@ -13,8 +13,6 @@ set grt_adjustments [list M2 0.3 M3-$::env(FLOW_TOP_LAYER) 0.15]
 set grt_args [list -congestion_iterations 20 -allow_congestion]
 set grt_incremental_args [list -allow_congestion]
 set grt_repair 1
-set grt_repair_setup 1
-set grt_repair_hold 1
 # A level's hook (flow/levels/LEVEL.grt.tcl) may change these settings
 set hook $::env(FLOW_DIR)/levels/$level.grt.tcl
 if {[file exists $hook]} {
@@ -36,11 +34,9 @@ report_worst_slack -min
 if {$grt_repair} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  if {$grt_repair_setup} {
-    repair_timing -setup -setup_margin 0 -max_passes 100 -repair_tns $::env(FLOW_REPAIR_TNS_PCT)
-  }
+  repair_timing -setup -setup_margin 0 -max_passes 100 -repair_tns $::env(FLOW_REPAIR_TNS_PCT)
   # Stop hold repair at its buffer cap, which the top's first tree reached (RSZ-0060), and go on
-  if {$grt_repair_hold && [catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
+  if {[catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
     puts "hold repair stopped: $message"
   }
   detailed_placement

@@ -46,6 +46,8 @@ top-13    crt_top   203a364    signed -74.2    -2.39    -32.1     0        0    
 top-15    crt_top   203a364    routed -124.5   -4.91    -23.9     0        0       n/a
 slice-15  crt_slice 203a364    signed -16.5    -0.06    +4.7      0        0       5,653
 top-16    crt_top   203a364    signed -75.4    -5.24    -21.0     0        0       8,392
+top-17    crt_top   203a364    signed -87.9    -3.27    -26.4     0        0       8,431
+slice-16  crt_slice 203a364    signed -11.0    -0.11    +6.6      0        0       5,657
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -112,5 +114,14 @@ whose ECO stage's first start stopped on GRT-0116, signed off in the flow's buil
 study of a second ECO pass with slew repair. Record top-16 holds run top-16, the top on
 slice-15's and order-6's views with the flow of commit 408095c, built in a worktree and signed
 off whole in the flow's build folder: FAIL only on port skew, which had no pending row then.
+Record top-17 holds the grid, tree and global route studies on top-16's databases, run top-17
+(the top's denser grid and tree repeaters, commits 96172de and 6831b80, on slice-15's and
+order-6's views), whose first start stopped on GRT-0183 in the global route's slew repair,
+signed off whole in the flow's build folder (FAIL only on the two pending rows of the items it
+closed, the static drop and the clock slew), and the slice ECO study with a setup margin.
+Record slice-16 holds run slice-16, that margin in the slice's ECO stage (commit e768d84),
+signed off whole in the flow's build folder: FAIL only on the revoke outputs' setup, whose row
+had been taken out ahead of the run (slice-16's WNS in the table is that output figure; setup
+inside the slice is +6.9 ps).
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -9,15 +9,15 @@ at 900 MHz as a top level (`crt_top`: ingress, 4x4 crossbar, APB registers,
 clock root) with two hardened partitions, `crt_slice` (four copies, ten 64x64
 SRAMs each) and `crt_order` (one copy, four 128x64 SRAMs).
 
-![Routed top](runs/crt_top_final_16.png)
+![Routed top](runs/crt_top_final_17.png)
 
-The routed top (run top-16): the four slices and the ordering partition along the
+The routed top (run top-17): the four slices and the ordering partition along the
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
-![Routed slice partition](runs/crt_slice_final_15.png)
+![Routed slice partition](runs/crt_slice_final_16.png)
 
-The routed slice partition (run slice-15): the mask and payload register files at
+The routed slice partition (run slice-16): the mask and payload register files at
 the west end, the eight data register files in a row across the middle, and the
 crossbar and fabric pins on the south and north edges. Fillers are left out of the
 picture.
@@ -25,17 +25,37 @@ picture.
 ## Status
 
 **Not signed off.** Every level has been routed to GDS and signed off whole, drc
-included. The figures below come from the slice whose tree stage thins out its control
-pins' patch and splits the tree's long leaves, and whose ECO stage repairs setup and hold
-(slice-15, flow of commits 2e52143 and 6f2d7f8, OPEN, `runs/slice-15.rst`), the ordering
-partition (order-6, SIGNOFF PASS, `runs/order-6.rst`) and the top built on slice-15's and
-order-6's views (top-16, flow of commit 408095c, `runs/top-16.rst`). The flat figures
-across the hierarchy (flat timing, clock report, spread IR drop) are those of slice-15,
-order-6 and top-16. Hold is closed inside both partitions, and the top's drc, LVS and
-routing checks pass on the full GDS. Top-16's sign-off ended FAIL on one check, port skew
-(77.7 ps against 55.6 ps on 4 registers of one ingress write clock leaf), which passed on
-top-13 and had no pending row; the row is in the pending list now. Every other open item
-was on the pending list.
+included. The figures below come from the slice whose ECO stage repairs setup with a 25 ps
+margin (slice-16, flow of commit 59374a1, `runs/slice-16.rst`), the ordering partition
+(order-6, SIGNOFF PASS, `runs/order-6.rst`) and the top built on slice-15's and order-6's
+views with a denser grid and repeaters in its clock tree (top-17, flow of commit 6831b80,
+`runs/top-17.rst`). The top is not yet built on slice-16's views. The flat figures across
+the hierarchy (flat timing, clock report, spread IR drop, power ratio) are those of
+slice-15, order-6 and top-17. Hold is closed inside both partitions, and the top's drc,
+LVS and routing checks pass on the full GDS.
+
+Top-17's sign-off ended FAIL on two pending rows under which nothing failed any more, the
+top's static drop (1.02% on VDD and 1.12% on VSS against 2%; top-16: 7.05% and 6.05%) and
+its clock slew at TT (28.1 ps against 60 ps; top-16: 61.0 ps); both rows are gone, and the
+drop check alone passes on the new list. Its hold buffers take 9.84% of the cell area (top-16:
+10.30%), so that row is gone too. Port skew still fails (91.0 ps against 55.6 ps), as a
+pending row. Slice-16's sign-off ended FAIL on its revoke outputs' setup (-11.0 ps), whose row
+had been taken out ahead of the run on the ECO stage's own figure (+25.3 ps); the row is back,
+and the slack check on it reads OPEN. Setup inside the slice is met (+6.9 ps; slice-15: -16.5
+ps).
+
+Since commit 96172de the top's M8 and M9 straps stand at 5.4 um instead of 21.6 um and its M7
+straps over the partitions at 2.7 um instead of 10.8 um (M8 and M9 carry no signal at the top;
+the drop check draws each partition's current where its M6 pins cross its centre line), and
+the top's tree stage puts repeaters ahead of clock buffers and gates more than 40 um from their
+drivers and gives far registers on upper-level tree nets leaf buffers of their own. A grid
+study on top-16's floorplan gave 47.9 mV for the old grid and 5.4 mV for the new one at the
+slices' centres; on top-16's placement the tree study took the latest register from 964.6 to
+886.1 ps and the worst clock-pin slew at SS from 87.4 to 33.2 ps on placement estimates.
+Routed, one far leaf behind three of the repeaters arrives later than before, and port skew
+grew from 77.7 to 91.0 ps (top-17 record). The same commit's slew repair on the top's global
+routes stopped on GRT-0183 (heap underflow in the incremental route) in the run and in two
+studies, and commit 6831b80 takes it out again.
 
 Since commits 0031ce8 and 2e52143 the tree stages of the top and the slice split the
 trees' long leaves: the tree builder builds H-trees over gated clocks with few sinks
@@ -45,7 +65,8 @@ slice-14's views (top-15, `runs/top-15.rst`) the worst clock-pin slew at TT fell
 97.4 ps (top-13, sign-off) to 32.0 ps (the project's clock-pin script; top-15 was not
 signed off); on slice-15 from 84.2 to 35.9 ps (sign-off), which closes the slice's
 clock slew miss. On top-16 one register that the tree builder hangs on an upper-level
-net of a write clock's tree, not on a leaf, reads 61.0 ps against 60 ps.
+net of a write clock's tree, not on a leaf, reads 61.0 ps against 60 ps; since commit
+96172de such registers get leaf buffers of their own, and top-17 reads 28.1 ps.
 
 The top's clock tree now pads the leaf buffers that it had clocked about 105 ps
 before the gated registers: the free control registers of the ingress and crossbar
@@ -98,14 +119,14 @@ reason from a report, a review or a failing test, written in its commit message.
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice -16.5 ps (output setup -20.9 ps), ordering +6.6 ps, top -75.4 ps (output setup -129.5 ps); flat -247.6 ps, on the slices' crossbar inputs | slice-15, order-6, top-16; `scripts/flat_timing.py` on slice-15, order-6, top-16 |
-| Hold, FF, extracted | slack at least 0 | slice +4.7 ps, ordering +7.9 ps, top -21.0 ps (and -21.4 ps at SS); flat -21.3 ps (and -14.7 ps at SS) | slice-15, order-6, top-16; `scripts/flat_timing.py` on slice-15, order-6, top-16 |
-| Core insertion delay | at most 595 ps | 801.0 ps at SS, 639.6 ps at TT, 557.7 ps at FF, flat; slices 720.8 to 738.9 ps mean, top flip-flops 717.8 ps mean, at SS | `scripts/clock_report.py` on slice-15, order-6, top-16 |
-| Skew across the hierarchy | at most 100 ps | 128.5 ps at SS, 121.7 ps at TT, 123.4 ps at FF, flat | `scripts/clock_report.py` on slice-15, order-6, top-16 |
-| Hold buffers | at most 10% of cell area | slice 5.54%, ordering 2.08%, top 10.30% | `scripts/hold_buffer_area.py` on slice-15, order-6, top-16 |
-| SLVT share, per level | at most 28% | slice 4.99%, ordering 7.25%, top 4.49% | `scripts/slvt_share.py` on slice-15, order-6, top-16 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.70%, ordering 0.66%; top 7.05% (VDD) and 6.05% (VSS) at the partitions' centres, where the check draws each partition's power at one point; with the partitions' power spread over their supply vias, 2.77% (VDD) and 2.39% (VSS) at the slices' south corner pins | slice-15, order-6, top-16 (sign-off runs); `scripts/ir_spread.py` on top-16 |
-| Idle over workload power | at most 15% | 5.3% at TT | `scripts/power_ratio.py` on slice-15, order-6, top-16 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice +6.9 ps (output setup -11.0 ps on 17 revoke outputs), ordering +6.6 ps, top -87.9 ps (output setup -144.4 ps); flat -215.6 ps, on the slices' crossbar inputs | slice-16, order-6, top-17; `scripts/flat_timing.py` on slice-15, order-6, top-17 |
+| Hold, FF, extracted | slack at least 0 | slice +6.6 ps, ordering +7.9 ps, top -26.4 ps (and -32.9 ps at SS); flat -20.3 ps (and -24.9 ps at SS) | slice-16, order-6, top-17; `scripts/flat_timing.py` on slice-15, order-6, top-17 |
+| Core insertion delay | at most 595 ps | 813.5 ps at SS, 635.5 ps at TT, 553.6 ps at FF, flat; slices 719.6 to 735.5 ps mean, top flip-flops 716.2 ps mean, at SS | `scripts/clock_report.py` on slice-15, order-6, top-17 |
+| Skew across the hierarchy | at most 100 ps | 143.1 ps at SS, 118.3 ps at TT, 119.7 ps at FF, flat | `scripts/clock_report.py` on slice-15, order-6, top-17 |
+| Hold buffers | at most 10% of cell area | slice 5.55%, ordering 2.08%, top 9.84% | `scripts/hold_buffer_area.py` on slice-16, order-6, top-17 |
+| SLVT share, per level | at most 28% | slice 5.51%, ordering 7.25%, top 5.04% | `scripts/slvt_share.py` on slice-16, order-6, top-17 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.71%, ordering 0.66%; top 1.02% (VDD) and 1.12% (VSS), at the band's cells; with the partitions' power spread over their supply vias the same, 1.02% and 1.12% | slice-16, order-6, top-17 (sign-off runs); `scripts/ir_spread.py` on top-17 |
+| Idle over workload power | at most 15% | 5.3% at TT | `scripts/power_ratio.py` on slice-15, order-6, top-17 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
 | Channels between partitions | at most 12 um | 10.8 um | floorplan of top-4 |
@@ -114,8 +135,8 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-15, order-6 and top-16 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-15, order-6, top-16 (sign-off runs) |
+| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-16, order-6 and top-17 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
+| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-16, order-6, top-17 (sign-off runs) |
 
 ## What is closed and what is open
 
@@ -149,54 +170,54 @@ Closed:
   check, slice hold buffers, flat timing, clock report, spread IR drop) are
   misses of the pending list.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9,
-  top-10, top-11, slice-13, order-6, slice-14, top-13, slice-15 and top-16, with the
-  project's own scripts on them (records slice-10, top-9, top-10, top-11, slice-13,
-  order-6, slice-14, top-13, slice-15 and top-16). On top-16 the drc, LVS and routing
-  checks pass on the full GDS with both partitions merged in.
+  top-10, top-11, slice-13, order-6, slice-14, top-13, slice-15, top-16, top-17 and
+  slice-16, with the project's own scripts on them (records slice-10, top-9, top-10,
+  top-11, slice-13, order-6, slice-14, top-13, slice-15, top-16, top-17 and slice-16). On
+  top-17 the drc, LVS and routing checks pass on the full GDS with both partitions merged in.
+- The top's static drop: 1.02% on VDD and 1.12% on VSS against 2% at sign-off (run top-17;
+  top-16: 7.05% and 6.05%), and the same with the partitions' power spread
+  (`scripts/ir_spread.py`; top-16: 2.77% and 2.39%), since the grid of commit 96172de.
+- The top's clock slew: 28.1 ps at TT against 60 ps (run top-17; top-16: 61.0 ps).
+- The top's hold buffers: 9.84% of the cell area against 10% (run top-17; top-16: 10.30%).
+- Setup inside the slice: +6.9 ps at SS (run slice-16; slice-15: -16.5 ps), since its ECO
+  stage repairs setup with a 25 ps margin (commit e768d84).
 - The slice's clock slew: 35.9 ps at TT against 60 ps on slice-15 (84.2 ps on slice-14),
   since its tree stage splits long leaves (commit 2e52143).
-- Detailed routing at every level: runs top-8 to top-16 routed clean in five to nine
+- Detailed routing at every level: runs top-8 to top-17 routed clean in five to nine
   rounds, after the fixes found in the studies of the top-8 record; slice-13 in 14
-  rounds, slice-14's ECO stage with setup and hold repair in 7, and slice-15 in 15
-  rounds and its ECO stage in 10.
+  rounds, slice-14's ECO stage with setup and hold repair in 7, slice-15 in 15
+  rounds and its ECO stage in 10, and slice-16's ECO stage in 13.
 - Hold inside the slice: its ECO stage routes clean with hold repair (+4.7 ps at FF,
-  slice-15), and its hold buffers take 5.54% of the cell area (slice-15; slice-10:
+  slice-15; +6.6 ps, slice-16), and its hold buffers take 5.55% of the cell area (slice-16; slice-10:
   10.00%, over the limit), since its tree stage's hold repair may use the kit's hold
   buffers.
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top (run top-16): setup -75.4 ps at SS on 229 endpoints (`u_slice3/err_valid`
-  into the APB registers' error log), output setup -129.5 ps on `scan_out` at SS, hold
-  -21.0 ps at FF on 191 endpoints and -21.4 ps at SS on 108 (root-port inputs into the
-  ingress buffers), 640 slew misses at SS, 156 at TT and 144 at FF; flat timing: setup
-  misses at every partition boundary at SS, worst -247.6 ps into `u_slice1`'s crossbar
-  inputs, whose first cells are the slice's hold buffers, hold -21.3 ps at FF into
-  `u_slice3`. The top's ECO stage repairs no timing: with all repairs (study E4 on
-  top-8a) it changed 10,803 nets, and with hold repair alone on top-15's route (975
-  cells, 1,918 nets) its router held 250 violations from round 7 to round 63 (top-15
-  record). One hold miss, `fab3_snp_valid` into `u_slice3` (top-13), misses setup as
-  well at SS, so it is a budget of the slice's input, not a repair at the top.
-- Top clocks (top-16): insertion delay 801.0 ps at SS and 639.6 ps at TT, skew 128.5,
-  121.7 and 123.4 ps at SS, TT and FF, flat (clock report), against 595 and 100 ps.
-  Clock slew at TT 61.0 ps against 60 ps on one register that the tree builder hangs
-  on an upper-level net of a write clock's tree, which the leaf split leaves alone.
-  Port skew 77.7 ps at SS against 55.6 ps on 4 registers of one write clock leaf of
-  `g_ingress[2]` (36.2 ps on top-13); cause not traced. The top's hold buffers take
-  10.30% of the cell area against 10% (8,548, run top-16; top-13: 9.15%).
-- Top IR drop (top-16): 7.05% on VDD and 6.05% on VSS at sign-off, at the
-  partitions' centres, where the check draws each partition's power at one point.
-  The project's own check `scripts/ir_spread.py`, which spreads each partition's
-  power over its supply vias, reads 2.77% (VDD) and 2.39% (VSS) at the slices' south
-  corner pins (top-16): the grid misses 2% too.
+- The top (run top-17): setup -87.9 ps at SS on 159 endpoints (`scan_in[45]` into
+  `u_slice3`), output setup -144.4 ps on `scan_out` at SS, hold -26.4 ps at FF on 167
+  endpoints and -32.9 ps at SS on 215 (root-port inputs into the ingress buffers), 551 slew
+  misses at SS, 72 at TT and 62 at FF; flat timing: setup misses at every partition
+  boundary at SS, worst -215.6 ps into `u_slice2`'s crossbar inputs, whose first cells are
+  the slice's hold buffers, hold -20.3 ps at FF into `u_slice3`. The top's ECO stage repairs
+  no timing: with all repairs (study E4 on top-8a) it changed 10,803 nets, and with hold
+  repair alone on top-15's route (975 cells, 1,918 nets) its router held 250 violations from
+  round 7 to round 63 (top-15 record). The slew repair on the top's global routes stopped on
+  GRT-0183 in run top-17 and in two studies (top-17 record). One hold miss,
+  `fab3_snp_valid` into `u_slice3` (top-13), misses setup as well at SS, so it is a budget
+  of the slice's input, not a repair at the top.
+- Top clocks (top-17): insertion delay 813.5 ps at SS and 635.5 ps at TT, skew 143.1,
+  118.3 and 119.7 ps at SS, TT and FF, flat (clock report), against 595 and 100 ps. Port
+  skew 91.0 ps at SS against 55.6 ps on 11 registers of one write clock leaf of
+  `g_ingress[2]` (top-16: 77.7 ps), whose leaf buffer hangs behind three of the tree
+  stage's repeaters; the leaf pads bring only early leaves up.
 - Global routing did not repeat on the same tree-stage database and thread count
   (top-8 against top-8a, slice-7 against slice-6); the cause was not found. A fresh
   build from a clean checkout (signoff-2) did repeat slice-7's route, slice-10's ECO
   and top-9's global route to the digit.
-- The slice (run slice-15): setup -16.5 ps on 9 endpoints (wb_head to snp_cap_line),
-  output setup -20.9 ps on 19 revoke outputs, 109 slew misses at SS and 6 at TT. Its
-  ECO stage's setup repair met every endpoint on its placement estimates (+0.13 ps);
-  routed and extracted, they came out up to 21 ps lower. A second ECO pass with slew
+- The slice (run slice-16): output setup -11.0 ps on 17 revoke outputs (slice-15: -20.9
+  ps on 19), which the ECO stage's own constraints read at +25.3 ps; 107 slew misses at SS
+  and 2 at TT. The top is not yet built on slice-16's views. A second ECO pass with slew
   repair routed clean but took setup to -777.3 ps through its long-wire buffers (study
   in the slice-15 record). The slice's clock slew closed with the leaf split (35.9 ps
   at TT against 60 ps; slice-14: 84.2 ps on 3 pins).
@@ -204,9 +225,9 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   registers, whose clock arrives later than the ports' input delay; hold repair at
   the ECO stage cut the hold TNS by 90% but not the worst miss, and left 177
   routing violations at the pins (study in the top-10 record).
-- The tree stage at the top needs 8,548 hold buffers (10.30% of the cell area,
-  against 10%, run top-16); most hold misses run from the root ports into the ingress buffers
-  and between ingress registers of different ports (top-6 record).
+- The tree stage at the top needs 8,194 hold buffers (9.84% of the cell area, run
+  top-17); most hold misses run from the root ports into the ingress buffers and between
+  ingress registers of different ports (top-6 record).
 - The slice's insertion is over the plan's 300 ps budget, and its register files
   are clocked with the flip-flops rather than 40 ps ahead.
 - The size is over the plan's estimate (136,500 against 115,000 cells).

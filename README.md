@@ -263,4 +263,4 @@ lock,design,bench,mutants` at every level, the slice flow through global
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit d9b3111 in a fresh clone with an empty HOME, passed all 9 steps in 14 minutes.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 3bff94f in a fresh clone with an empty HOME, passed all 9 steps in 15 minutes.

@@ -90,6 +90,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(FLOW_PLACE_DONT_USE)
+# Read the constraints again with the extracted parasitics loaded, so that the port budgets count
+# from the register nearest this layout's mean clock arrival, as sign-off's do. Read before the
+# parasitics, they counted from the arrivals without wires: on slice-16's final database the
+# revoke outputs' budget counted from a register 36.2 ps later than sign-off's (srsp_credits[5]),
+# and revoke[28] read +25.3 ps in the flow and -11.0 ps at sign-off, on the same parasitics.
+# The parasitics are read again after the constraints (report_slack).
+foreach corner {slow fast} {
+  read_spef -corner $corner ${stem}_before.spef
+}
+read_sdc $::env(FLOW_SDC)
 set before [report_slack ${stem}_before.spef before]
 
 # Remember the cells and nets as routed

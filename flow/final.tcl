@@ -22,7 +22,14 @@ foreach mode {func shift} sdc [list $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)] {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
-  # Read the parasitics after the constraints, whose loads would otherwise be timed wrongly
+  # Read the parasitics after the constraints, whose loads would otherwise be timed wrongly, and
+  # the constraints again with the parasitics loaded, so that the port budgets count from the
+  # register nearest this layout's mean clock arrival, as sign-off's do (see the ECO stage)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_final.spef
+  }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
     read_spef -corner $corner $build/6_final.spef
   }

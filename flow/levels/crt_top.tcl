@@ -42,38 +42,15 @@ proc place_level_macros {} {
 proc place_level_pins {} {
   global column die_height
 
-  # Each partition's scan ports on the south edge below the partition's own scan pins, which lie
-  # on its south edge 1.0 to 17.5 um from a slice's west edge and 22.3 to 33.6 um from the
-  # ordering partition's. On the west edge, u_slice3's chains ran about 600 um through the band,
-  # and the chains of u_slice3 and u_slice2 set the top's worst setup (-87.9 ps, scan_in[45]) and
-  # output setup (-144.4 ps, scan_out[54]) in run top-17, where u_slice0's, nearest the west
-  # edge, met setup by 211 ps and hold by 33 ps at FF.
+  # Root ports on the south edge below their slice, fabric channels on the north edge above it
   for {set n 0} {$n < 4} {incr n} {
     lassign $column(u_slice$n) from to
-    set bits {}
-    for {set bit [expr {14 * $n}]} {$bit < 14 * $n + 14} {incr bit} {
-      lappend bits "scan_in\[$bit\]" "scan_out\[$bit\]"
-    }
-    pin_region bottom [expr {$from + 1.0}] [expr {$from + 19.0}] $bits
-    # Root ports on the south edge below their slice, beside its scan ports, and fabric channels
-    # on the north edge above it
-    pin_region bottom [expr {$from + 20.0}] [expr {$to - 1.0}] "rp${n}_*"
+    pin_region bottom [expr {$from + 1.0}] [expr {$to - 1.0}] "rp${n}_*"
     pin_region top [expr {$from + 1.0}] [expr {$to - 1.0}] "fab${n}_*"
   }
-  lassign $column(u_order) from to
-  set bits {}
-  for {set bit 56} {$bit < 60} {incr bit} {
-    lappend bits "scan_in\[$bit\]" "scan_out\[$bit\]"
-  }
-  pin_region bottom [expr {$from + 21.0}] [expr {$from + 35.0}] $bits
 
-  # Clocks, resets, scan enable, the top's own scan ports and APB on the west edge, level with
-  # the band
-  set bits {}
-  for {set bit 60} {$bit < 78} {incr bit} {
-    lappend bits "scan_in\[$bit\]" "scan_out\[$bit\]"
-  }
-  pin_region left 2.0 [expr {$die_height - 2.0}] [concat {clk rst_n pclk presetn scan_en apb_*} $bits]
+  # Clocks, resets, scan and APB on the west edge, level with the band
+  pin_region left 2.0 [expr {$die_height - 2.0}] {clk rst_n pclk presetn scan_en scan_in* scan_out* apb_*}
 
   place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 0.096 -corner_avoidance 2.0
 }

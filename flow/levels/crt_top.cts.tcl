@@ -51,19 +51,14 @@ set ::trunk_split_group_um 25.0
 # 210 cells; the latest register came at 886.1 ps against a mean of 790.4 ps, the registers
 # more than 55.6 ps from the mean went from 1,047 to 614 (flow/studies/top_clock_arrivals.tcl),
 # the worst clock-pin slew at SS from 87.4 to 33.2 ps, and the hold repair after the tree from
-# 8,548 (run top-16) to 8,194 buffers. Routed, those repeaters cost more delay than the wire that
-# they split: in run top-17's sign-off parasitics at SS, the three repeaters ahead of
+# 8,548 (run top-16) to 8,194 buffers. Routed, repeaters 40 um apart cost more delay than the
+# wire that they split: in run top-17's sign-off parasitics at SS, the three repeaters ahead of
 # clkbuf_leaf_53 of g_ingress[2].u_ingress.g_buffer[0]'s write clock, 120 um from its driver
 # clkbuf_2_2_0, took 42.2, 22.1 and 21.2 ps, where the kit's M5 values give about 24 ps of wire
-# delay for 120 um; that leaf's registers arrived 91.0 ps after the mean and failed port skew.
-# Since then a far cell whose driver is a buffer of the tree is hoisted instead: it gets a
-# buffer of its own beside that driver, driven from the driver's input net, so it keeps its
-# level in the tree and its wire no longer loads the driver's other sinks. Repeaters go only
-# into wires longer than trunk_repeat_um, at most that far apart: on top-16, which had no
-# repeaters, the longest unrepeated clock wire of an upper-level register (111.8 um) read 61.0
-# ps at TT, just over the limit, so wires stay at or below 100 um. A far cell whose driver is
-# not a tree buffer (a clock gate or a tap) still gets at least one repeater.
-set ::trunk_hoist_um 40.0
+# delay for 120 um, and that leaf's registers arrived 91.0 ps after the mean and failed port
+# skew. Repeaters now go only into wires longer than 100 um: on top-16, which had none, the
+# longest unrepeated clock wire of an upper-level register (111.8 um) read 61.0 ps at TT against
+# sign-off's 60 ps.
 set ::trunk_repeat_um 100.0
 # Registers on upper-level tree nets: the tree builder hangs some registers on a net that drives
 # leaf buffers, beside them, and on top-16 one such register lay 46 um from its driver on 111.8
@@ -82,7 +77,7 @@ proc level_clock_tree {cts_args} {
   trunk_check_clones
   cts_split_leaves $::trunk_split_um $::trunk_split_group_um
   trunk_upper_registers $::trunk_split_group_um
-  trunk_repeaters $::trunk_hoist_um $::trunk_repeat_um
+  trunk_repeaters $::trunk_repeat_um
   detailed_placement
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
@@ -167,18 +162,11 @@ proc trunk_upper_registers {far_um} {
   puts "clock trunk: $added leaf buffers for registers on upper-level nets: [join $report {; }]"
 }
 
-# Hoist far clock cells and chain repeaters ahead of the farthest. Each buffer of the tree
-# builder's, the split's or the upper-register step's, and each clock gate, that lies more than
-# hoist_um from its input net's driver, where that driver is a buffer of the tree, gets a buffer of
-# its own beside that driver, driven from the driver's input net, so that the far cell keeps its
-# level in the tree and its wire no longer loads the driver's other sinks. A far cell whose
-# driver is not such a buffer, and a cell more than repeat_um away, gets a chain of repeaters as
-# well, evenly spaced on the way and at most repeat_um apart, of its own kind (a gate: of its
-# driver's kind).
-proc trunk_repeaters {hoist_um repeat_um} {
+# Chain repeaters ahead of each buffer of the tree builder's, the split's or the upper-register
+# step's, and each clock gate, that lies more than repeat_um from its input net's driver
+proc trunk_repeaters {repeat_um} {
   set block [ord::get_db_block]
   set added 0
-  set hoisted 0
   set chains 0
   set report {}
   foreach inst [$block getInsts] {
@@ -199,67 +187,28 @@ proc trunk_repeaters {hoist_um repeat_um} {
     lassign [trunk_centre $driver] dx dy
     lassign [trunk_centre $inst] bx by
     set d [expr {abs($bx - $dx) + abs($by - $dy)}]
-    if {$d <= $hoist_um} continue
-    # A gate gets buffers of its driver's kind
+    set count [expr {int(ceil($d / $repeat_um)) - 1}]
+    if {$count < 1} continue
+    # A gate gets repeaters of its driver's kind
     set master [[$inst getMaster] getName]
-    set driver_master [[$driver getMaster] getName]
     if {![regexp {^BUF} $master]} {
-      set master $driver_master
+      set master [[$driver getMaster] getName]
       if {![regexp {^BUF} $master]} continue
     }
-    # The driver's input net, if the driver is a buffer of the tree
-    set upper ""
-    if {[regexp {^(clk_(split|upper)_buf_|clkbuf_)} [$driver getName]] && [regexp {^BUF} $driver_master]} {
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          set upper [$iterm getNet]
-        }
-      }
-      if {$upper ne "" && $upper ne "NULL"} {
-        set has_driver 0
-        foreach iterm [$upper getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set has_driver 1
-          }
-        }
-        if {!$has_driver && [llength [$upper getBTerms]] == 0} {
-          set upper ""
-        }
-      } else {
-        set upper ""
-      }
-    }
-    set note ""
-    if {$upper ne ""} {
-      incr hoisted
-      set net [odb::dbNet_create $block clk_hoist_${hoisted}]
+    incr chains
+    for {set i 1} {$i <= $count} {incr i} {
+      incr added
+      set f [expr {double($i) / ($count + 1)}]
+      set from [$in_iterm getNet]
+      set net [odb::dbNet_create $block clk_repeat_${added}]
       $net setSigType CLOCK
       $in_iterm disconnect
       $in_iterm connect $net
-      cts_buffer clk_hoist_buf_${hoisted} $master $upper $net $dx $dy
-      set note " hoisted"
+      cts_buffer clk_repeat_buf_${added} $master $from $net [expr {$dx + $f * ($bx - $dx)}] [expr {$dy + $f * ($by - $dy)}]
     }
-    set count [expr {int(ceil($d / $repeat_um)) - 1}]
-    if {$upper eq "" && $count < 1} {
-      set count 1
-    }
-    if {$count >= 1} {
-      incr chains
-      for {set i 1} {$i <= $count} {incr i} {
-        incr added
-        set f [expr {double($i) / ($count + 1)}]
-        set from [$in_iterm getNet]
-        set net [odb::dbNet_create $block clk_repeat_${added}]
-        $net setSigType CLOCK
-        $in_iterm disconnect
-        $in_iterm connect $net
-        cts_buffer clk_repeat_buf_${added} $master $from $net [expr {$dx + $f * ($bx - $dx)}] [expr {$dy + $f * ($by - $dy)}]
-      }
-      set note "$note, $count repeaters"
-    }
-    lappend report [format "%s %.1f um%s" [$inst getName] $d $note]
+    lappend report [format "%s %.1f um, %d" [$inst getName] $d $count]
   }
-  puts "clock trunk: $hoisted far cells hoisted, $added repeaters ahead of $chains: [join $report {; }]"
+  puts "clock trunk: $added repeaters ahead of $chains far leaf buffers: [join $report {; }]"
 }
 
 # Free the kit's RVT hold buffers (HB1xp67 to HB4xp67) for the repair after the tree, which

@@ -523,6 +523,28 @@ hold buffers after the tree                 8,548            8,194
 setup after the tree                        -140.08 ps       -142.69 ps
 =========================================== ================ ================
 
+Routed, repeaters 40 um apart cost more delay than the wire that they split. In run
+top-17's sign-off parasitics at SS the three repeaters ahead of ``clkbuf_leaf_53`` of
+``g_ingress[2].u_ingress.g_buffer[0]``'s write clock, 120 um from its driver, took 42.2,
+22.1 and 21.2 ps, where the kit's M5 values give about 24 ps of wire delay for 120 um,
+and that leaf's registers set port skew (91.0 ps). Since commit 446d2e3 repeaters go
+only into clock wires longer than 100 um (``trunk_repeat_um``), because on top-16,
+which had none, the longest unrepeated wire of an upper-level register (111.8 um) read
+61.0 ps at TT. A study of another remedy, a buffer of its own beside the driver for each
+far cell, driven from the driver's input net, read worse on placement estimates on
+top-17's placement (latest register 920.2 ps against a mean of 807.2 ps, 1,020
+registers over 55.6 ps from the mean, 8,820 hold buffers) and was not taken.
+
+After the balance the top's tree stage repairs slew and capacitance on placement
+estimates with half the kit's limits as the margin (``trunk_repair_design``, commit
+15d7edd), because nothing repairs them at the top after this stage. Run top-17 signed
+off with 551 slew misses at SS on the band's long nets. On its tree-stage database only
+two pins outside the partitions read over 320 ps on estimates, but 533 of the 551
+routed misses read over 160 ps, and the routed wires carried about twice their
+estimated capacitance (``net26625``: 49.6 fF routed, 24.3 fF estimated, over 139 um).
+On that database the repair inserted 2,388 buffers on 1,567 nets and resized 1,161
+cells, and left 66 of the 551 pins over 160 ps.
+
 The stage then balances the taps at the slow corner on placement estimates. A
 partition tap's arrival is its pin's arrival plus the partition's internal
 insertion, the mean of the ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -699,7 +721,15 @@ Timing repair after routing
 The ECO stage (``flow/eco.tcl``) repairs the setup and hold misses that are left on
 the routed database and writes ``5_3_eco.odb``. It times ``5_2_route.odb`` on
 parasitics extracted with the kit's rules and read for both corners after the
-functional constraints, as the final stage does. The fillers are then removed, and
+functional constraints, as the final stage does. Since commit 951cd13 both stages read
+the constraints once more with the parasitics loaded, and the parasitics again after
+them, because ``at_mean_arrival`` picks the budgets' reference register from the
+arrivals that the session has when the constraints are read. Read before any
+parasitics, the references were picked from arrivals without wires: on slice-16's final
+database the revoke outputs' budget counted from a register whose early arrival was
+36.2 ps later than that of sign-off's reference (``srsp_credits[5]``), and
+``revoke[28]`` read +25.3 ps in the flow and -11.0 ps at sign-off on the same
+parasitics. Read again, the flow's own timing of that database gives -10.95 ps. The fillers are then removed, and
 ``repair_design`` repairs slew and capacitance, ``repair_timing`` setup at the slow
 corner with no margin and without buffer removal, and hold at the fast corner with
 ``FLOW_HOLD_MARGIN_PS``. On the routed slice of run slice-5 the first version of the

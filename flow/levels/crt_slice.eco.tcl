@@ -25,5 +25,8 @@ set eco_grt_incremental_args {-allow_congestion}
 # (setup -16.5 ps, output setup -20.9 ps at sign-off). With the margin, the stage on slice-15's
 # route added 129 cells and resized 552 (slice-15: 119 and 321), routed clean, and read +6.9 ps
 # of setup and +9.5 ps of hold on its extraction, and +25.3 ps on the revoke outputs (study in
-# the top-17 record).
-set eco_setup_margin_ps 25
+# the top-17 record). Since commit 951cd13 the stage counts the port budgets from the register
+# that sign-off picks, and on the same route (run slice-17) the repair reached +24.3 ps on its
+# estimates, while the routed and extracted snp_cap_line[22] came out at -13.8 ps, 38.1 ps
+# lower (slice-16: 18.2 ps lower). The margin is now 45 ps.
+set eco_setup_margin_ps 45

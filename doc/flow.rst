@@ -163,6 +163,14 @@ APB scan chain (bit 77, ``pclk``)    4,000 ps    4,000 ps
 Every core port in ``shift``         4,000 ps    4,000 ps
 ==================================== =========== ===========
 
+The scan budgets do not fit the far slices. The scan ports are on the west edge, and a scan
+input of ``u_slice3`` crosses about 520 um of the band to the slice's pin. The top's 445 ps
+outside and the slices' 600 ps of input delay on their scan inputs leave about 155 ps for
+that route, which takes about 348 ps (``scan_in[45]`` in run top-17: -87.9 ps at sign-off).
+The scan outputs of ``u_slice3`` and ``u_slice2`` miss in the same way (``scan_out[54]``,
+-144.4 ps). These misses are open; they need tighter slice budgets on the scan pins, pipeline
+flip-flops in the band, or budgets that time the scan ports at the shift period alone.
+
 The resets and the APB register handshake are the only clock crossings. Each one is
 bounded to one core period by ``set_max_delay -ignore_clock_latency``, and its hold
 check is cut by ``set_false_path -hold``. ``rst_n`` and ``presetn`` meet only the

@@ -48,6 +48,9 @@ slice-15  crt_slice 203a364    signed -16.5    -0.06    +4.7      0        0    
 top-16    crt_top   203a364    signed -75.4    -5.24    -21.0     0        0       8,392
 top-17    crt_top   203a364    signed -87.9    -3.27    -26.4     0        0       8,431
 slice-16  crt_slice 203a364    signed -11.0    -0.11    +6.6      0        0       5,657
+slice-17  crt_slice 203a364    routed -13.8    -0.02    +8.7      0        0       n/a
+slice-18  crt_slice 203a364    signed +4.8     0.0      +9.6      0        0       5,662
+top-18    crt_top   203a364    signed -112.1   -3.89    -24.2     0        0       8,760
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -123,5 +126,16 @@ Record slice-16 holds run slice-16, that margin in the slice's ECO stage (commit
 signed off whole in the flow's build folder: FAIL only on the revoke outputs' setup, whose row
 had been taken out ahead of the run (slice-16's WNS in the table is that output figure; setup
 inside the slice is +6.9 ps).
+Record slice-17 holds run slice-17, slice-16's route with the ECO and final stages of commit
+951cd13, which read the constraints again once the parasitics are loaded so that the port
+budgets count from sign-off's reference register; it was not signed off (its row gives the
+final stage's extraction). Record slice-18 holds run slice-18, the same with a 45 ps setup
+margin in the ECO stage (commit 11f5e76), signed off whole in the flow's build folder: OPEN,
+with only the slew misses open. Record top-18 holds the port skew, slew and scan port studies
+on top-17's layout, two tree-stage studies that were not taken, and run top-18 (repeaters only
+over 100 um and slew repair after the tree, commits 446d2e3 and 15d7edd, on slice-16's and
+order-6's views), signed off whole in the flow's build folder with slice-18's views: FAIL on
+drc and LVS only because its GDS held slice-16's layout; streamed again with slice-18's, both
+checks pass (its DRC column gives that run).
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -12,18 +12,18 @@ crt_order,synth_cells,6345
 crt_order,timed_endpoints,3460
 crt_order,wire_length_um,51138.7
 crt_slice,bench_snoop_response_cycles,4
-crt_slice,cell_area_um2,5656.57
+crt_slice,cell_area_um2,5661.79
 crt_slice,core_area_um2,12893.9
 crt_slice,die_area_um2,13392.1
 crt_slice,excepted_endpoints,0
 crt_slice,exceptions,2
-crt_slice,hold_slack_ns,0.006595
+crt_slice,hold_slack_ns,0.009575
 crt_slice,period_ns,1.111
-crt_slice,power_mw,91.8129
-crt_slice,setup_slack_ns,-0.010953
+crt_slice,power_mw,91.8397
+crt_slice,setup_slack_ns,0.00483
 crt_slice,synth_cells,26716
 crt_slice,timed_endpoints,29832
-crt_slice,wire_length_um,510273
+crt_slice,wire_length_um,510494
 crt_top,bench_cycles,1160
 crt_top,bench_idle_end_ns,3026.9
 crt_top,bench_idle_start_ns,249.4
@@ -34,16 +34,16 @@ crt_top,bench_snoop_response_cycles,4
 crt_top,bench_throughput_gbps,230.4
 crt_top,bench_workload_end_ns,799.4
 crt_top,bench_workload_start_ns,188.3
-crt_top,cell_area_um2,8430.59
+crt_top,cell_area_um2,8759.96
 crt_top,core_area_um2,139950
 crt_top,die_area_um2,141794
 crt_top,excepted_endpoints,412
 crt_top,exceptions,16
-crt_top,hold_slack_ns,-0.03294
+crt_top,hold_slack_ns,-0.030475
 crt_top,max_delays_ns,1.111
 crt_top,period_ns,1.111
-crt_top,power_mw,440.626
-crt_top,setup_slack_ns,-0.144401
+crt_top,power_mw,440.971
+crt_top,setup_slack_ns,-0.112106
 crt_top,synth_cells,23428
 crt_top,timed_endpoints,54280
-crt_top,wire_length_um,1.62846e+06
+crt_top,wire_length_um,1.63006e+06

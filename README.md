@@ -9,15 +9,15 @@ at 900 MHz as a top level (`crt_top`: ingress, 4x4 crossbar, APB registers,
 clock root) with two hardened partitions, `crt_slice` (four copies, ten 64x64
 SRAMs each) and `crt_order` (one copy, four 128x64 SRAMs).
 
-![Routed top](runs/crt_top_final_17.png)
+![Routed top](runs/crt_top_final_18.png)
 
-The routed top (run top-17): the four slices and the ordering partition along the
+The routed top (run top-18): the four slices and the ordering partition along the
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
-![Routed slice partition](runs/crt_slice_final_16.png)
+![Routed slice partition](runs/crt_slice_final_18.png)
 
-The routed slice partition (run slice-16): the mask and payload register files at
+The routed slice partition (run slice-18): the mask and payload register files at
 the west end, the eight data register files in a row across the middle, and the
 crossbar and fabric pins on the south and north edges. Fillers are left out of the
 picture.
@@ -25,91 +25,41 @@ picture.
 ## Status
 
 **Not signed off.** Every level has been routed to GDS and signed off whole, drc
-included. The figures below come from the slice whose ECO stage repairs setup with a 25 ps
-margin (slice-16, flow of commit 59374a1, `runs/slice-16.rst`), the ordering partition
-(order-6, SIGNOFF PASS, `runs/order-6.rst`) and the top built on slice-15's and order-6's
-views with a denser grid and repeaters in its clock tree (top-17, flow of commit 6831b80,
-`runs/top-17.rst`). The top is not yet built on slice-16's views. The flat figures across
-the hierarchy (flat timing, clock report, spread IR drop, power ratio) are those of
-slice-15, order-6 and top-17. Hold is closed inside both partitions, and the top's drc,
-LVS and routing checks pass on the full GDS.
+included. The figures below come from the slice whose ECO stage counts the port budgets as
+sign-off does and repairs setup with a 45 ps margin (slice-18, flow of commit 11f5e76,
+record slice-18), the ordering partition (order-6, SIGNOFF PASS, record order-6) and
+the top with fewer clock repeaters and slew repair after its tree (top-18, flow of commit
+446d2e3, record top-18). Top-18 was built on slice-16's views and signed off with
+slice-18's, which differ from slice-16's in the slice's ECO changes only (the same abstract);
+its GDS was streamed again with slice-18's layout for the drc and LVS checks. The flat figures
+across the hierarchy (flat timing, clock report, spread IR drop, power ratio) are those of
+slice-18, order-6 and top-18.
 
-Top-17's sign-off ended FAIL on two pending rows under which nothing failed any more, the
-top's static drop (1.02% on VDD and 1.12% on VSS against 2%; top-16: 7.05% and 6.05%) and
-its clock slew at TT (28.1 ps against 60 ps; top-16: 61.0 ps); both rows are gone, and the
-drop check alone passes on the new list. Its hold buffers take 9.84% of the cell area (top-16:
-10.30%), so that row is gone too. Port skew still fails (91.0 ps against 55.6 ps), as a
-pending row. Slice-16's sign-off ended FAIL on its revoke outputs' setup (-11.0 ps), whose row
-had been taken out ahead of the run on the ECO stage's own figure (+25.3 ps); the row is back,
-and the slack check on it reads OPEN. Setup inside the slice is met (+6.9 ps; slice-15: -16.5
+Slice-18's sign-off is OPEN with only its slew misses open (101 pins at SS, 2 at TT): setup
+is met at SS (+4.8 ps), the revoke outputs included, and hold at FF (+9.6 ps). Since commit
+951cd13 the ECO and final stages read the constraints again once the extracted parasitics are
+loaded, because the port budgets count from the register nearest the layout's mean clock
+arrival, and read before the parasitics they had counted from another register than
+sign-off's: slice-16's revoke outputs read +25.3 ps in the flow and -11.0 ps at sign-off.
+
+Top-18's sign-off took port skew from 91.0 to 56.6 ps at SS against 55.6 ps (2 registers over;
+TT and FF now pass), the slew misses from 551 to 37 pins at SS (72 to 16 at TT, 62 to 5 at FF),
+and the hold buffers to 9.72% of the cell area, with the clock slew at TT still met (30.3 ps).
+Since commit 446d2e3 the top's tree stage puts repeaters only into clock wires longer than 100
+um, because routed, the three repeaters that had stood ahead of top-17's late leaf cost about
+60 ps more than the 120 um of wire that they split; since commit 15d7edd it repairs slew and
+capacitance after the tree with half the kit's limits as the margin, because routed, the band's
+long nets carried about twice their estimated capacitance. The repair's buffers also slowed
+paths that the tree stage's setup repair, which works on 5% of the failing endpoints at the
+top, did not reach: setup at SS is -112.1 ps on 153 endpoints (crossbar grants into
+`u_slice0`; top-17: -87.9 ps on 159). Hold at the root ports is -24.2 ps at FF (top-17: -26.4
 ps).
 
-Since commit 96172de the top's M8 and M9 straps stand at 5.4 um instead of 21.6 um and its M7
-straps over the partitions at 2.7 um instead of 10.8 um (M8 and M9 carry no signal at the top;
-the drop check draws each partition's current where its M6 pins cross its centre line), and
-the top's tree stage puts repeaters ahead of clock buffers and gates more than 40 um from their
-drivers and gives far registers on upper-level tree nets leaf buffers of their own. A grid
-study on top-16's floorplan gave 47.9 mV for the old grid and 5.4 mV for the new one at the
-slices' centres; on top-16's placement the tree study took the latest register from 964.6 to
-886.1 ps and the worst clock-pin slew at SS from 87.4 to 33.2 ps on placement estimates.
-Routed, one far leaf behind three of the repeaters arrives later than before, and port skew
-grew from 77.7 to 91.0 ps (top-17 record). The same commit's slew repair on the top's global
-routes stopped on GRT-0183 (heap underflow in the incremental route) in the run and in two
-studies, and commit 6831b80 takes it out again.
-
-Since commits 0031ce8 and 2e52143 the tree stages of the top and the slice split the
-trees' long leaves: the tree builder builds H-trees over gated clocks with few sinks
-without clustering them, and their leaves reached 84 to 131 um (top) and 69 to 118 um
-(slice) with the leaf buffer up to 60 um from its registers. On the top's own run on
-slice-14's views (top-15, `runs/top-15.rst`) the worst clock-pin slew at TT fell from
-97.4 ps (top-13, sign-off) to 32.0 ps (the project's clock-pin script; top-15 was not
-signed off); on slice-15 from 84.2 to 35.9 ps (sign-off), which closes the slice's
-clock slew miss. On top-16 one register that the tree builder hangs on an upper-level
-net of a write clock's tree, not on a leaf, reads 61.0 ps against 60 ps; since commit
-96172de such registers get leaf buffers of their own, and top-17 reads 28.1 ps.
-
-The top's clock tree now pads the leaf buffers that it had clocked about 105 ps
-before the gated registers: the free control registers of the ingress and crossbar
-logic. On top-9's placement this took port skew at SS from 109.3 ps (110 registers
-over) to 43.4 ps (limit 55.6 ps), the clock skew figure from 153.7 to 69.9 ps, and
-flat skew across the hierarchy from 193.6 to 128.6 ps (run top-11). It also moved
-the crossbar's grant registers' launch into the slices 105 ps later, and top setup
-went from -73.6 to -110.1 ps. Commit d6857b5 lets a padded leaf keep 40 ps of its
-early arrival: run top-12, built in a worktree on the same views, reached setup
--100.8 ps with port skew still passing (49.6 ps), but its clock slew at TT failed by
-0.8 ps on 10 ingress clock pins (`runs/top-12.rst`). Run top-13 (the same 40 ps, on a new
-placement with slice-13's and order-6's views) reached setup -74.2 ps on 123 endpoints,
-port skew 36.2 ps, and its clock slew at TT failed on one pin of the same ingress read
-clock's tree (`runs/top-13.rst`).
-
-The top's global route now routes the most critical tenth of the nets first and
-keeps long nets on the less resistive layers. On top-9's placement and clock tree
-this alone took the top's sign-off setup from -375.2 ps (396 endpoints) to -73.6 ps
-(173), hold at FF from -53.0 ps (953 endpoints) to -32.2 ps (124), the slew misses
-at SS from 1,166 to 646 pins, and cleared the clock slew misses (run top-10).
-
-The slice's setup miss was traced to detours: the global route stage's repairs
-reach +0.2 ps, and its incremental route then sends critical nets of the slice's
-full upper band round under the register files (283 um of wire between cells 64 um
-apart), which loses 231 ps. Since commit 03b7070 the slice's global routes take the
-most critical tenth of the nets first and keep long nets on the less resistive
-layers. Its first slice (slice-11) did not route clean: 341 of its 342 violations lay
-in one patch of 18 by 8 um at the control pins of the south edge, where the tree
-stage's hold repair had filled 92% of the rows (record slice-12). Since commits
-07c171a and 09dff30 the slice's tree stage pads the patch's placed cells before the
-tree and frees the kit's hold buffers for its hold repair: run slice-13 holds 2,929
-hold buffers after that stage instead of 7,487 (183 in the patch instead of 552),
-routed clean in 14 rounds, and signed off at setup -105.9 ps (slice-10: -260.2 ps),
-output setup -8.3 ps (-40.5 ps), 102 slew misses at SS (268), clock slew 84.3 ps on 3
-pins (251.1 ps on 23), hold +8.5 ps, and hold buffers at 5.47% of the cell area
-(10.00%). On that route the ECO stage's setup repair, which had not routed again on
-slice-7's, now routes clean: since commit a031640 the slice's ECO stage repairs setup
-and hold, and run slice-14 signed off at setup -43.0 ps on 37 endpoints with output
-setup met, in a worktree and again in the flow's build folder, lock included (OPEN, no
-check failing). Since commit 2e52143 the slice's tree stage also splits the tree's long
-leaves, as the top's does: run slice-15 signed off OPEN (no check failing) at setup -16.5
-ps on 9 endpoints, output setup -20.9 ps on 19, hold +4.7 ps, and clock slew 35.9 ps at
-TT (84.2 ps on slice-14), which closes the slice's clock slew miss.
+The customer's requirements place the scan ports on the west edge, and the plan gives them 40%
+of the core period outside the top and the slices 600 ps of input delay on their scan inputs.
+That leaves about 155 ps for the route from the west edge to `u_slice3`'s scan pins, which takes
+about 348 ps, so the far slices' scan paths miss in functional mode (Physical flow, Top-level
+budgets). These misses stay open.
 
 **RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -119,14 +69,14 @@ reason from a report, a review or a failing test, written in its commit message.
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice +6.9 ps (output setup -11.0 ps on 17 revoke outputs), ordering +6.6 ps, top -87.9 ps (output setup -144.4 ps); flat -215.6 ps, on the slices' crossbar inputs | slice-16, order-6, top-17; `scripts/flat_timing.py` on slice-15, order-6, top-17 |
-| Hold, FF, extracted | slack at least 0 | slice +6.6 ps, ordering +7.9 ps, top -26.4 ps (and -32.9 ps at SS); flat -20.3 ps (and -24.9 ps at SS) | slice-16, order-6, top-17; `scripts/flat_timing.py` on slice-15, order-6, top-17 |
-| Core insertion delay | at most 595 ps | 813.5 ps at SS, 635.5 ps at TT, 553.6 ps at FF, flat; slices 719.6 to 735.5 ps mean, top flip-flops 716.2 ps mean, at SS | `scripts/clock_report.py` on slice-15, order-6, top-17 |
-| Skew across the hierarchy | at most 100 ps | 143.1 ps at SS, 118.3 ps at TT, 119.7 ps at FF, flat | `scripts/clock_report.py` on slice-15, order-6, top-17 |
-| Hold buffers | at most 10% of cell area | slice 5.55%, ordering 2.08%, top 9.84% | `scripts/hold_buffer_area.py` on slice-16, order-6, top-17 |
-| SLVT share, per level | at most 28% | slice 5.51%, ordering 7.25%, top 5.04% | `scripts/slvt_share.py` on slice-16, order-6, top-17 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.71%, ordering 0.66%; top 1.02% (VDD) and 1.12% (VSS), at the band's cells; with the partitions' power spread over their supply vias the same, 1.02% and 1.12% | slice-16, order-6, top-17 (sign-off runs); `scripts/ir_spread.py` on top-17 |
-| Idle over workload power | at most 15% | 5.3% at TT | `scripts/power_ratio.py` on slice-15, order-6, top-17 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice +4.8 ps (output setup met), ordering +6.6 ps, top -112.1 ps (output setup -85.9 ps); flat -234.4 ps, on the slices' crossbar inputs | slice-18, order-6, top-18; `scripts/flat_timing.py` on slice-18, order-6, top-18 |
+| Hold, FF, extracted | slack at least 0 | slice +9.6 ps, ordering +7.9 ps, top -24.2 ps (and -30.5 ps at SS); flat -12.0 ps (and -28.5 ps at SS) | slice-18, order-6, top-18; `scripts/flat_timing.py` on slice-18, order-6, top-18 |
+| Core insertion delay | at most 595 ps | 778.3 ps at SS, 620.1 ps at TT, 545.4 ps at FF, flat; slices 715.9 to 732.2 ps mean, top flip-flops 717.0 ps mean, at SS | `scripts/clock_report.py` on slice-18, order-6, top-18 |
+| Skew across the hierarchy | at most 100 ps | 112.2 ps at SS, 105.9 ps at TT, 114.5 ps at FF, flat | `scripts/clock_report.py` on slice-18, order-6, top-18 |
+| Hold buffers | at most 10% of cell area | slice 5.62%, ordering 2.08%, top 9.72% | `scripts/hold_buffer_area.py` on slice-18, order-6, top-18 |
+| SLVT share, per level | at most 28% | slice 6.22%, ordering 7.25%, top 5.19% | `scripts/slvt_share.py` on slice-18, order-6, top-18 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS), ordering 0.66%; top 1.83% (VDD) and 1.27% (VSS), at the band's cells below the ordering partition; with the partitions' power spread over their supply vias the same, 1.83% and 1.27% | slice-18, order-6, top-18 (sign-off runs); `scripts/ir_spread.py` on top-18 |
+| Idle over workload power | at most 15% | 5.4% at TT | `scripts/power_ratio.py` on slice-18, order-6, top-18 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
 | Channels between partitions | at most 12 um | 10.8 um | floorplan of top-4 |
@@ -135,8 +85,8 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-16, order-6 and top-17 (with flip-flop output delays, see doc/verification.rst) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS) | slice-16, order-6, top-17 (sign-off runs) |
+| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-18, order-6 and top-18 (with flip-flop output delays, see Verification) | `scripts/scan_shift_sim.py` |
+| DRC and LVS | no error | pass at every level: slice, ordering, and the top with both partitions merged in (routing, drc and LVS; the top's drc and LVS on its GDS streamed again with slice-18's layout) | slice-18, order-6, top-18 (sign-off runs) |
 
 ## What is closed and what is open
 
@@ -144,11 +94,10 @@ Closed:
 
 - The ordering partition: SIGNOFF PASS, lock included (run order-6, flow of commit d8eda4f).
   Its ECO stage repairs setup with a margin of 10 ps, and its setup went from -2.9 ps
-  (order-5) to +6.6 ps at SS, hold +7.9 ps at FF. Top-13 is built on its views.
-- The specification (`doc/plan.rst`, `doc/interface.rst`) and the design review
-  (`doc/design_review.rst`) with every finding's fix and covering run.
+  (order-5) to +6.6 ps at SS, hold +7.9 ps at FF. Top-18 is built on its views.
+- The specification (Terceira-CRT specification, Interface) and the Design review with every finding's fix and covering run.
 - The Murphi message and pipeline models (`make model`, outside CI), whose four
-  findings are in the specification (`doc/models.rst`).
+  findings are in the specification (Protocol models).
 - The RTL of every level at full size, frozen at commit 203a364, and the benches.
   Bench, coverage and mutants pass at every level.
 - The flow to GDS at every level: clock trees (at the top, the plan's trunk with a
@@ -170,71 +119,68 @@ Closed:
   check, slice hold buffers, flat timing, clock report, spread IR drop) are
   misses of the pending list.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9,
-  top-10, top-11, slice-13, order-6, slice-14, top-13, slice-15, top-16, top-17 and
-  slice-16, with the project's own scripts on them (records slice-10, top-9, top-10,
-  top-11, slice-13, order-6, slice-14, top-13, slice-15, top-16, top-17 and slice-16). On
-  top-17 the drc, LVS and routing checks pass on the full GDS with both partitions merged in.
-- The top's static drop: 1.02% on VDD and 1.12% on VSS against 2% at sign-off (run top-17;
-  top-16: 7.05% and 6.05%), and the same with the partitions' power spread
-  (`scripts/ir_spread.py`; top-16: 2.77% and 2.39%), since the grid of commit 96172de.
-- The top's clock slew: 28.1 ps at TT against 60 ps (run top-17; top-16: 61.0 ps).
-- The top's hold buffers: 9.84% of the cell area against 10% (run top-17; top-16: 10.30%).
-- Setup inside the slice: +6.9 ps at SS (run slice-16; slice-15: -16.5 ps), since its ECO
-  stage repairs setup with a 25 ps margin (commit e768d84).
+  top-10, top-11, slice-13, order-6, slice-14, top-13, slice-15, top-16, top-17, slice-16,
+  slice-18 and top-18, with the project's own scripts on them (records of the same names).
+- The top's static drop: 1.83% on VDD and 1.27% on VSS against 2% at sign-off (run top-18;
+  top-17: 1.02% and 1.12%; top-16: 7.05% and 6.05%), since the grid of commit 96172de.
+- The top's clock slew: 30.3 ps at TT against 60 ps (run top-18; top-17: 28.1 ps; top-16:
+  61.0 ps).
+- The top's hold buffers: 9.72% of the cell area against 10% (run top-18; top-16: 10.30%).
+- Setup in the slice, the revoke outputs included: +4.8 ps at SS (run slice-18; slice-16:
+  -11.0 ps on the revoke outputs), since the ECO and final stages count the port budgets as
+  sign-off does (commit 951cd13) and the ECO stage repairs setup with a 45 ps margin (commit
+  11f5e76).
 - The slice's clock slew: 35.9 ps at TT against 60 ps on slice-15 (84.2 ps on slice-14),
   since its tree stage splits long leaves (commit 2e52143).
-- Detailed routing at every level: runs top-8 to top-17 routed clean in five to nine
+- Detailed routing at every level: runs top-8 to top-18 routed clean in five to nine
   rounds, after the fixes found in the studies of the top-8 record; slice-13 in 14
-  rounds, slice-14's ECO stage with setup and hold repair in 7, slice-15 in 15
-  rounds and its ECO stage in 10, and slice-16's ECO stage in 13.
-- Hold inside the slice: its ECO stage routes clean with hold repair (+4.7 ps at FF,
-  slice-15; +6.6 ps, slice-16), and its hold buffers take 5.55% of the cell area (slice-16; slice-10:
-  10.00%, over the limit), since its tree stage's hold repair may use the kit's hold
-  buffers.
+  rounds, and the slice's ECO stages in 7 to 13 rounds (slice-18: 10).
+- Hold inside the slice: +9.6 ps at FF (slice-18), and its hold buffers take 5.62% of the
+  cell area (slice-10: 10.00%, over the limit), since its tree stage's hold repair may use
+  the kit's hold buffers.
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top (run top-17): setup -87.9 ps at SS on 159 endpoints (`scan_in[45]` into
-  `u_slice3`), output setup -144.4 ps on `scan_out` at SS, hold -26.4 ps at FF on 167
-  endpoints and -32.9 ps at SS on 215 (root-port inputs into the ingress buffers), 551 slew
-  misses at SS, 72 at TT and 62 at FF; flat timing: setup misses at every partition
-  boundary at SS, worst -215.6 ps into `u_slice2`'s crossbar inputs, whose first cells are
-  the slice's hold buffers, hold -20.3 ps at FF into `u_slice3`. The top's ECO stage repairs
-  no timing: with all repairs (study E4 on top-8a) it changed 10,803 nets, and with hold
-  repair alone on top-15's route (975 cells, 1,918 nets) its router held 250 violations from
-  round 7 to round 63 (top-15 record). The slew repair on the top's global routes stopped on
-  GRT-0183 in run top-17 and in two studies (top-17 record). One hold miss,
-  `fab3_snp_valid` into `u_slice3` (top-13), misses setup as well at SS, so it is a budget
-  of the slice's input, not a repair at the top.
-- Top clocks (top-17): insertion delay 813.5 ps at SS and 635.5 ps at TT, skew 143.1,
-  118.3 and 119.7 ps at SS, TT and FF, flat (clock report), against 595 and 100 ps. Port
-  skew 91.0 ps at SS against 55.6 ps on 11 registers of one write clock leaf of
-  `g_ingress[2]` (top-16: 77.7 ps), whose leaf buffer hangs behind three of the tree
-  stage's repeaters; the leaf pads bring only early leaves up.
+- The top (run top-18): setup -112.1 ps at SS on 153 endpoints (crossbar grants into
+  `u_slice0`'s data inputs, through the slew repair's buffers), output setup -85.9 ps on
+  `scan_out` at SS, hold -24.2 ps at FF on 114 endpoints and -30.5 ps at SS on 109 (root-port
+  inputs into the ingress buffers), 37 slew misses at SS, 16 at TT and 5 at FF. The tree stage's
+  setup repair at the top works on 5% of the failing endpoints, a limit set when the first tree
+  missed on thousands; with about 200 now it can work on all of them, which no run has tried.
+  The top's ECO stage repairs no timing: with all repairs (study E4 on top-8a) it changed 10,803
+  nets, and with hold repair alone on top-15's route its router held 250 violations from round 7
+  to round 63 (top-15 record).
+- The far slices' scan paths in functional mode: the plan's scan budgets (40% of the core
+  period outside the top, 600 ps of input delay on the slices' scan inputs) leave about 155 ps
+  for a route of about 520 um from the west edge, where the requirements place the scan ports
+  (`scan_in[45]` -87.9 ps in top-17; in top-18 `scan_out[51]` at -85.9 ps). A fix needs tighter
+  slice budgets on the scan pins, pipeline flip-flops in the band, or budgets that time the scan
+  ports at the shift period alone; none is made.
+- Top clocks: port skew 56.6 ps at SS against 55.6 ps on 2 registers of one write clock leaf
+  of `g_ingress[2]` (run top-18; TT and FF pass); insertion delay 778.3 ps at SS and 620.1 ps
+  at TT, skew 112.2, 105.9 and 114.5 ps at SS, TT and FF, flat (clock report), against 595 and
+  100 ps.
+- Flat timing across the hierarchy (slice-18, order-6, top-18): setup misses at SS at most
+  partition boundaries, worst -234.4 ps into `u_slice0`'s crossbar inputs, and hold -12.0 ps
+  at FF (-28.5 ps at SS).
+- The slice (run slice-18): 101 slew misses at SS and 2 at TT. The slew repair that the top's
+  tree stage runs since commit 15d7edd would reach all 101 pins on the slice's tree-stage
+  estimates (study in the slice-18 record); the slice's tree stage does not run it yet.
 - Global routing did not repeat on the same tree-stage database and thread count
   (top-8 against top-8a, slice-7 against slice-6); the cause was not found. A fresh
   build from a clean checkout (signoff-2) did repeat slice-7's route, slice-10's ECO
   and top-9's global route to the digit.
-- The slice (run slice-16): output setup -11.0 ps on 17 revoke outputs (slice-15: -20.9
-  ps on 19), which the ECO stage's own constraints read at +25.3 ps; 107 slew misses at SS
-  and 2 at TT. The top is not yet built on slice-16's views. A second ECO pass with slew
-  repair routed clean but took setup to -777.3 ps through its long-wire buffers (study
-  in the slice-15 record). The slice's clock slew closed with the leaf split (35.9 ps
-  at TT against 60 ps; slice-14: 84.2 ps on 3 pins).
 - The top's hold misses run from the root ports' pins straight into the ingress
   registers, whose clock arrives later than the ports' input delay; hold repair at
   the ECO stage cut the hold TNS by 90% but not the worst miss, and left 177
   routing violations at the pins (study in the top-10 record).
-- The tree stage at the top needs 8,194 hold buffers (9.84% of the cell area, run
-  top-17); most hold misses run from the root ports into the ingress buffers and between
-  ingress registers of different ports (top-6 record).
 - The slice's insertion is over the plan's 300 ps budget, and its register files
   are clocked with the flip-flops rather than 40 ps ahead.
 - The size is over the plan's estimate (136,500 against 115,000 cells).
   `TRACKER_ENTRIES` stays at 40, because 32 entries would not carry one write a
   cycle at the stated fabric latencies.
 - The random-address rate (147.3 GB/s) is below the 220 GB/s inbound rate.
-- Mutants that no test catches, with their reasons, in `doc/verification.rst`.
+- Mutants that no test catches, with their reasons, in Verification.
 - No locked limit was found to misstate the requirements.
 
 ## Tools

@@ -58,6 +58,9 @@ threads, 10 s), inserted 602 buffers on 310 nets, resized 393 cells, and left no
 pins over 160 ps, with setup on its estimates from -44.4 to -50.5 ps before the stage's own
 setup repair. The slice's tree stage does not run it yet.
 
+The slice's slew row takes slice-18's figures in commit 3c02d05, and the slack and electrical
+checks run again on that list (``--only slack,electrical -j 3``) read PASS and OPEN.
+
 Own scripts on slice-18's final database: hold buffers 5.62% of the cell area (PASS), SLVT
 6.22% (PASS), floorplan check 0 failed, scan shift PASS (14 chains).
 

@@ -191,7 +191,9 @@ the tree stage's setup repair, which works on 5% of the failing endpoints at the
 (``FLOW_REPAIR_TNS_PCT_crt_top``), did not reach it. The static drop rose from 1.02% to 1.83%
 on VDD at the band's cells below the ordering partition, where the repair placed its buffers;
 it passes. The pending rows of the slack, slew, port skew and flat figures take top-18's
-figures in the commit of this record, and no whole run has read that list.
+figures in commit 3c02d05. The slack and electrical checks run again on that list
+(``--only slack,electrical -j 6 --out build/signoff-only/crt_top_rows``, 3 minutes) read OPEN
+on both (SIGNOFF PARTIAL); no whole run has read it.
 
 Own scripts on top-18
 ---------------------

@@ -687,7 +687,12 @@ Hook                            What it changes, and why
                                 incremental global route of the changed nets allows congestion
                                 (``eco_grt_incremental_args``), as the global route stage's own
                                 does: on slice-15's route the 1,252 changed nets stopped it with
-                                GRT-0116 (slice-15 record)
+                                GRT-0116 (slice-15 record). The setup repair keeps a margin of
+                                25 ps since commit e768d84 (slice-16) and of 45 ps since commit
+                                11f5e76: with the budgets counted as sign-off counts them, the
+                                routed ``snp_cap_line[22]`` came out 38.1 ps below what the
+                                repair had reached (slice-17 record), and slice-18 met setup at
+                                +4.8 ps
 ``crt_slice.cts.tcl``           the slice's tree as the stage builds it, with two changes since
                                 commits 07c171a and 09dff30: the placed cells of the control
                                 pins' patch, {8 0 36 12} um, get one site of padding a side

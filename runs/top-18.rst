@@ -186,9 +186,8 @@ gone. Its other checks stand as above: port skew at SS misses by 1.0 ps on two r
 on the flow's own parasitics too (above), and TT and FF pass. The slew misses fall from 551 to
 37 at SS. Setup at SS is worse than top-17's (-112.1 against -87.9 ps): the worst path runs
 from a crossbar grant register through a chain of small buffers of the slew repair
-(``place24255`` to ``place24257``, BUFx5 to BUFx2, 319 ps) into ``u_slice0``'s data inputs, and
-the tree stage's setup repair, which works on 5% of the failing endpoints at the top
-(``FLOW_REPAIR_TNS_PCT_crt_top``), did not reach it. The static drop rose from 1.02% to 1.83%
+(``place24255`` to ``place24257``, BUFx5 to BUFx2, 319 ps routed) into ``u_slice0``'s data
+inputs. The static drop rose from 1.02% to 1.83%
 on VDD at the band's cells below the ordering partition, where the repair placed its buffers;
 it passes. The pending rows of the slack, slew, port skew and flat figures take top-18's
 figures in commit 3c02d05. The slack and electrical checks run again on that list
@@ -253,7 +252,11 @@ Flat skew, SS / TT / FF          143.1 / 118.3 /  112.2 / 105.9 /
 
 Top-18 takes port skew from 91.0 to 56.6 ps at SS (TT and FF now pass), the slew misses from
 551 to 37 at SS, and the flat skew and insertion down, but it does not close port skew, and
-setup at SS is worse through the slew repair's buffers. A next run can let the tree stage's
-setup repair work on every failing endpoint (about 200 after the tree now), which no run has
-tried, and needs a remedy for the one late write-clock leaf that is not judged on the tree
-stage's own estimates, since those read that leaf about 40 ps earlier than routed.
+setup at SS is worse through the slew repair's buffers. After the run, the tree stage on
+top-18's placement was run again as a study with its setup repair working on every failing
+endpoint (``FLOW_REPAIR_TNS_PCT_crt_top=100``, 7 threads): it worked on 197 endpoints and left
+81 failing on its estimates, against 66 with 5%, and the stage ended at -124.16 ps of setup and
+-2.84 ns of TNS, against -123.56 ps and -2.42 ns, so the share is not the remedy; the grant
+path into ``u_slice0`` loses its slack once routed, on the repair's small buffers. Port skew
+needs a remedy for the late write-clock leaves that does not rest on the tree stage's own
+estimates, which read those leaves about 40 ps earlier than routed.

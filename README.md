@@ -49,10 +49,9 @@ Since commit 446d2e3 the top's tree stage puts repeaters only into clock wires l
 um, because routed, the three repeaters that had stood ahead of top-17's late leaf cost about
 60 ps more than the 120 um of wire that they split; since commit 15d7edd it repairs slew and
 capacitance after the tree with half the kit's limits as the margin, because routed, the band's
-long nets carried about twice their estimated capacitance. The repair's buffers also slowed
-paths that the tree stage's setup repair, which works on 5% of the failing endpoints at the
-top, did not reach: setup at SS is -112.1 ps on 153 endpoints (crossbar grants into
-`u_slice0`; top-17: -87.9 ps on 159). Hold at the root ports is -24.2 ps at FF (top-17: -26.4
+long nets carried about twice their estimated capacitance. The repair's small buffers on long
+wires also slowed paths once routed: setup at SS is -112.1 ps on 153 endpoints (crossbar grants
+into `u_slice0`; top-17: -87.9 ps on 159). Hold at the root ports is -24.2 ps at FF (top-17: -26.4
 ps).
 
 The customer's requirements place the scan ports on the west edge, and the plan gives them 40%
@@ -144,9 +143,10 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
 - The top (run top-18): setup -112.1 ps at SS on 153 endpoints (crossbar grants into
   `u_slice0`'s data inputs, through the slew repair's buffers), output setup -85.9 ps on
   `scan_out` at SS, hold -24.2 ps at FF on 114 endpoints and -30.5 ps at SS on 109 (root-port
-  inputs into the ingress buffers), 37 slew misses at SS, 16 at TT and 5 at FF. The tree stage's
-  setup repair at the top works on 5% of the failing endpoints, a limit set when the first tree
-  missed on thousands; with about 200 now it can work on all of them, which no run has tried.
+  inputs into the ingress buffers), 37 slew misses at SS, 16 at TT and 5 at FF. A study of the tree
+  stage with its setup repair on every failing endpoint instead of 5% ended worse on the
+  stage's estimates (-2.84 against -2.42 ns of TNS, record top-18); the grant path loses its
+  slack once routed, on the slew repair's small buffers.
   The top's ECO stage repairs no timing: with all repairs (study E4 on top-8a) it changed 10,803
   nets, and with hold repair alone on top-15's route its router held 250 violations from round 7
   to round 63 (top-15 record).
@@ -209,4 +209,4 @@ lock,design,bench,mutants` at every level, the slice flow through global
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 3bff94f in a fresh clone with an empty HOME, passed all 9 steps in 15 minutes.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit a9faceb in a fresh clone with an empty HOME, passed all 9 steps in 15 minutes.

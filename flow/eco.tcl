@@ -35,6 +35,8 @@ set eco_drt_args [list -droute_end_iter 64]
 # Setup margin of the setup repair in ps: the repair times the nets that it changes on placement
 # estimates, and once they are routed and extracted the slack comes out below what it reached
 set eco_setup_margin_ps 0
+# More arguments of the setup repair, such as -skip_buffering or -sequence, from a level's hook
+set eco_setup_args {}
 # Arguments of the incremental global route's end, which routes the changed nets: a level's hook
 # may add -allow_congestion, as the global route stage has, and leave the overflow to the router
 set eco_grt_incremental_args {}
@@ -213,7 +215,7 @@ proc repair_step {command} {
 }
 set repair_commands [dict create \
   design {repair_design -slew_margin 10 -cap_margin 10} \
-  setup {repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes 100 -repair_tns 100 -skip_buffer_removal} \
+  setup {repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes 100 -repair_tns 100 -skip_buffer_removal {*}$eco_setup_args} \
   hold {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_buffer_percent 20}]
 # Setup repair runs without buffer removal, which stopped the slice's repair in the incremental
 # router with GRT-0703 (a pin that no global-route segment reaches)

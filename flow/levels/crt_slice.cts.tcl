@@ -26,6 +26,22 @@ set ::cts_split_um 50.0
 set ::cts_split_group_um 25.0
 source $::env(FLOW_DIR)/levels/clock_leaves.tcl
 
+# Slew and capacitance repair after the tree with half the kit's limits as the margin, on
+# placement estimates, as at the top (flow/levels/crt_top.cts.tcl). The slice's ECO stage repairs
+# setup and hold only (flow/levels/crt_slice.eco.tcl), and run slice-18 signed off with 101 slew
+# misses at SS over 0.32 ns, 58 of them on nets driven by SDFHx1 flip-flops. On slice-18's
+# tree-stage database, 89 of the 101 pins read over 160 ps on placement estimates, and this repair
+# run there as a study (slice-18 record) inserted 602 buffers on 310 nets, resized 393 cells, left
+# none of the 101 pins over 160 ps, and took setup on the estimates from -44.4 to -50.5 ps ahead of
+# the stage's own setup repair. It runs before the hold buffers are freed, so that it buffers with
+# the kit's ordinary buffers.
+set ::cts_slew_margin 50
+proc cts_repair_design {} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $::cts_slew_margin -cap_margin $::cts_slew_margin
+  detailed_placement
+}
+
 # Standard cells, clock gates and taps aside, that lie wholly in a region
 proc cts_spread_cells {regions} {
   set block [ord::get_db_block]
@@ -76,6 +92,7 @@ proc level_clock_tree {cts_args} {
   repair_clock_nets
   cts_split_leaves $::cts_split_um $::cts_split_group_um
   detailed_placement
+  cts_repair_design
   set cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
   if {[llength $cells] == 0} {
     error "cts: no HB*xp67_ASAP7_75t_R cell in the libraries"

@@ -282,6 +282,124 @@ same way, and these are its findings.
        slice.
      - Message model.
 
+Review of the scan budget change
+--------------------------------
+
+The far slices' scan paths miss in functional mode (runs top-17 and top-18). A change to the
+partition budgets was proposed: 850 ps of input delay on every partition's scan inputs and 850 ps
+of output delay on its scan outputs, in place of 600 ps and 700 ps, so that a slice keeps 231 ps
+inside and the top's route to ``u_slice3`` gets 405 ps against the 348 ps measured in run top-17.
+The changed plan was reviewed in the same way as the plan, with the requirements, the plan and
+the change alone. The review found the change's arithmetic right, but a budget split alone does not shorten
+the flat path, so the change stands only with the stitching rule of SR-2 and its own set for the
+ordering partition. The delays and distances in the rows are the review's estimates, scaled from
+the measured route (about 0.67 ps a micron), and none of them was run. The change is not built,
+and the budgets in force are those of Physical flow, Partition budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SR-1
+     - The budget split alone moves the miss into the slice. The flat path from the
+       top's scan input to the first flip-flop of chain 3 in ``u_slice3`` still takes
+       445 + 348 + 376 = 1,169 ps against 1,081 ps, and every copy of the slice would
+       fail its own scan budget by about 145 ps, since the four slices share one
+       layout.
+     - high
+     - The 850 ps budgets go in only with the stitching rule of SR-2, and the slice is
+       built with both before the change is accepted.
+     - Slice sign-off with the new budgets, then flat timing of every chain of
+       ``u_slice3``. Not built yet.
+   * - SR-2
+     - 231 ps does not reach a chain end anywhere in its strip. The serpentine of 10 um
+       bands covers the slice's whole height, so a chain end can lie about 233 um of
+       route from the south-west scan pins (about 250 ps out, 230 ps in).
+     - high
+     - The stitcher starts each chain at the flip-flop of its strip nearest the scan
+       input pin and ends it at the one nearest the scan output pin, walking up one
+       half of the strip and down the other. The farthest end then lies about 129 um
+       from the pins (about 180 ps out, 160 ps in).
+     - Scan shift simulation on the stitched netlist, and a check that the first and
+       last flip-flop of each chain lie in the southern band of their strip. Not built
+       yet.
+   * - SR-3
+     - The change names no figure for ``u_order``. With the slice's set its internal
+       path would fail by about 145 ps, and under today's 600 ps the top's share (155
+       ps) is below its route of about 197 ps.
+     - high
+     - The ordering partition gets its own scan set (700 ps in and out leaves 381 ps
+       inside and 255 ps for the route) and the stitching rule of SR-2.
+     - Ordering sign-off with its set, and flat timing of its chains. Not built yet.
+   * - SR-4
+     - ``scan_en`` keeps 600 ps and also reaches the root clock gate's test enable,
+       which is clocked about 300 ps ahead of the flip-flops, so no budget split would
+       meet it in functional mode.
+     - high
+     - None needed. The functional constraints of every level hold ``scan_en`` at 0 by
+       case analysis, and it is timed in ``shift``.
+     - Functional and shift constraints of every level (``set_case_analysis 0`` on
+       ``scan_en``).
+   * - SR-5
+     - ``u_slice2``'s scan pins lie about 382 um of route from the west edge, so its
+       chains pass by only 4 to 6 ps on the same estimates, inside the derate.
+     - medium
+     - The rule of SR-2 gives ``u_slice2`` about 100 ps.
+     - Flat timing of every chain of all four slices at SS with the derate. Not built
+       yet.
+   * - SR-6
+     - A bare ``set_input_delay 850`` also sets the minimum, which would hide a hold
+       miss at ``u_slice0``'s first flip-flop.
+     - medium
+     - None needed. Every budget is set with a separate ``-min 0``, in both modes.
+     - Hold at FF in the slice's sign-off and in flat timing.
+   * - SR-7
+     - The figures leave out the 5% derate, which takes the 57 ps margin down to about
+       12 ps.
+     - medium
+     - The margin must come from the rule of SR-2, not from the split.
+     - Flat timing with the derate. Not built yet.
+   * - SR-8
+     - The arithmetic assumes that the top's 445 ps counts from the same arrival as the
+       partition budgets.
+     - medium
+     - None needed. Every port budget of every level counts from the register nearest
+       the mean clock arrival of the level's port registers (``-reference_pin``).
+     - Functional constraints of every level.
+   * - SR-9
+     - In ``shift`` the partitions' 4 ns and the top's 4 ns add up to the whole budget
+       and leave the top's route none.
+     - low
+     - None for timing, since flat timing in ``shift`` passes by about 5 ns. Shift
+       budgets are held by flat timing.
+     - Flat timing in ``shift``.
+   * - SR-10
+     - A chain that ended on a lockup latch would launch its scan output half a cycle
+       late, and one BUFx2 beside the last flip-flop cannot drive up to 129 um of route
+       within the slew limit.
+     - low
+     - Every chain begins and ends with a flip-flop, lockup latches stand only between
+       branches, and the scan output net is left to repair.
+     - Scan shift simulation and the slew check. Not built yet.
+   * - SR-11
+     - The top's own chains reach the east end of the band, about 630 um from the west
+       ports, and pass by less than 90 ps on estimates.
+     - low
+     - The rule of SR-2 applies at the top as well.
+     - Flat timing of the top's own scan paths. Not built yet.
+   * - SR-12
+     - The requirements allow the change, because the partition budgets are the
+       project's, one set for each partition type, while the top's 40% and the west-
+       edge scan ports stay.
+     - low
+     - None. The change is to the flow and constraints, not to the frozen RTL.
+     - None.
+
 Protocol models
 ---------------
 

@@ -168,8 +168,10 @@ input of ``u_slice3`` crosses about 520 um of the band to the slice's pin. The t
 outside and the slices' 600 ps of input delay on their scan inputs leave about 155 ps for
 that route, which takes about 348 ps (``scan_in[45]`` in run top-17: -87.9 ps at sign-off).
 The scan outputs of ``u_slice3`` and ``u_slice2`` miss in the same way (``scan_out[54]``,
--144.4 ps). These misses are open; they need tighter slice budgets on the scan pins, pipeline
-flip-flops in the band, or budgets that time the scan ports at the shift period alone.
+-144.4 ps). These misses are open. A change to 850 ps on the partitions' scan pins was
+reviewed (Design review, Review of the scan budget change) and found to need a stitching rule
+as well, which starts and ends each chain at the flip-flops nearest its scan pins, and a set of
+its own for the ordering partition. It is not built yet.
 
 The resets and the APB register handshake are the only clock crossings. Each one is
 bounded to one core period by ``set_max_delay -ignore_clock_latency``, and its hold

@@ -10,6 +10,10 @@
 # and cloning, gave 22 and -0.88 ns but hold -38.4 ps.
 set eco_repairs {setup}
 set eco_setup_margin_ps 45
+# The incremental global route of the changed nets allows congestion, as the global route stage's
+# own does and the slice's ECO stage does. On top-19's route the 1,323 nets that the repair changed
+# stopped it with GRT-0116, where top-18's 1,284 had not.
+set eco_grt_incremental_args {-allow_congestion}
 # Nets to route again, named from sign-off's routing check of a layout. Run top-9b routed
 # _02541_ and net7799 again (a Corner_Spacing on M3 that the router had not reported); those
 # names belong to top-9's layout, and a name that the database does not hold stops the stage,

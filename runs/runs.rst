@@ -51,6 +51,7 @@ slice-16  crt_slice 203a364    signed -11.0    -0.11    +6.6      0        0    
 slice-17  crt_slice 203a364    routed -13.8    -0.02    +8.7      0        0       n/a
 slice-18  crt_slice 203a364    signed +4.8     0.0      +9.6      0        0       5,662
 top-18    crt_top   203a364    signed -112.1   -3.89    -24.2     0        0       8,760
+slice-19  crt_slice 203a364    signed +9.6     0.0      +9.1      0        0       5,769
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -137,5 +138,8 @@ over 100 um and slew repair after the tree, commits 446d2e3 and 15d7edd, on slic
 order-6's views), signed off whole in the flow's build folder with slice-18's views: FAIL on
 drc and LVS only because its GDS held slice-16's layout; streamed again with slice-18's, both
 checks pass (its DRC column gives that run).
+Record slice-19 holds run slice-19, slew and capacitance repair after the slice's tree with
+half the kit's limits as the margin (commit 59e33c9), signed off whole in the flow's build
+folder: OPEN, with 5 slew misses at SS left open (slice-18: 101).
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

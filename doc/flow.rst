@@ -648,7 +648,15 @@ Hook                            What it changes, and why
                                 sign-off's routing check found on run top-9, which the stage
                                 routed again (top-9b); since those names belong to top-9's
                                 layout, and a name the database does not hold stops the stage,
-                                commit 1b3d2d1 empties the list for the next layout
+                                commit 1b3d2d1 empties the list for the next layout. Since
+                                commit f9d3e33 it repairs setup alone, with a margin of 45 ps:
+                                on top-18's route (study in the top-19 record) it resized 643
+                                cells, added 11, routed clean in six rounds, took the failing
+                                endpoints outside the scan paths from 144 to 28 and the
+                                crossbar inputs' misses from 57 to none, and cost 7 ps of
+                                hold at FF on a root-port input whose wire buffers it sized
+                                up. Hold repair stays out, because at the top its buffers
+                                crowd the root ports' pins (top-10 and top-15 records)
 ``crt_slice.grt.tcl``           the slice's global routes, first and incremental, take the most
                                 critical tenth of the nets first and keep long nets on the less
                                 resistive layers (``-critical_nets_percentage 10
@@ -710,7 +718,12 @@ Hook                            What it changes, and why
                                 Since commit 2e52143 it also splits the tree's long leaves, as
                                 the top does (``cts_split_leaves``, above): on slice-14's
                                 tree-stage database 33 leaves with 94 buffers, worst clock-pin
-                                slew at TT on estimates from 59.0 to 34.8 ps
+                                slew at TT on estimates from 59.0 to 34.8 ps. Since commit
+                                59e33c9 it repairs slew and capacitance after the leaf split
+                                with half the kit's limits as the margin, as the top's tree
+                                stage does (``cts_repair_design``): on slice-18's tree-stage
+                                database that repair reached all 101 pins of slice-18's routed
+                                slew misses (slice-18 record)
 ``crt_order.eco.tcl``           the ECO stage's three repairs with a setup margin of 10 ps
                                 (``eco_setup_margin_ps``, 0 by default, commit 2eb862f): in run
                                 order-4 the setup repair reached +0.1 ps on its placement
@@ -768,7 +781,9 @@ and after, the cells added and resized, and the number of violations that the
 router left (``5_3_eco_drc.rpt``).
 
 A level's ECO hook can set three variables of the stage: ``eco_repairs``, the
-repairs in their order (``design setup hold`` by default); ``eco_reroute``,
+repairs in their order (``design setup hold`` by default), with
+``eco_setup_margin_ps`` and ``eco_setup_args`` (more options of the setup repair, none
+by default); ``eco_reroute``,
 ``changed`` (the default) or ``all``, where every other signal net loses its
 wires too once the incremental global route is closed, and the router routes the
 whole level again on its guides; and ``eco_drt_args``, the router's options

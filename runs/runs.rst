@@ -52,6 +52,7 @@ slice-17  crt_slice 203a364    routed -13.8    -0.02    +8.7      0        0    
 slice-18  crt_slice 203a364    signed +4.8     0.0      +9.6      0        0       5,662
 top-18    crt_top   203a364    signed -112.1   -3.89    -24.2     0        0       8,760
 slice-19  crt_slice 203a364    signed +9.6     0.0      +9.1      0        0       5,769
+top-19    crt_top   203a364    routed -106.7   -1.15    -35.5     0        not run 8,773
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -141,5 +142,10 @@ checks pass (its DRC column gives that run).
 Record slice-19 holds run slice-19, slew and capacitance repair after the slice's tree with
 half the kit's limits as the margin (commit 59e33c9), signed off whole in the flow's build
 folder: OPEN, with 5 slew misses at SS left open (slice-18: 101).
+Record top-19 holds a study of setup repair at the top's ECO stage on top-18's route and run
+top-19 (that repair, commits f9d3e33 and 9124e46, on slice-18's and order-6's views). Its two
+whole sign-off runs were ended by the out-of-memory killer after the power check, one of them
+with a macro check failure, since slice-19's LEF differs from slice-18's; its row gives the
+slack check with slice-19's views, the cell area of the hold-buffer script, and LVS passing on its own layout; its drc check did not finish.
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -119,3 +119,79 @@ On slice-19's views the slice's error and scan outputs leave later than on slice
 top's paths from them to the APB registers and the scan ports, which cross the band from
 ``u_slice3`` to the west end, lose 19 ps and 58 ps. The pending rows of slack and electrical
 took the figures on slice-19's views before the whole run below.
+
+Whole runs
+----------
+
+Two whole runs followed: ``signoff run signoff/crt_top.toml -j 7 --record --out
+build/signoff/crt_top`` in the flow's build folder with slice-19's views, and the same in the
+run's own build folder with slice-18's and order-6's views and sign-off folders. The kernel's
+out-of-memory killer ended each after its power check (695 s and 867 s): it took a process of
+the run of 11.7 GB and one of 16.7 GB, while the other run and the own scripts' sessions held
+memory on the same machine (47 GB). The two runs should not share the machine:
+
+.. code-block:: text
+
+   slice-19's views   PASS lock, size, placement, crossings, structure, design, rtl, equiv,
+                           grid, bench, parasitics, corners, coverage, gatesim, power
+                      OPEN electrical, slack (as above)
+                      FAIL macros: lef/crt_slice: 12 differences from the LEF that the layout was
+                           made with: the obstructions on LVTN, the obstructions on LVTP, the
+                           obstructions on RVTN, the obstructions on RVTP, the obstructions on
+                           SLVTN and 7 more
+   slice-18's views   PASS the same, and macros
+                      OPEN electrical, slack
+
+Slice-19's repair buffers change the slice's drawn threshold-voltage and other layers, which its
+LEF carries as obstructions, so slice-19's abstract is not slice-18's, and a top built on
+slice-18's views does not sign off with slice-19. The top must be built again on slice-19's
+views. Neither whole run reached the drop, routing, mutant, drc and LVS checks, nor the
+constraint checks that share the clock check's session.
+
+The checks that the whole runs did not reach, except the constraint checks, ran alone in the
+run's own build folder with slice-18's views and layouts, on the GDS that the run had streamed
+with them (``signoff run signoff/crt_top.toml --only ir,routing,drc,lvs,levels,goals -j 7 --out
+build/signoff-only/crt_top_parts``):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  ir           1 of 2 items passed
+                      fail drop/VDD: 2.5249 % (at most 2), 17.7 mV at place29073 (275.319, 116.91)
+   drc: still running when the session ended, not recorded
+
+The drop rose from top-18's 1.83% to 2.52% on VDD at the band's cells below the ordering
+partition, where top-18's worst cell stood too; its cause was not traced. The mutant and
+constraint checks (exceptions, constrained, sdc) have not run on top-19.
+
+Own scripts on top-19
+---------------------
+
+Run in the flow's build folder (slice-19, order-6, top-19) and, for flat timing and the clock
+report, also in the run's own build folder (slice-18, order-6, top-19), on the sign-off runs'
+extraction:
+
+.. code-block:: text
+
+   flat_timing func SS (slice-18): setup -297.6 ps (1,135 endpoints, -31.9 ns), hold -46.4 ps (256)
+   flat_timing func FF (slice-18): hold -35.5 ps (517, -4.54 ns)
+   flat_timing func SS (slice-19): setup -305.5 ps (1,274 endpoints, -45.6 ns), hold -50.3 ps (297)
+   setup across the boundaries at SS (slice-18): into u_slice0 -297.6, u_slice1 -201.0,
+       u_slice2 -144.6, u_slice3 -107.7, u_order -44.8 ps; out of u_slice0 -44.8, u_slice1 +40.1,
+       u_slice2 -48.8, u_slice3 -87.8, u_order -297.6 ps
+   flat_timing: FAIL (both)
+
+   clock report, insertion max / min / skew in ps (slice-18; slice-19 the same but FF):
+   SS  806.7  678.2  128.5     (top-18: 778.3, 666.1, 112.2)
+   TT  637.2  525.3  111.9     (top-18: 620.1, 514.2, 105.9)
+   FF  557.8  431.9  125.9     (slice-19: 558.3, 431.9, 126.4)
+   top flip-flops 678.2 to 806.7 ps at SS (mean 736.2)
+   clock_report: FAIL (insertion at SS and TT, skew at every corner)
+
+   hold_buffer_area: crt_top hold buffers 9.72% of the cell area against 10%: PASS
+   slvt_share: crt_top SLVT 6.03% against 28%: PASS
+   check_floorplan: crt_top: 0 failed
+   scan_shift_sim: PASS (18 chains)
+   ir_spread (slice-19): VDD worst 17.72 mV (2.53%) at FILLER_429_5074, VSS 13.62 mV (1.95%):
+       FAIL (top-18: 1.83% and 1.27%)

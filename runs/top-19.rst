@@ -159,7 +159,7 @@ build/signoff-only/crt_top_parts``):
    PASS  lvs          7 of 7 items passed
    FAIL  ir           1 of 2 items passed
                       fail drop/VDD: 2.5249 % (at most 2), 17.7 mV at place29073 (275.319, 116.91)
-   drc: still running when the session ended, not recorded
+   drc: stopped unfinished after 53 minutes, at the landing of the work, so not judged
 
 The drop rose from top-18's 1.83% to 2.52% on VDD at the band's cells below the ordering
 partition, where top-18's worst cell stood too; its cause was not traced. The mutant and

@@ -87,7 +87,7 @@ reason from a report, a review or a failing test, written in its commit message.
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
 | Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-19, order-6 and top-19 (with flip-flop output delays, see Verification) | `scripts/scan_shift_sim.py` |
-| DRC and LVS | no error | pass on slice-19, order-6 and top-18 (the top with both partitions merged in, on its GDS streamed again with slice-18's layout); top-19: LVS pass, drc not finished at the end of the session | slice-19, order-6, top-18 (sign-off runs); top-19 (checks in parts) |
+| DRC and LVS | no error | pass on slice-19, order-6 and top-18 (the top with both partitions merged in, on its GDS streamed again with slice-18's layout); top-19: LVS pass, drc stopped unfinished at the landing | slice-19, order-6, top-18 (sign-off runs); top-19 (checks in parts) |
 
 ## What is closed and what is open
 

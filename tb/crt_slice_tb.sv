@@ -69,8 +69,7 @@ module crt_slice_tb;
   logic [1:0]                 fab_cmp_crd;
   logic                       fab_lnk_up;
   logic                       busy;
-  logic                       err_valid;
-  logic                       err_lane;
+  logic [1:0]                 err_valid;
   logic [TAG_BITS-1:0]        err_tag;
   logic                       scan_en;
   logic [13:0]                scan_in;
@@ -137,7 +136,6 @@ module crt_slice_tb;
     .fab_lnk_up        (fab_lnk_up),
     .busy              (busy),
     .err_valid         (err_valid),
-    .err_lane          (err_lane),
     .err_tag           (err_tag),
     .scan_en           (scan_en),
     .scan_in           (scan_in),
@@ -1092,18 +1090,23 @@ module crt_slice_tb;
         end
       end
     end
-    if (err_valid) begin
-      int match;
-      match = -1;
-      foreach (error_due[i]) begin
-        if (error_due[i].lane == int'(err_lane) && error_due[i].tag == int'(err_tag)) begin
-          match = i;
+    // Each lane's drop raises its own err_valid bit; err_tag is lane 0's tag when both drop
+    for (int l = 0; l < 2; l++) begin
+      if (err_valid[l]) begin
+        int match;
+        bit tag_shown;
+        match = -1;
+        tag_shown = (l == 0) || !err_valid[0];
+        foreach (error_due[i]) begin
+          if (match < 0 && error_due[i].lane == l && (!tag_shown || error_due[i].tag == int'(err_tag))) begin
+            match = i;
+          end
         end
-      end
-      if (match < 0) begin
-        fail($sformatf("unexpected error report, lane %0d tag %0d", err_lane, err_tag));
-      end else begin
-        error_due.delete(match);
+        if (match < 0) begin
+          fail($sformatf("unexpected error report, lane %0d tag %0d", l, err_tag));
+        end else begin
+          error_due.delete(match);
+        end
       end
     end
     foreach (error_due[i]) begin
@@ -1584,7 +1587,6 @@ module crt_slice_tb;
     logic [SNOOP_TAG_BITS-1:0] srsp_tag;
     logic                      srsp_rsp;
     logic [WB_COUNT_BITS-1:0]  srsp_wb_count;
-    logic                      err_lane;
     logic [TAG_BITS-1:0]       err_tag;
   } fields_t;
   fields_t last_fields;
@@ -1595,7 +1597,7 @@ module crt_slice_tb;
     fields_t now;
     now = '{crd_wr_resv, crd_wr_port, arr_port, arr_seq, arr_entry, arr_merged, arr_ready, rdy_entry, fab_req_op,
             fab_req_tag, fab_req_line, fab_req_port, fab_req_payload, fab_req_be, fab_dat_kind, fab_dat_tag,
-            fab_dat_line, fab_dat_data, fab_dat_be, fab_srsp_tag, fab_srsp_rsp, fab_srsp_wb_count, err_lane, err_tag};
+            fab_dat_line, fab_dat_data, fab_dat_be, fab_srsp_tag, fab_srsp_rsp, fab_srsp_wb_count, err_tag};
     if (in_reset || cycle <= reset_rise_cycle + 2) begin
       fields_known = 1'b0;
     end else if (fields_known) begin
@@ -1627,7 +1629,7 @@ module crt_slice_tb;
                              {last_fields.srsp_tag, last_fields.srsp_rsp, last_fields.srsp_wb_count}) begin
         fail("snoop response fields change while fab_srsp_valid is low");
       end
-      if (!err_valid && {now.err_lane, now.err_tag} !== {last_fields.err_lane, last_fields.err_tag}) begin
+      if (!err_valid && now.err_tag !== last_fields.err_tag) begin
         fail("error report fields change while err_valid is low");
       end
     end else begin
@@ -2604,6 +2606,12 @@ module crt_slice_tb;
       wait_cycles(2);
       lane_queue[1].push_back('{tag: READ_TAG_BASE + 2, due: cycle});
       error_due.push_back('{lane: 1, tag: READ_TAG_BASE + 2, due: cycle + 12});
+      wait_cycles(20);
+      // Both lanes drop in one cycle
+      lane_queue[0].push_back('{tag: 9, due: cycle});
+      lane_queue[1].push_back('{tag: READ_TAG_BASE + 3, due: cycle});
+      error_due.push_back('{lane: 0, tag: 9, due: cycle + 12});
+      error_due.push_back('{lane: 1, tag: READ_TAG_BASE + 3, due: cycle + 12});
       wait_cycles(20);
     end
     set_workload();

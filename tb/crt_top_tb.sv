@@ -399,6 +399,8 @@ module crt_top_tb;
   int stray_burst [SLICES];
   int stray_lane [SLICES];
   int stray_tag [SLICES];
+  bit stray_pair_pending [SLICES];
+  int stray_pair_tag [SLICES][2];
 
   // Events seen at the fabric, for the directed cases
   int ownership_of_line [line_t];
@@ -436,6 +438,7 @@ module crt_top_tb;
     snoop_credits[slice] = 0;
     snoops_open[slice] = 0;
     stray_pending[slice] = 1'b0;
+    stray_pair_pending[slice] = 1'b0;
     stray_burst[slice] = 0;
     for (int lane = 0; lane < 2; lane++) begin
       completion_credits[slice][lane] = 0;
@@ -785,6 +788,17 @@ module crt_top_tb;
           done_queue[s].delete(i);
           break;
         end
+      end
+    end
+
+    // Send completions on both lanes in one cycle for tags that wait for none
+    if (stray_pair_pending[s] && fab_cmp_valid[s] == 2'b00
+        && completion_credits[s][0] > 0 && completion_credits[s][1] > 0) begin
+      stray_pair_pending[s] = 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        fab_cmp_valid[s][l] = 1'b1;
+        fab_cmp_tag[s][TAG_BITS*l +: TAG_BITS] = 6'(stray_pair_tag[s][l]);
+        completion_credits[s][l]--;
       end
     end
 
@@ -2154,6 +2168,37 @@ module crt_top_tb;
       end
     end
     apb_expect(ADDR_ERRORS, 32'h0, "ERRORS with no new drop");
+
+    // Both lanes of one slice in one cycle count two, and all eight lanes count eight
+    $display("[%0t] regs: dropped completions on both lanes in one cycle", $realtime);
+    stray_pair_tag[0][0] = 41;
+    stray_pair_tag[0][1] = 45;
+    stray_pair_pending[0] = 1'b1;
+    wait_cycles(12);
+    require(!stray_pair_pending[0], "both lanes of slice 0 sent in one cycle");
+    apb_expect(ADDR_ERRORS, 32'h2, "ERRORS after drops on both lanes of one slice in one cycle");
+    apb_expect(ADDR_ERRLOG, 32'h8000_0000 | (41 << 3) | (0 << 2) | 0, "ERRLOG after drops on both lanes of slice 0");
+    apb_write(ADDR_ERRORS, 32'h1);
+    apb_expect(ADDR_ERRORS, 32'h0, "ERRORS after clearing");
+    for (int s = 0; s < SLICES; s++) begin
+      stray_pair_tag[s][0] = 48 + 2 * s;
+      stray_pair_tag[s][1] = 49 + 2 * s;
+      stray_pair_pending[s] = 1'b1;
+    end
+    wait_cycles(12);
+    for (int s = 0; s < SLICES; s++) begin
+      require(!stray_pair_pending[s], "both lanes of every slice sent in one cycle");
+    end
+    apb_expect(ADDR_ERRORS, 32'h8, "ERRORS after drops on all eight lanes in one cycle");
+    apb_expect(ADDR_ERRLOG, 32'h8000_0000 | (48 << 3) | (0 << 2) | 0, "ERRLOG after drops on all eight lanes");
+    apb_write(ADDR_ERRORS, 32'h1);
+    apb_expect(ADDR_ERRORS, 32'h0, "ERRORS after clearing");
+    wait_cycles(20);
+    for (int s = 0; s < SLICES; s++) begin
+      if (completion_credits[s][0] != COMPLETION_CREDITS || completion_credits[s][1] != COMPLETION_CREDITS) begin
+        model.fail($sformatf("slice %0d holds back completion credits after dropped completions", s));
+      end
+    end
 
     // Saturate the count with more drops than 16 bits hold
     $display("[%0t] regs: ERRORS saturates", $realtime);

@@ -81,10 +81,10 @@ module crt_slice
   output logic [1:0]                 fab_cmp_crd,
   output logic                       fab_lnk_up,
 
-  // Status
+  // Status; a dropped completion raises the err_valid bit of its lane, and err_tag
+  // holds lane 0's tag when both lanes drop in one cycle
   output logic                       busy,
-  output logic                       err_valid,
-  output logic                       err_lane,
+  output logic [1:0]                 err_valid,
   output logic [TAG_BITS-1:0]        err_tag,
 
   // Scan
@@ -985,13 +985,13 @@ module crt_slice
       rdy_valid <= 1'b0;
       crd_wr_valid <= '0;
       crd_rd_valid <= 1'b0;
-      err_valid <= 1'b0;
+      err_valid <= '0;
     end else begin
       arr_valid <= s2_valid & s2_write;
       rdy_valid <= |ready_candidates;
       crd_wr_valid <= {done_ok, merge};
       crd_rd_valid <= |read_issue_vec;
-      err_valid <= (cmp_cap_valid[0] & ~grant_ok) | (cmp_cap_valid[1] & ~done_ok);
+      err_valid <= {cmp_cap_valid[1] & ~done_ok, cmp_cap_valid[0] & ~grant_ok};
     end
   end
 
@@ -1026,7 +1026,6 @@ module crt_slice
       crd_wr_port[1:0] <= s2_port;
     end
     if ((cmp_cap_valid[0] & ~grant_ok) | (cmp_cap_valid[1] & ~done_ok)) begin
-      err_lane <= ~(cmp_cap_valid[0] & ~grant_ok);
       err_tag <= (cmp_cap_valid[0] & ~grant_ok) ? grant_tag : done_tag;
     end
   end
@@ -1251,7 +1250,7 @@ module crt_slice
 
   assign root_enable = reset | ~gate_enable_q | activity | busy
                      | arr_valid | rdy_valid | |revoke | |crd_wr_valid | crd_rd_valid
-                     | fab_req_valid | fab_dat_valid | fab_srsp_valid | fab_snp_crd | err_valid;
+                     | fab_req_valid | fab_dat_valid | fab_srsp_valid | fab_snp_crd | |err_valid;
 
   // Check the invariants that the pipeline relies on
   // The checks also wait for the pin reset, because the reset register itself holds a

@@ -25,8 +25,7 @@ module crt_apb_regs
   input  logic                        order_busy,
   input  logic [PORTS-1:0]            ingress_busy,
   input  logic [PORTS-1:0]            accepted,
-  input  logic [SLICES-1:0]           err_valid,
-  input  logic [SLICES-1:0]           err_lane,
+  input  logic [SLICES-1:0][1:0]      err_valid,
   input  logic [SLICES-1:0][TAG_BITS-1:0] err_tag
 );
 
@@ -112,16 +111,16 @@ module crt_apb_regs
     end
   end
 
-  // Count dropped completions, saturating
+  // Count dropped completions, each lane's drop once, saturating
   logic [15:0] errors;
   logic [15:0] errors_kept;
-  logic [2:0]  errors_new;
+  logic [3:0]  errors_new;
   logic [16:0] errors_sum;
 
   always_comb begin
     errors_new = '0;
     for (int s = 0; s < SLICES; s++) begin
-      errors_new = errors_new + 3'(err_valid[s]);
+      errors_new = errors_new + 4'(err_valid[s][0]) + 4'(err_valid[s][1]);
     end
   end
 
@@ -138,7 +137,7 @@ module crt_apb_regs
     end
   end
 
-  // Log the first dropped completion, lowest slice first
+  // Log the first dropped completion, lowest slice first, lane 0 first
   logic                errlog_valid;
   logic [1:0]          errlog_slice;
   logic                errlog_lane;
@@ -149,7 +148,7 @@ module crt_apb_regs
   always_comb begin
     first_slice = '0;
     for (int s = SLICES - 1; s >= 0; s--) begin
-      if (err_valid[s]) begin
+      if (|err_valid[s]) begin
         first_slice = 2'(s);
       end
     end
@@ -166,7 +165,7 @@ module crt_apb_regs
     end else if (errlog_open && (|err_valid)) begin
       errlog_valid <= 1'b1;
       errlog_slice <= first_slice;
-      errlog_lane <= err_lane[first_slice];
+      errlog_lane <= ~err_valid[first_slice][0];
       errlog_tag <= err_tag[first_slice];
     end else if (clear_errors) begin
       errlog_valid <= 1'b0;

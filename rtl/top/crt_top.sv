@@ -191,8 +191,7 @@ module crt_top
   logic                           order_busy;
   logic [PORTS-1:0]               ingress_busy;
   logic [PORTS-1:0]               accepted;
-  logic [SLICES-1:0]              err_valid;
-  logic [SLICES-1:0]              err_lane;
+  logic [SLICES-1:0][1:0]         err_valid;
   logic [SLICES-1:0][TAG_BITS-1:0] err_tag;
 
   // Gather the root ports
@@ -432,7 +431,6 @@ module crt_top
     .ingress_busy    (ingress_busy),
     .accepted        (accepted),
     .err_valid       (err_valid),
-    .err_lane        (err_lane),
     .err_tag         (err_tag)
   );
 
@@ -498,7 +496,6 @@ module crt_top
     .fab_lnk_up        (fab0_lnk_up),
     .busy              (slice_busy[0]),
     .err_valid         (err_valid[0]),
-    .err_lane          (err_lane[0]),
     .err_tag           (err_tag[0]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[13:0]),
@@ -567,7 +564,6 @@ module crt_top
     .fab_lnk_up        (fab1_lnk_up),
     .busy              (slice_busy[1]),
     .err_valid         (err_valid[1]),
-    .err_lane          (err_lane[1]),
     .err_tag           (err_tag[1]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[27:14]),
@@ -636,7 +632,6 @@ module crt_top
     .fab_lnk_up        (fab2_lnk_up),
     .busy              (slice_busy[2]),
     .err_valid         (err_valid[2]),
-    .err_lane          (err_lane[2]),
     .err_tag           (err_tag[2]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[41:28]),
@@ -705,7 +700,6 @@ module crt_top
     .fab_lnk_up        (fab3_lnk_up),
     .busy              (slice_busy[3]),
     .err_valid         (err_valid[3]),
-    .err_lane          (err_lane[3]),
     .err_tag           (err_tag[3]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[55:42]),

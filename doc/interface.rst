@@ -94,11 +94,11 @@ Port                      Dir   Width   Description
 ``dat_kind``              out   2       0 keep ownership, 1 release, 2 after a snoop
 ``dat_tag``               out   6       entry tag that the writeback-done returns
 ``dat_line``              out   40      line address
-``dat_data``              out   512     line data
+``dat_data``              out   512     line data; bytes outside ``dat_be`` are undefined
 ``dat_be``                out   64      bytes written since the line was last sent
 ``dat_crd``               in    1       data credit return
 ``snp_valid``             in    1       snoop channel
-``snp_tag``               in    4       snoop tag, returned in the response
+``snp_tag``               in    4       snoop tag, returned in the response; open snoops may share a tag
 ``snp_line``              in    40      line address
 ``snp_crd``               out   1       snoop credit return
 ``srsp_valid``            out   1       snoop response channel
@@ -108,7 +108,7 @@ Port                      Dir   Width   Description
 ``srsp_crd``              in    1       snoop response credit return
 ``cmp_valid``             in    2       completion lanes: 0 ownership granted, 1 writeback done
 ``cmp_tag``               in    12      tag of lane 0 in bits 5:0, lane 1 in bits 11:6
-``cmp_crd``               out   2       completion credit return, one bit a lane
+``cmp_crd``               out   2       completion credit return, one bit a lane, one cycle after each completion
 ``lnk_up``                out   1       low while the link is reset, below
 ========================= ===== ======= ==================================================
 
@@ -242,7 +242,10 @@ writeback.
    releasing writeback was sent waits for its writeback-done and then requests
    ownership. After a snoop has taken the line, the kind is *after a snoop*.
 5. **Free.** The writeback-done completion (lane 1) frees the entry and returns
-   its credit.
+   its credit. A lane 0 completion is taken only for an entry with its
+   ownership request outstanding, and a lane 1 completion only for an entry
+   whose writeback is sent and not done. Any other is dropped and counted in
+   ``ERRORS``.
 
 Merge
 ~~~~~
@@ -311,20 +314,22 @@ Cycle   Action
 The response is *ownership given up* when the line was held in cycle 3, and
 *line not held* otherwise. The decision in cycle 3 takes a permit captured at
 the slice input in cycle 2 as committed: its write is counted in
-``srsp_wb_count`` and written back with the kind *after a snoop*. ``srsp_wb_count`` is the number of committed writes
-of the line whose writebacks are on the data pins in cycle 4 or later. They are
-sent in commit order with the kind *after a snoop*, and a writeback on the pins
-by cycle 3 keeps its kind. The response never carries data. From cycle 3 on no
-entry of the line counts as owned: committed writes keep only their writeback,
-and uncommitted writes request ownership again, one ownership request for the
-line. A write of the line whose cycle 2 falls in cycles 1 to 3 of the snoop is
-not owned too, and requests ownership with them. These writes follow the
-allocation rule: while the line has an ownership request outstanding or a
-releasing writeback that is not done, they wait for it, and only otherwise the
-one with the lowest entry number sends the line's one ownership request. A revoked entry sends no
-ready report until it is owned again, and a revoke also cancels a ready report
-that the slice has not yet sent. A writeback of kind *after a snoop* may leave
-in the same cycle as its response.
+``srsp_wb_count`` and written back with the kind *after a snoop*.
+``srsp_wb_count`` is the number of writebacks of the line on the data pins in
+cycle 4 or later, those that an earlier response counted included. An entry with
+merged writes sends one. The writebacks are sent in commit order with the kind
+*after a snoop*, and a writeback on the pins by cycle 3 keeps its kind. The
+response never carries data. From cycle 3 on no entry of the line counts as
+owned: committed writes keep only their writeback, and uncommitted writes
+request ownership again, one ownership request for the line. A write of the line
+whose cycle 2 falls in cycles 1 to 3 of the snoop is not owned too, and requests
+ownership with them. These writes follow the allocation rule: while the line has
+an ownership request outstanding or a releasing writeback that is not done, they
+wait for it, and only otherwise the one with the lowest entry number sends the
+line's one ownership request. A revoked entry sends no ready report until it is
+owned again, and a revoke also cancels a ready report that the slice has not yet
+sent. A writeback of kind *after a snoop* may leave in the same cycle as its
+response.
 
 The slice returns snoop credits only while it holds a snoop-response credit for
 each, so a response never waits for a credit. It holds at most two snoop
@@ -345,8 +350,12 @@ The tracker relies on the fabric for the following:
   snooping that slice.
 - The fabric returns no credit while ``lnk_up`` is low, and after it rises it
   returns the full receive credits of each channel exactly once.
-- For full rate the fabric gives at least 16 request and 16 data credits and
-  returns each within 16 cycles.
+- For full rate the fabric gives the request and data channels each at least
+  four more credits than the cycles from a message at the slice's output pins
+  to its credit at the input pins (20 credits returned within 16 cycles, for
+  example).
+- The fabric gives at most 255 credits on each of the request, data and
+  snoop-response channels.
 - After ``fabN_lnk_up`` falls, the fabric discards every message of the link
   in both directions, forgets the lines that the slice held, and resets its
   transmit credits to zero. It sends again only with credits that the slice
@@ -369,7 +378,8 @@ Reset        Minimum length             Clears
                                         links and the core side of the APB
                                         crossing
 ``presetn``  4 ``pclk`` cycles          the APB slave and the APB side of its
-                                        crossing
+                                        crossing; ``pclk`` must run while
+                                        ``presetn`` is asserted
 ============ ========================== =======================================
 
 Core reset alone
@@ -378,14 +388,13 @@ Core reset alone
 - Both bits of every ``rpN_ready`` are low from the first cycle in which the
   synchronized reset is asserted. Requests taken before are lost.
 - ``fabN_lnk_up`` is low from the first cycle in which the slice's reset
-  register is asserted, and rises in the first cycle after it is released.
+  register is asserted, and rises one cycle after it is released, one cycle
+  after the ``rpN_ready`` bits first rise.
   Every transmit credit counter is zero after the reset and counts only
   credits returned after it. From the cycle in which ``lnk_up`` is first high,
   each slice returns two snoop credits (as its snoop-response credits allow)
   and 16 credits on each completion lane, one a cycle. No credit is returned
   while ``lnk_up`` is low.
-- A completion whose tag is not waiting for one is dropped and counted in
-  ``ERRORS``.
 - ``CTRL`` returns to its reset value. An APB access that is in progress when
   the core reset is asserted still completes. If the core domain had already
   taken it, a write is then undone by the reset. Otherwise the access is taken
@@ -405,7 +414,8 @@ Registers
 
 Registers are 32 bits wide. Reserved bits read as zero and ignore writes. Every
 register lives in the core domain, so each access crosses by a request and
-acknowledge handshake and takes between 3 and 8 ``pclk`` cycles. An address
+acknowledge handshake and takes between 3 and 8 ``pclk`` cycles from the setup
+cycle to the cycle in which ``apb_pready`` is high, outside a core reset. An address
 without a register completes with ``apb_pslverr`` high and reads zero.
 
 ======== ============ ====== ===========================================================
@@ -414,19 +424,25 @@ Offset   Name         Access Fields
 0x000    ``ID``       RO     constant 0x43525401
 0x004    ``CTRL``     RW     3:0 ``port_enable`` (reset 0xF), 4 ``merge_enable`` (reset 1),
                              5 ``gate_enable`` (reset 1)
-0x008    ``STATUS``   RO     3:0 slice busy, 4 ordering busy, 11:8 ingress busy by port
+0x008    ``STATUS``   RO     3:0 slice busy, while the slice holds a live entry or read
+                             slot or still handles an input; 4 ordering busy, while a
+                             write reported to ``crt_order`` is not passed; 11:8 ingress
+                             busy by port, while a request is in the port's buffers
 0x010    ``REQS0``    RO     requests accepted from root port 0, wraps
 0x014    ``REQS1``    RO     the same for port 1
 0x018    ``REQS2``    RO     the same for port 2
 0x01C    ``REQS3``    RO     the same for port 3
 0x020    ``ERRORS``   RW1C   15:0 completions dropped for an unknown tag (saturates)
-0x024    ``ERRLOG``   RO     first dropped completion since the count was last cleared:
+0x024    ``ERRLOG``   RO     first dropped completion since the count was last cleared,
+                             of several in one cycle, the lowest slice, lane 0 first:
                              1:0 slice, 2 lane, 8:3 tag, 31 valid
 ======== ============ ====== ===========================================================
 
-``port_enable`` bit N holds both bits of ``rpN_ready`` low. ``merge_enable``
-allows merges. ``gate_enable`` clear holds every partition's root clock gate
-open. Writing 1 to any bit of ``ERRORS`` clears the count and ``ERRLOG``.
+``port_enable`` bit N holds both bits of ``rpN_ready`` low. A ``CTRL`` write
+acts in the core before ``apb_pready`` rises. ``merge_enable`` allows merges.
+``gate_enable`` clear holds every partition's root clock gate open. Writing 1
+to any of bits 15:0 of ``ERRORS`` clears the count and ``ERRLOG``. A write to a
+read-only register has no effect and completes without an error.
 
 Partition ports
 ---------------

@@ -121,7 +121,8 @@ Each is now in the interface specification or is proposed for it.
   cycle. Its bytes then commit with the target.
 - A writeback *after a snoop* may leave in the same cycle as its snoop response.
   The home must count it against ``srsp_wb_count``.
-- ``srsp_wb_count`` counts only writebacks that no earlier response counted.
+- ``srsp_wb_count`` counts every writeback of the line on the data pins in
+  cycle 4 or later, those that an earlier response counted included.
   The model's home snoops only a slice that owns the line, so the model does
   not reach a second count.
 - The home serializes the requests of a line and also snoops the owner before

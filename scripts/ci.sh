@@ -34,9 +34,9 @@ run_step() {
   fi
 }
 
-# Benches, design rules and mutants at every level
+# Benches, design rules, mutants and coverage at every level
 for level in crt_slice crt_order crt_top; do
-  run_step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/signoff-$level"
+  run_step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage --out "$out/signoff-$level"
 done
 
 # Slice flow through global placement, then legal placement for the floorplan check

@@ -213,7 +213,7 @@ example `ln -s /var/cache/terceira-crt/build build`). The flow skips a stage
 whose inputs' content has not changed.
 
 The test command is `make test`. It runs `signoff run --only
-lock,design,bench,mutants` at every level, the slice flow through global
+lock,design,bench,mutants,coverage` at every level, the slice flow through global
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check

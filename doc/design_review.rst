@@ -252,7 +252,11 @@ same way, and these are its findings.
      - medium
      - Sixteen completion credits a lane, and the request and data credits the
        fabric must give are stated.
-     - Top bench ``+test=workload``.
+     - Top bench ``+test=workload`` and ``+test=mixed`` at 20 request and 20
+       data credits, each returned 16 cycles after its message, with grants
+       and writeback-dones at 10 cycles: 230.4 GB/s each, by ``signoff run
+       signoff/crt_top.toml --only lock,design,bench`` on the RTL of commit
+       1d9e2ae. With 16 credits of each kind the workload gives 184.7 GB/s.
    * - CR-8
      - The cycle in which ``lnk_up`` rises and the first credit returns were
        loosely stated, which could lose or double a credit.

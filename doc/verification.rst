@@ -41,9 +41,16 @@ Each slice has its own fabric model, with a home agent and one other caching
 agent, a CPU. The home keeps a memory image, the home's view of which lines
 the slice holds, and the credits of every channel.
 
-- Credits on the request, data and snoop-response channels (16, 16 and 4) are
-  returned only after ``fabN_lnk_up`` has risen, one a cycle on each channel,
-  and again one cycle after each message.
+- The home gives each slice 16 request, 16 data and 4 snoop-response credits
+  once ``fabN_lnk_up`` has risen, one a cycle on each channel, and returns
+  each credit one cycle after its message. The runs workload and mixed get
+  instead the least fabric with which the interface specification promises
+  full rate: 20 request and 20 data credits, each returned 16 cycles after
+  its message. A delay is counted from the edge at which the fabric takes the
+  message at the output pins to the edge at which the slice samples the
+  credit at its input pins, as for grants and writeback-dones. You can change
+  the credits and the delay of any run with ``+request_credits``,
+  ``+data_credits`` and ``+credit_return_cycles``.
 - An ownership request is granted on completion lane 0 ten cycles after it
   leaves the output pins, and a writeback is answered on lane 1 ten cycles
   later, which are the latencies that the specification states the
@@ -112,19 +119,20 @@ Snoop responses              *Ownership given up* only for a line that the home 
                              open writes, and at most five cycles from pins to pins. The
                              directed cases also require *ownership given up* where the
                              slice surely holds the line.
-Credits                      No message without a credit. At most two snoop credits and four
+Credits                      No message without a credit. At most two snoop credits and 16
                              credits a completion lane, and never more snoop credits than
                              snoop-response credits held.
 Core reset                   From the fifth edge of ``rst_n`` low, both ready bits of every
                              port and every ``fabN_lnk_up`` are low, and no request is taken.
                              The links rise within eight cycles of the reset's end, and each
-                             slice returns two snoop credits and four credits on each
+                             slice returns two snoop credits and 16 credits on each
                              completion lane.
 APB reset                    ``apb_pready`` is low from the third ``pclk`` edge of the reset.
 Registers                    ``ID``, the reset value and reserved bits of ``CTRL``, ``pslverr``
                              for unmapped addresses, ``REQS0`` to ``REQS3`` against the
                              accepted requests, ``STATUS`` while busy and idle, ``ERRORS`` and
-                             ``ERRLOG`` after completions for idle tags, and 3 to 8 ``pclk``
+                             ``ERRLOG`` after completions for idle tags (one lane, both lanes of a
+                             slice in one cycle, all eight lanes in one cycle), and 3 to 8 ``pclk``
                              cycles for each access outside a core reset.
 End of run                   Every accepted write has reached memory, every read has issued,
                              every announced writeback has come, and ``STATUS`` reads zero.

@@ -10,8 +10,6 @@ module crt_top_tb;
   localparam int REQ = 0;
   localparam int DAT = 1;
   localparam int SRSP = 2;
-  localparam int REQ_CREDITS = 16;
-  localparam int DAT_CREDITS = 16;
   localparam int SRSP_CREDITS = 4;
 
   // Register offsets
@@ -368,6 +366,11 @@ module crt_top_tb;
   } completion_t;
 
   typedef struct {
+    int channel;
+    longint due;
+  } credit_return_t;
+
+  typedef struct {
     line_t line;
     bit write;
     bit force_snoop;
@@ -377,7 +380,11 @@ module crt_top_tb;
   } cpu_access_t;
 
   int dut_credits [SLICES][3];
-  int owed_credits [SLICES][3];
+  int initial_credits [SLICES][3];
+
+  // Keep the credit returns of all channels in one queue of structs a slice. Verilator 5.046 keeps
+  // only the last entry when a function pushes to a queue of longint inside an unpacked array.
+  credit_return_t credit_queue [SLICES][$];
   bit hold_credits [SLICES][3];
   int snoop_credits [SLICES];
   int completion_credits [SLICES][2];
@@ -395,6 +402,9 @@ module crt_top_tb;
   int done_latency = 10;
   int latency_jitter = 0;
   int not_held_snoop_percent = 0;
+  int request_credits = 16;
+  int data_credits = 16;
+  int credit_return_cycles = 1;
   bit stray_pending [SLICES];
   int stray_burst [SLICES];
   int stray_lane [SLICES];
@@ -440,21 +450,22 @@ module crt_top_tb;
     stray_pending[slice] = 1'b0;
     stray_pair_pending[slice] = 1'b0;
     stray_burst[slice] = 0;
+    credit_queue[slice].delete();
     for (int lane = 0; lane < 2; lane++) begin
       completion_credits[slice][lane] = 0;
     end
     for (int channel = 0; channel < 3; channel++) begin
       dut_credits[slice][channel] = 0;
-      owed_credits[slice][channel] = 0;
+      initial_credits[slice][channel] = 0;
       credits_since_link_up[slice][channel] = 0;
     end
   endfunction
 
   function automatic void link_up(int slice);
     link_state[slice] = 1'b1;
-    owed_credits[slice][REQ] = REQ_CREDITS;
-    owed_credits[slice][DAT] = DAT_CREDITS;
-    owed_credits[slice][SRSP] = SRSP_CREDITS;
+    initial_credits[slice][REQ] = request_credits;
+    initial_credits[slice][DAT] = data_credits;
+    initial_credits[slice][SRSP] = SRSP_CREDITS;
   endfunction
 
   // Perform a CPU access once the line is free of the tracker
@@ -576,12 +587,18 @@ module crt_top_tb;
   endfunction
 
   function automatic bit take_credit(int s, int channel, string name);
+    credit_return_t credit;
     if (dut_credits[s][channel] <= 0) begin
       model.fail($sformatf("slice %0d sent on the %s channel without a credit", s, name));
       return 1'b0;
     end
     dut_credits[s][channel]--;
-    owed_credits[s][channel]++;
+
+    // Count the return delay from pins to pins, as for grants. A message taken at edge N gets its
+    // credit pulse at the falling edge before edge N + credit_return_cycles, where the slice samples it.
+    credit.channel = channel;
+    credit.due = cycle + (channel == SRSP ? 1 : credit_return_cycles) - 1;
+    credit_queue[s].push_back(credit);
     return 1'b1;
   endfunction
 
@@ -696,10 +713,27 @@ module crt_top_tb;
       return;
     end
 
-    // Return credits, one a cycle on each channel
+    // Return credits, one a cycle on each channel, the initial ones first
     for (int channel = 0; channel < 3; channel++) begin
-      if (owed_credits[s][channel] > 0 && !hold_credits[s][channel]) begin
-        owed_credits[s][channel]--;
+      bit give = 1'b0;
+      if (hold_credits[s][channel]) begin
+        continue;
+      end
+      if (initial_credits[s][channel] > 0) begin
+        initial_credits[s][channel]--;
+        give = 1'b1;
+      end else begin
+        foreach (credit_queue[s][i]) begin
+          if (credit_queue[s][i].channel == channel) begin
+            if (credit_queue[s][i].due <= cycle) begin
+              credit_queue[s].delete(i);
+              give = 1'b1;
+            end
+            break;
+          end
+        end
+      end
+      if (give) begin
         dut_credits[s][channel]++;
         case (channel)
           REQ: fab_req_crd[s] = 1'b1;
@@ -2242,6 +2276,16 @@ module crt_top_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("period_ns=%f", period_ns));
+
+    // Measure the throughput runs at the least fabric that full rate allows
+    if (test_name == "workload" || test_name == "mixed") begin
+      request_credits = 20;
+      data_credits = 20;
+      credit_return_cycles = 16;
+    end
+    void'($value$plusargs("request_credits=%d", request_credits));
+    void'($value$plusargs("data_credits=%d", data_credits));
+    void'($value$plusargs("credit_return_cycles=%d", credit_return_cycles));
     random_state = random_state ^ (64'(seed) * 64'h2545F4914F6CDD1D);
     for (int p = 0; p < PORTS; p++) begin
       rp_valid[p] = 1'b0;
@@ -2269,6 +2313,9 @@ module crt_top_tb;
     end
     $timeformat(-9, 1, " ns", 0);
     $display("[%0t] test %s, seed %0d, clk period %0.3f ns", $realtime, test_name, seed, period_ns);
+    $display("[%0t] fabric: %0d request and %0d data credits, each returned %0d cycles after its message", $realtime,
+             request_credits, data_credits, credit_return_cycles);
+    $display("[%0t] fabric: grants after %0d cycles, writeback-dones after %0d", $realtime, grant_latency, done_latency);
     high_ps = int'(period_ns * 500.0);
     low_ps = int'(period_ns * 1000.0) - high_ps;
     fork

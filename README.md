@@ -86,7 +86,7 @@ reason from a report, a review or a failing test, written in its commit message.
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | pass: 14 chains a slice, 4 ordering, 18 top, on the routed netlists of slice-19, order-6 and top-19 (with flip-flop output delays, see Verification) | `scripts/scan_shift_sim.py` |
+| Scan shift through every chain | | chains connected: 14 a slice, 4 ordering, 18 top, shifted on the routed netlists of slice-19, order-6 and top-19 in a simulation without wire or cell delays (flip-flop output delays only, see Verification), which cannot show a hold miss; shift at FF is not met while the top's shift-mode hold misses stand (-37.1 ps, TNS -0.41 ns, on the ingress output registers' scan inputs, final stage of top-19) | `scripts/scan_shift_sim.py`; the top's final stage |
 | DRC and LVS | no error | pass on slice-19, order-6 and top-18 (the top with both partitions merged in, on its GDS streamed again with slice-18's layout); top-19: LVS pass, drc stopped unfinished at the landing | slice-19, order-6, top-18 (sign-off runs); top-19 (checks in parts) |
 
 ## What is closed and what is open

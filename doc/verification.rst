@@ -253,16 +253,18 @@ first failed check, and a watchdog ends it after 150 us of simulated time.
 Results
 -------
 
-The table gives the last runs on the RTL of commit 203a364, built with
-Verilator 5.046 and run with ``+period_ns=1.111`` by the bench check of
-``signoff run signoff/crt_top.toml --only bench,mutants``. All twelve runs
-together took 5.2 seconds, 1.7 of them in regs for its 65,600 dropped
-completions.
+The table gives the last runs on the RTL of commit 1d9e2ae and the bench
+described in this chapter, built with Verilator 5.046 and run with
+``+period_ns=1.111`` by the bench check of ``signoff run
+signoff/crt_top.toml --only lock,design,bench,mutants,coverage``. Workload and
+mixed run at the least fabric (section Fabric), the other runs at the default
+fabric.
 
 ============= ======== ===========================================================
 Run           Result   Figures and notes
 ============= ======== ===========================================================
-workload      pass     ``throughput_gbps`` 230.4 over 2,200 requests (188 to 799 ns)
+workload      pass     ``throughput_gbps`` 230.4 over 2,200 requests (188 to 799 ns),
+                       20 request and 20 data credits returned after 16 cycles
 idle          pass     idle window 249 to 3,027 ns
 random-1      pass     ``random_gbps`` 147.3
 random-2      pass     ``random_gbps`` 135.6, with completion delays and withheld
@@ -271,10 +273,13 @@ read          pass     ``read_gbps`` 149.6
 review        pass
 review2       pass
 review3       pass
-mixed         pass     ``mixed_gbps`` 230.4 over 2,600 requests, half of them reads
+mixed         pass     ``mixed_gbps`` 230.4 over 2,600 requests, half of them reads,
+                       at the same fabric as workload
 reset_core    pass     grants dropped at the link reset
 reset_apb     pass
-regs          pass
+regs          pass     dropped completions on one lane, on both lanes of a slice in
+                       one cycle and on all eight lanes in one cycle, and a lane 1
+                       drop of each slice alone in ``ERRLOG``
 ============= ======== ===========================================================
 
 An earlier build of the RTL failed random-1, random-2 and reset_apb: a snoop
@@ -341,16 +346,18 @@ You run it one level at a time, each with its own output folder:
    signoff run signoff/crt_top.toml --only coverage --out build/signoff/cov_top
 
 ``coverage/uncovered.txt`` in the output folder lists what no run reached.
-The figures below come from these three commands on the RTL of commit
-203a364 and the benches described in this chapter. No ``[[coverage.exclude]]``
+The figures below come from the coverage check on the RTL of commit 1d9e2ae
+and the benches described in this chapter (the slice and the ordering
+partition in the CI dry run of commit 87625e2, the top in the run named in
+Mutant results). No ``[[coverage.exclude]]``
 entry is used.
 
 =============== =================== =================== ==========================================
 Level           Lines               Branches            Not reached
 =============== =================== =================== ==========================================
-``crt_slice``   100% (427 of 427)   100% (156 of 156)   nothing
+``crt_slice``   100% (426 of 426)   100% (156 of 156)   nothing
 ``crt_order``   100% (89 of 89)     100% (30 of 30)     nothing
-``crt_top``     100% (705 of 705)   99.6% (245 of 246)  the ``'0`` arm of ``snoop_wait_vec`` in
+``crt_top``     100% (704 of 704)   99.6% (245 of 246)  the ``'0`` arm of ``snoop_wait_vec`` in
                                                         ``crt_slice``
 =============== =================== =================== ==========================================
 
@@ -364,16 +371,19 @@ lines and 244 of 246 branches, and missed the saturating branch of the
 Mutant results
 --------------
 
-The mutant check was run again on the two levels whose benches changed:
+The mutant check ran on the RTL of commit 1d9e2ae, the slice and the ordering
+partition in the CI dry run of commit 87625e2 and the top with the bench of the
+commit that added the lane 1 case of regs:
 
 .. code-block:: sh
 
-   signoff run signoff/crt_slice.toml --only bench,mutants --out build/signoff/mut_slice
-   signoff run signoff/crt_top.toml --only bench,mutants --out build/signoff/mut_top
+   signoff run signoff/crt_top.toml --only lock,design,bench,mutants,coverage --out build/signoff-runs/top-mut
 
-Every bench run passed in both, and both levels pass the bars (26 of 30 drawn
-mutants and 14 of 20 in control logic). The ordering bench did not change and
-was not run again.
+Every bench run passed, and every level passes the bars (26 of 30 drawn
+mutants and 14 of 20 in control logic). In the CI dry run the top caught 15
+of 20 in control logic. Its survivor ``~done_ok`` stuck at 0 in the load of
+``u_slice3``'s ``err_tag`` kept the tag of the slice's last lane 0 drop on a
+lane 1 drop, which no run logged, and the lane 1 case of regs now catches it.
 
 =============== ==================== ==================== ================================================
 Level           All drawn            Control logic        Survivors
@@ -381,9 +391,13 @@ Level           All drawn            Control logic        Survivors
 ``crt_slice``   28 of 30 caught      18 of 20 caught      ``link_data`` bit 4, the ``slot_wait`` condition
                                                           of slot 15, ``root_enable``, a data memory
                                                           ``write_enable``
-``crt_top``     29 of 30 caught, one 18 of 20 caught, two ``u_slice3`` data memory ``write_enable``,
-                more proved          more proved          ``REQS1`` bit 29, ``u_order.root_enable``
-                equivalent           equivalent
+``crt_order``   28 of 30 caught      20 of 20 caught      ``|rdy_valid`` in ``busy``, ``ctrl_gate_enable``
+                                                          in the gate
+``crt_top``     29 of 30 caught, one 16 of 20 caught      ``u_slice3`` data memory ``write_enable``,
+                more proved                               ``REQS1`` bit 29, ``u_order.root_enable``,
+                equivalent                                ``|err_valid`` in ``u_slice1``'s
+                                                          ``root_enable``, the gate of ``g_ingress[2]``'s
+                                                          output registers
 =============== ==================== ==================== ================================================
 
 The run at commit 9dfacba had left four survivors without a test. They are
@@ -466,6 +480,12 @@ order ``ctrl_gate_enable`` stuck in the gate A gate that closes when idle change
 top data memory ``write_enable`` stuck 1     Only the memory's clock gate opens more often.
 top ``REQS1`` bit 29 stuck at 0              The counter needs 2\ :sup:`29` requests to set it.
 top ``u_order.root_enable`` stuck at 1       A root clock gate held open changes no output.
+top ``|err_valid`` inverted in a slice's     ``busy`` follows the capture of the dropped
+``root_enable``                              completion, so it holds the gate open in the cycle
+                                             in which ``err_valid`` is high, and the term
+                                             changes no output.
+top ingress ``busy`` stuck at 1 in the       A clock gate held open changes no output.
+output registers' gate
 ============================================ ====================================================
 
 Project checks

@@ -2227,6 +2227,19 @@ module crt_top_tb;
     apb_expect(ADDR_ERRLOG, 32'h8000_0000 | (48 << 3) | (0 << 2) | 0, "ERRLOG after drops on all eight lanes");
     apb_write(ADDR_ERRORS, 32'h1);
     apb_expect(ADDR_ERRORS, 32'h0, "ERRORS after clearing");
+
+    // Log a lane 1 drop of each slice alone, with a tag that slice has not reported
+    for (int s = 0; s < SLICES; s++) begin
+      stray_lane[s] = 1;
+      stray_tag[s] = 56 + s;
+      stray_pending[s] = 1'b1;
+      wait_cycles(12);
+      apb_expect(ADDR_ERRORS, 32'h1, $sformatf("ERRORS after a lane 1 drop of slice %0d", s));
+      apb_expect(ADDR_ERRLOG, 32'h8000_0000 | ((56 + s) << 3) | (1 << 2) | s,
+                 $sformatf("ERRLOG after a lane 1 drop of slice %0d", s));
+      apb_write(ADDR_ERRORS, 32'h1);
+    end
+    apb_expect(ADDR_ERRORS, 32'h0, "ERRORS after clearing");
     wait_cycles(20);
     for (int s = 0; s < SLICES; s++) begin
       if (completion_credits[s][0] != COMPLETION_CREDITS || completion_credits[s][1] != COMPLETION_CREDITS) begin

@@ -53,6 +53,7 @@ slice-18  crt_slice 203a364    signed +4.8     0.0      +9.6      0        0    
 top-18    crt_top   203a364    signed -112.1   -3.89    -24.2     0        0       8,760
 slice-19  crt_slice 203a364    signed +9.6     0.0      +9.1      0        0       5,769
 top-19    crt_top   203a364    routed -106.7   -1.15    -35.5     0        not run 8,773
+order-7   crt_order 1d9e2ae    signed +5.5     0.0      +10.3     0        0       981
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -147,5 +148,9 @@ top-19 (that repair, commits f9d3e33 and 9124e46, on slice-18's and order-6's vi
 whole sign-off runs were ended by the out-of-memory killer after the power check, one of them
 with a macro check failure, since slice-19's LEF differs from slice-18's; its row gives the
 slack check with slice-19's views, the cell area of the hold-buffer script, and LVS passing on its own layout; its drc check did not finish.
+Record order-7 holds run order-7, the ordering partition rebuilt from synthesis in an empty
+build folder with the flow of commit 72cc10d, whose ECO hook lets the incremental global
+route finish with congestion after the first start stopped on GRT-0116, signed off whole:
+SIGNOFF PASS.
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -1,16 +1,16 @@
 name,figure,value
-crt_order,cell_area_um2,980.724
+crt_order,cell_area_um2,981.001
 crt_order,core_area_um2,3763.39
 crt_order,die_area_um2,4033.41
 crt_order,excepted_endpoints,0
 crt_order,exceptions,2
-crt_order,hold_slack_ns,0.007888
+crt_order,hold_slack_ns,0.010251
 crt_order,period_ns,1.111
-crt_order,power_mw,32.8935
-crt_order,setup_slack_ns,0.006632
+crt_order,power_mw,32.8938
+crt_order,setup_slack_ns,0.005461
 crt_order,synth_cells,6345
 crt_order,timed_endpoints,3460
-crt_order,wire_length_um,51138.7
+crt_order,wire_length_um,51168.5
 crt_slice,bench_snoop_response_cycles,4
 crt_slice,cell_area_um2,5768.93
 crt_slice,core_area_um2,12893.9

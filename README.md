@@ -62,8 +62,12 @@ reviewed (Design review, Review of the scan budget change): it needs a stitching
 and ends each chain nearest its scan pins and a set of its own for the ordering partition, and
 it is not built.
 
-**RTL freeze:** the RTL is frozen at commit 203a364. A later RTL change needs a
+**RTL freeze:** the RTL froze at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
+The one change since is commit 1d9e2ae: two completions dropped on both lanes of
+one slice in one cycle counted once in `ERRORS`, which the top bench's regs run
+shows on the RTL before it. The slice now reports a drop on each lane (its
+`err_valid` has a bit a lane) and the APB registers add each one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -97,10 +101,18 @@ Closed:
   Its ECO stage repairs setup with a margin of 10 ps, and its setup went from -2.9 ps
   (order-5) to +6.6 ps at SS, hold +7.9 ps at FF. Top-19 is built on its views.
 - The specification (Terceira-CRT specification, Interface) and the Design review with every finding's fix and covering run.
+  The fabric's least credits for full rate are four more than the cycles from a message at the
+  slice's output pins to its credit at the input pins, and the top bench's workload and mixed
+  runs are measured at that fabric (20 request and 20 data credits returned after 16 cycles):
+  230.4 GB/s each (bench of commit 4248ad7).
+- `ERRORS` counts every dropped completion, up to eight in one cycle (commit 1d9e2ae), checked by
+  the top bench's regs run on one lane, both lanes of a slice and all eight lanes in one cycle.
+  No other place was found where one signal stands for two events that are counted.
 - The Murphi message and pipeline models (`make model`, outside CI), whose four
   findings are in the specification (Protocol models).
-- The RTL of every level at full size, frozen at commit 203a364, and the benches.
-  Bench, coverage and mutants pass at every level.
+- The RTL of every level at full size, frozen at commit 203a364 and changed once since
+  (commit 1d9e2ae), and the benches. Bench, coverage and mutants pass at every level, and CI
+  runs all three.
 - The flow to GDS at every level: clock trees (at the top, the plan's trunk with a
   tap for each partition and one for each group of the top's registers), global and detailed
   routing, an ECO stage, fill, extraction, GDS, the partitions' LEF and Liberty
@@ -189,6 +201,16 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   cycle at the stated fabric latencies.
 - The random-address rate (147.3 GB/s) is below the 220 GB/s inbound rate.
 - Mutants that no test catches, with their reasons, in Verification.
+- A read of a root port can overtake an older write of its port in the ingress when the write
+  has no entry credit, and then waits only for that write's commit, not its writeback-done. The
+  specification (Entry life of a read) allows this; the plan asks a read to wait for older
+  same-line writes of the slice to finish their writebacks. The top bench's reference model
+  follows the plan, so `+test=random +seed=2` fails with 1, 2 or 4 data credits (read of line
+  23d6a30f20 issued before the writeback-done of write 259 of port 2) and passes with 8 or
+  more; no bench run uses so few. While the line is held, the fabric's snoop brings the write's
+  data to the home first. If the write's releasing writeback is still on its way when the read
+  leaves, nothing in the Fabric requirements orders the two at the home. Neither the
+  specification nor the design has been changed for it.
 - No locked limit was found to misstate the requirements.
 
 ## Tools

@@ -10,7 +10,8 @@ FLOW_THREADS ?= 8
 # with another count rebuilds from synthesis, and placement depends on the count.
 FLOW_THREADS_crt_slice := 8
 FLOW_THREADS_crt_order := 3
-FLOW_THREADS_crt_top := 7
+# The top runs alone once the partitions are built, so it takes the machine's other cores.
+FLOW_THREADS_crt_top := 14
 flow_threads = $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
 FLOW_STAGE := python3 $(FLOW_DIR)/stage.py
 OPENROAD = openroad -no_init -no_splash -exit -threads $(call flow_threads,$(1))

@@ -239,4 +239,4 @@ lock,design,bench,mutants,coverage` at every level, the slice flow through globa
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 24a4ff2 in a fresh clone with an empty HOME, passed all 9 steps in 22 minutes, beside two sign-off runs.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 43d1aa1 in a fresh clone with an empty HOME, passed all 9 steps in 37 minutes, beside the slice's detailed route; coverage takes about 2 minutes of that at each partition and 4 at the top.

@@ -24,13 +24,16 @@ picture.
 
 ## Status
 
-**Not signed off.** Every level has been routed to GDS and signed off whole, drc
-included. The figures below come from the slice with slew repair after its tree (slice-19,
-flow of commit 59e33c9, record slice-19), the ordering partition (order-6, SIGNOFF PASS, record
-order-6) and the top with setup repair at its ECO stage (top-19, flow of commit 9124e46, record
-top-19). Top-19 was built on slice-18's views. In the flow's build folder it stands beside
-slice-19, with its GDS streamed again with slice-19's layout, but slice-19's LEF differs from
-slice-18's in its obstructions, so the top must be built again on slice-19's views. Top-19's two
+**Not signed off.** The RTL changed at commit 1d9e2ae (below), which changes the slice's
+ports, so the slice and the top are being laid out again. The ordering partition was rebuilt
+from synthesis on that RTL (order-7, flow of commit 72cc10d, SIGNOFF PASS, record order-7).
+The slice's run on it (slice-20) and the top's (top-20) had not finished at the time of this
+README, so the slice and top figures below are still those of slice-19 and top-19, built on the
+RTL of commit 203a364, whose slice reports one error bit for both completion lanes. They show
+the layout of the previous RTL, not of the current one. Slice-19 (flow of commit 59e33c9,
+record slice-19) and top-19 (flow of commit 9124e46, record top-19) stand as described next.
+
+Top-19 was built on slice-18's views. Top-19's two
 whole sign-off runs were ended by the kernel's out-of-memory killer after the power check; its
 slack, clock and electrical checks ran alone, on both slices' views, and the routing, LVS, drop and drc
 checks ran alone on its own layout with slice-18's (record top-19). The last whole
@@ -74,13 +77,13 @@ shows on the RTL before it. The slice now reports a drop on each lane (its
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice +9.6 ps (output setup met), ordering +6.6 ps, top -106.7 ps (output setup -131.2 ps; -87.8 and -73.2 ps on slice-18's views); flat -297.6 ps, out of the ordering partition into `u_slice0` | slice-19, order-6, top-19 (top checks on slice-19's and slice-18's views); `scripts/flat_timing.py` on slice-18, order-6, top-19 |
-| Hold, FF, extracted | slack at least 0 | slice +9.1 ps, ordering +7.9 ps, top -35.5 ps (and -45.1 ps at SS); flat -35.5 ps (and -46.4 ps at SS) | slice-19, order-6, top-19; `scripts/flat_timing.py` on slice-18, order-6, top-19 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice +9.6 ps (output setup met), ordering +5.5 ps, top -106.7 ps (output setup -131.2 ps; -87.8 and -73.2 ps on slice-18's views); flat -297.6 ps, out of the ordering partition into `u_slice0` | slice-19, order-7, top-19 (top checks on slice-19's and slice-18's views); `scripts/flat_timing.py` on slice-18, order-6, top-19 |
+| Hold, FF, extracted | slack at least 0 | slice +9.1 ps, ordering +10.3 ps, top -35.5 ps (and -45.1 ps at SS); flat -35.5 ps (and -46.4 ps at SS) | slice-19, order-7, top-19; `scripts/flat_timing.py` on slice-18, order-6, top-19 |
 | Core insertion delay | at most 595 ps | 806.7 ps at SS, 637.2 ps at TT, 557.8 ps at FF, flat | `scripts/clock_report.py` on slice-18, order-6, top-19 (the same maxima with slice-19) |
 | Skew across the hierarchy | at most 100 ps | 128.5 ps at SS, 111.9 ps at TT, 125.9 ps at FF, flat | `scripts/clock_report.py` on slice-18, order-6, top-19 |
-| Hold buffers | at most 10% of cell area | slice 5.66%, ordering 2.08%, top 9.72% | `scripts/hold_buffer_area.py` on slice-19, order-6, top-19 |
-| SLVT share, per level | at most 28% | slice 6.48%, ordering 7.25%, top 6.03% | `scripts/slvt_share.py` on slice-19, order-6, top-19 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS), ordering 0.66%; top 2.52% on VDD (over 2%) at the band's cells below the ordering partition, VSS met (top-18: 1.83% and 1.27%); with the partitions' power spread over their supply vias, 2.53% and 1.95% | slice-19, order-6 and top-19 (sign-off runs; the top's drop check run alone); `scripts/ir_spread.py` on slice-19, order-6, top-19 |
+| Hold buffers | at most 10% of cell area | slice 5.66%, ordering 2.13%, top 9.72% | `scripts/hold_buffer_area.py` on slice-19, order-7, top-19 |
+| SLVT share, per level | at most 28% | slice 6.48%, ordering 7.36%, top 6.03% | `scripts/slvt_share.py` on slice-19, order-7, top-19 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS), ordering 0.47% and 0.66% (order-7); top 2.52% on VDD (over 2%) at the band's cells below the ordering partition, VSS met (top-18: 1.83% and 1.27%); with the partitions' power spread over their supply vias, 2.53% and 1.95% | slice-19, order-7 and top-19 (sign-off runs; the top's drop check run alone); `scripts/ir_spread.py` on slice-19, order-6, top-19 |
 | Idle over workload power | at most 15% | 5.3% at TT | `scripts/power_ratio.py` on slice-19, order-6, top-19 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
@@ -90,16 +93,18 @@ shows on the RTL before it. The slice now reports a drop on each lane (its
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | chains connected: 14 a slice, 4 ordering, 18 top, shifted on the routed netlists of slice-19, order-6 and top-19 in a simulation without wire or cell delays (flip-flop output delays only, see Verification), which cannot show a hold miss; shift at FF is not met while the top's shift-mode hold misses stand (-37.1 ps, TNS -0.41 ns, on the ingress output registers' scan inputs, final stage of top-19) | `scripts/scan_shift_sim.py`; the top's final stage |
-| DRC and LVS | no error | pass on slice-19, order-6 and top-18 (the top with both partitions merged in, on its GDS streamed again with slice-18's layout); top-19: LVS pass, drc stopped unfinished at the landing | slice-19, order-6, top-18 (sign-off runs); top-19 (checks in parts) |
+| Scan shift through every chain | | chains connected: 14 a slice, 4 ordering, 18 top, shifted on the routed netlists of slice-19, order-7 and top-19 in a simulation without wire or cell delays (flip-flop output delays only, see Verification), which cannot show a hold miss; shift at FF is not met while the top's shift-mode hold misses stand (-37.1 ps, TNS -0.41 ns, on the ingress output registers' scan inputs, final stage of top-19) | `scripts/scan_shift_sim.py`; the top's final stage |
+| DRC and LVS | no error | pass on slice-19, order-7 and top-18 (the top with both partitions merged in, on its GDS streamed again with slice-18's layout); top-19: LVS pass, drc stopped unfinished at the landing | slice-19, order-7, top-18 (sign-off runs); top-19 (checks in parts) |
 
 ## What is closed and what is open
 
 Closed:
 
-- The ordering partition: SIGNOFF PASS, lock included (run order-6, flow of commit d8eda4f).
-  Its ECO stage repairs setup with a margin of 10 ps, and its setup went from -2.9 ps
-  (order-5) to +6.6 ps at SS, hold +7.9 ps at FF. Top-19 is built on its views.
+- The ordering partition: SIGNOFF PASS, lock included (run order-7, flow of commit 72cc10d,
+  on the RTL of commit 1d9e2ae): setup +5.5 ps at SS, hold +10.3 ps at FF. Its ECO stage
+  repairs setup with a margin of 10 ps and lets its incremental global route finish with
+  congestion. Top-19 was built on order-6's views (the same RTL and the flow of commit d8eda4f,
+  setup +6.6 ps, hold +7.9 ps).
 - The specification (Terceira-CRT specification, Interface) and the Design review with every finding's fix and covering run.
   The fabric's least credits for full rate are four more than the cycles from a message at the
   slice's output pins to its credit at the input pins, and the top bench's workload and mixed
@@ -132,7 +137,7 @@ Closed:
   check, slice hold buffers, flat timing, clock report, spread IR drop) are
   misses of the pending list.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9,
-  top-10, top-11, slice-13, order-6, slice-14, top-13, slice-15, top-16, top-17, slice-16,
+  top-10, top-11, slice-13, order-6, order-7, slice-14, top-13, slice-15, top-16, top-17, slice-16,
   slice-18, top-18 and slice-19, with the project's own scripts on them (records of the same
   names). Top-19's two whole runs were ended by the kernel's out-of-memory killer after the
   power check (below).

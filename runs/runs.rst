@@ -54,6 +54,7 @@ top-18    crt_top   203a364    signed -112.1   -3.89    -24.2     0        0    
 slice-19  crt_slice 203a364    signed +9.6     0.0      +9.1      0        0       5,769
 top-19    crt_top   203a364    routed -106.7   -1.15    -35.5     0        not run 8,773
 order-7   crt_order 1d9e2ae    signed +5.5     0.0      +10.3     0        0       981
+slice-20  crt_slice 1d9e2ae    signed +8.2     0.0      +8.2      0        0       5,764
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -152,5 +153,8 @@ Record order-7 holds run order-7, the ordering partition rebuilt from synthesis 
 build folder with the flow of commit 72cc10d, whose ECO hook lets the incremental global
 route finish with congestion after the first start stopped on GRT-0116, signed off whole:
 SIGNOFF PASS.
+Record slice-20 holds run slice-20, the slice on the RTL of commit 1d9e2ae (a dropped
+completion reported on each lane) with slice-19's flow, built from synthesis in an empty build
+folder and signed off whole: OPEN, with 5 slew misses at SS left open.
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

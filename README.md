@@ -15,9 +15,9 @@ The routed top (run top-19): the four slices and the ordering partition along th
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
-![Routed slice partition](runs/crt_slice_final_19.png)
+![Routed slice partition](runs/crt_slice_final_20.png)
 
-The routed slice partition (run slice-19): the mask and payload register files at
+The routed slice partition (run slice-20): the mask and payload register files at
 the west end, the eight data register files in a row across the middle, and the
 crossbar and fabric pins on the south and north edges. Fillers are left out of the
 picture.
@@ -25,13 +25,14 @@ picture.
 ## Status
 
 **Not signed off.** The RTL changed at commit 1d9e2ae (below), which changes the slice's
-ports, so the slice and the top are being laid out again. The ordering partition was rebuilt
-from synthesis on that RTL (order-7, flow of commit 72cc10d, SIGNOFF PASS, record order-7).
-The slice's run on it (slice-20) and the top's (top-20) had not finished at the time of this
-README, so the slice and top figures below are still those of slice-19 and top-19, built on the
-RTL of commit 203a364, whose slice reports one error bit for both completion lanes. They show
-the layout of the previous RTL, not of the current one. Slice-19 (flow of commit 59e33c9,
-record slice-19) and top-19 (flow of commit 9124e46, record top-19) stand as described next.
+ports, so the slice and the top are laid out again. The ordering partition (order-7, flow of
+commit 72cc10d, record order-7) and the slice (slice-20, flow of commit 59e33c9, record
+slice-20) were rebuilt from synthesis on that RTL and signed off whole: the ordering partition
+SIGNOFF PASS, the slice OPEN with 5 slew misses at SS alone. The top on their views (top-20,
+flow of commit fce751c) had reached placement at the time of this README, so the top's figures
+below, and the flat figures across the hierarchy, are still those of top-19 on slice-18's or
+slice-19's views, built on the RTL of commit 203a364, whose slice reports one error bit for
+both completion lanes. They show the layout of the previous RTL, not of the current one.
 
 Top-19 was built on slice-18's views. Top-19's two
 whole sign-off runs were ended by the kernel's out-of-memory killer after the power check; its
@@ -41,10 +42,10 @@ sign-off of the top is top-18's. The flat figures across the hierarchy (flat tim
 report) are those of slice-18, order-6 and top-19, and the spread IR drop and power ratio those
 of slice-19, order-6 and top-19.
 
-Slice-19's sign-off is OPEN with only 5 slew misses at SS open (slice-18: 101 at SS and 2 at
-TT), since commit 59e33c9 repairs slew and capacitance after the slice's tree with half the
-kit's limits as the margin. Setup is met at SS (+9.6 ps), the revoke outputs included, and hold
-at FF (+9.1 ps).
+Slice-20's sign-off is OPEN with only 5 slew misses at SS open (worst 0.331 ns; slice-19: 5,
+slice-18: 101 at SS and 2 at TT), since commit 59e33c9 repairs slew and capacitance after the
+slice's tree with half the kit's limits as the margin. Setup is met at SS (+8.2 ps), the revoke
+outputs included, and hold at FF (+8.2 ps).
 
 Since commit f9d3e33 the top's ECO stage repairs setup on the routed database with a 45 ps
 margin. On top-18's route that took the failing endpoints outside the scan paths from 144 to 28
@@ -77,13 +78,13 @@ shows on the RTL before it. The slice now reports a drop on each lane (its
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice +9.6 ps (output setup met), ordering +5.5 ps, top -106.7 ps (output setup -131.2 ps; -87.8 and -73.2 ps on slice-18's views); flat -297.6 ps, out of the ordering partition into `u_slice0` | slice-19, order-7, top-19 (top checks on slice-19's and slice-18's views); `scripts/flat_timing.py` on slice-18, order-6, top-19 |
-| Hold, FF, extracted | slack at least 0 | slice +9.1 ps, ordering +10.3 ps, top -35.5 ps (and -45.1 ps at SS); flat -35.5 ps (and -46.4 ps at SS) | slice-19, order-7, top-19; `scripts/flat_timing.py` on slice-18, order-6, top-19 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice +8.2 ps (output setup met), ordering +5.5 ps, top -106.7 ps (output setup -131.2 ps; -87.8 and -73.2 ps on slice-18's views); flat -297.6 ps, out of the ordering partition into `u_slice0` | slice-20, order-7, top-19 (top checks on slice-19's and slice-18's views); `scripts/flat_timing.py` on slice-18, order-6, top-19 |
+| Hold, FF, extracted | slack at least 0 | slice +8.2 ps, ordering +10.3 ps, top -35.5 ps (and -45.1 ps at SS); flat -35.5 ps (and -46.4 ps at SS) | slice-20, order-7, top-19; `scripts/flat_timing.py` on slice-18, order-6, top-19 |
 | Core insertion delay | at most 595 ps | 806.7 ps at SS, 637.2 ps at TT, 557.8 ps at FF, flat | `scripts/clock_report.py` on slice-18, order-6, top-19 (the same maxima with slice-19) |
 | Skew across the hierarchy | at most 100 ps | 128.5 ps at SS, 111.9 ps at TT, 125.9 ps at FF, flat | `scripts/clock_report.py` on slice-18, order-6, top-19 |
-| Hold buffers | at most 10% of cell area | slice 5.66%, ordering 2.13%, top 9.72% | `scripts/hold_buffer_area.py` on slice-19, order-7, top-19 |
-| SLVT share, per level | at most 28% | slice 6.48%, ordering 7.36%, top 6.03% | `scripts/slvt_share.py` on slice-19, order-7, top-19 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS), ordering 0.47% and 0.66% (order-7); top 2.52% on VDD (over 2%) at the band's cells below the ordering partition, VSS met (top-18: 1.83% and 1.27%); with the partitions' power spread over their supply vias, 2.53% and 1.95% | slice-19, order-7 and top-19 (sign-off runs; the top's drop check run alone); `scripts/ir_spread.py` on slice-19, order-6, top-19 |
+| Hold buffers | at most 10% of cell area | slice 5.62%, ordering 2.13%, top 9.72% | `scripts/hold_buffer_area.py` on slice-20, order-7, top-19 |
+| SLVT share, per level | at most 28% | slice 5.92%, ordering 7.36%, top 6.03% | `scripts/slvt_share.py` on slice-20, order-7, top-19 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS) (slice-20), ordering 0.47% and 0.66% (order-7); top 2.52% on VDD (over 2%) at the band's cells below the ordering partition, VSS met (top-18: 1.83% and 1.27%); with the partitions' power spread over their supply vias, 2.53% and 1.95% | slice-20, order-7 and top-19 (sign-off runs; the top's drop check run alone); `scripts/ir_spread.py` on slice-19, order-6, top-19 |
 | Idle over workload power | at most 15% | 5.3% at TT | `scripts/power_ratio.py` on slice-19, order-6, top-19 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
@@ -93,8 +94,8 @@ shows on the RTL before it. The slice now reports a drop on each lane (its
 | Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | chains connected: 14 a slice, 4 ordering, 18 top, shifted on the routed netlists of slice-19, order-7 and top-19 in a simulation without wire or cell delays (flip-flop output delays only, see Verification), which cannot show a hold miss; shift at FF is not met while the top's shift-mode hold misses stand (-37.1 ps, TNS -0.41 ns, on the ingress output registers' scan inputs, final stage of top-19) | `scripts/scan_shift_sim.py`; the top's final stage |
-| DRC and LVS | no error | pass on slice-19, order-7 and top-18 (the top with both partitions merged in, on its GDS streamed again with slice-18's layout); top-19: LVS pass, drc stopped unfinished at the landing | slice-19, order-7, top-18 (sign-off runs); top-19 (checks in parts) |
+| Scan shift through every chain | | chains connected: 14 a slice, 4 ordering, 18 top, shifted on the routed netlists of slice-20, order-7 and top-19 in a simulation without wire or cell delays (flip-flop output delays only, see Verification), which cannot show a hold miss; shift at FF is not met while the top's shift-mode hold misses stand (-37.1 ps, TNS -0.41 ns, on the ingress output registers' scan inputs, final stage of top-19) | `scripts/scan_shift_sim.py`; the top's final stage |
+| DRC and LVS | no error | pass on slice-20, order-7 and top-18 (the top with both partitions merged in, on its GDS streamed again with slice-18's layout); top-19: LVS pass, drc stopped unfinished at the landing | slice-20, order-7, top-18 (sign-off runs); top-19 (checks in parts) |
 
 ## What is closed and what is open
 
@@ -138,14 +139,15 @@ Closed:
   misses of the pending list.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9,
   top-10, top-11, slice-13, order-6, order-7, slice-14, top-13, slice-15, top-16, top-17, slice-16,
-  slice-18, top-18 and slice-19, with the project's own scripts on them (records of the same
+  slice-18, top-18, slice-19 and slice-20, with the project's own scripts on them (records of the same
   names). Top-19's two whole runs were ended by the kernel's out-of-memory killer after the
   power check (below).
 - The top's clock slew: 33.6 ps at TT against 60 ps (run top-19; top-18: 30.3 ps; top-16:
   61.0 ps).
 - The top's hold buffers: 9.72% of the cell area against 10% (runs top-18 and top-19; top-16:
   10.30%).
-- Setup in the slice, the revoke outputs included: +9.6 ps at SS (run slice-19; slice-16:
+- Setup in the slice, the revoke outputs included: +8.2 ps at SS (run slice-20; slice-19:
+  +9.6 ps; slice-16:
   -11.0 ps on the revoke outputs), since the ECO and final stages count the port budgets as
   sign-off does (commit 951cd13) and the ECO stage repairs setup with a 45 ps margin (commit
   11f5e76).
@@ -153,8 +155,9 @@ Closed:
   since its tree stage splits long leaves (commit 2e52143).
 - Detailed routing at every level: runs top-8 to top-19 routed clean in five to nine
   rounds, after the fixes found in the studies of the top-8 record; slice-13 in 14
-  rounds, slice-19 in 17, and the ECO stages in 6 to 13 rounds (slice-19: 10, top-19: 9).
-- Hold inside the slice: +9.1 ps at FF (slice-19), and its hold buffers take 5.66% of the
+  rounds, slice-19 in 17, slice-20 in 11, and the ECO stages in 6 to 19 rounds (slice-19: 10,
+  top-19: 9, slice-20: 19).
+- Hold inside the slice: +8.2 ps at FF (slice-20), and its hold buffers take 5.62% of the
   cell area (slice-10: 10.00%, over the limit), since its tree stage's hold repair may use
   the kit's hold buffers.
 
@@ -169,8 +172,8 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   out, because on top-15's route its buffers at the root ports' pins held the router at 250
   violations (top-15 record).
 - Top-19 was built on slice-18's views, and slice-19's LEF differs from slice-18's in its
-  obstructions (12 items), so sign-off's macro check fails with slice-19 in place. The top must
-  be built again on slice-19's views. Both whole sign-off runs of top-19 (with slice-19's views,
+  obstructions (12 items), so sign-off's macro check fails with slice-19 in place. The top is
+  being built again on slice-20's views (top-20). Both whole sign-off runs of top-19 (with slice-19's views,
   and in its own build folder with slice-18's) were ended by the out-of-memory killer after the
   power check, while the other run and the own scripts held memory; the slack, clock and
   electrical checks ran alone (record top-19).
@@ -190,7 +193,8 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
 - The top's static drop: 2.52% on VDD against 2% at sign-off's drop check on top-19 (run
   alone), at the band's cells below the ordering partition, VSS met (top-18: 1.83% and 1.27%,
   since the grid of commit 96172de); spread over the partitions' supply vias, 2.53%.
-- The slice (run slice-19): 5 slew misses at SS, worst 0.353 ns (slice-18: 101 at SS and 2 at TT).
+- The slice (run slice-20): 5 slew misses at SS, worst 0.331 ns (slice-19: 5, worst 0.353 ns;
+  slice-18: 101 at SS and 2 at TT).
 - Global routing did not repeat on the same tree-stage database and thread count
   (top-8 against top-8a, slice-7 against slice-6); the cause was not found. A fresh
   build from a clean checkout (signoff-2) did repeat slice-7's route, slice-10's ECO

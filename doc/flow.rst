@@ -42,9 +42,9 @@ level's folder while it runs, so a second make of the same level waits for it an
 then finds the stage done.
 
 Each level runs its OpenROAD sessions on a thread count pinned in ``flow/flow.mk``
-(``FLOW_THREADS_LEVEL``: 8 for the slice, 3 for the ordering partition, 7 for the
-top), so that the slice, the ordering partition and the top's flow or sign-off fit
-the 15 cores side by side. A stage's key holds its command line, thread count
+(``FLOW_THREADS_LEVEL``: 8 for the slice, 3 for the ordering partition, 14 for the
+top), so that the two partitions fit the 15 cores side by side, and the top, which
+starts once both are built, takes the cores that they leave. A stage's key holds its command line, thread count
 included, and the routability mode of global placement gave different placements
 on different counts, so a level built on another count rebuilds from synthesis:
 ``FLOW_THREADS`` on make's command line serves only a level without a pinned count.

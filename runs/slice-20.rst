@@ -75,5 +75,7 @@ Hold buffers                     5.66%            5.62%
 SLVT                             6.48%            5.92%
 ================================ ================ ================
 
-The top is built on slice-20's and order-7's views as run top-20. It had reached placement when
-this record was written.
+The top is built on slice-20's and order-7's views as run top-20 (14 threads, commit fce751c).
+Its tree stage read setup -165.7 ps, TNS -5.67 ns and hold -11.8 ps on estimates, with 7,623
+hold buffers (top-19: -82.2 ps, -11.0 ps, 8,411), and it was in global routing when this record
+was written.

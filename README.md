@@ -29,7 +29,9 @@ ports, so the slice and the top are laid out again. The ordering partition (orde
 commit 72cc10d, record order-7) and the slice (slice-20, flow of commit 59e33c9, record
 slice-20) were rebuilt from synthesis on that RTL and signed off whole: the ordering partition
 SIGNOFF PASS, the slice OPEN with 5 slew misses at SS alone. The top on their views (top-20,
-flow of commit fce751c) had reached placement at the time of this README, so the top's figures
+flow of commit fce751c) had passed its tree stage (setup -165.7 ps and hold -11.8 ps on
+estimates, against top-19's -82.2 ps and -11.0 ps) and was in global routing at the time of
+this README, so the top's figures
 below, and the flat figures across the hierarchy, are still those of top-19 on slice-18's or
 slice-19's views, built on the RTL of commit 203a364, whose slice reports one error bit for
 both completion lanes. They show the layout of the previous RTL, not of the current one.
@@ -248,4 +250,4 @@ lock,design,bench,mutants,coverage` at every level, the slice flow through globa
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 43d1aa1 in a fresh clone with an empty HOME, passed all 9 steps in 37 minutes, beside the slice's detailed route; coverage takes about 2 minutes of that at each partition and 4 at the top.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 4eadf41 in a fresh clone with an empty HOME, passed all 9 steps in 31 minutes, beside the top's tree stage; coverage takes about 2 minutes of that at each partition and 4 at the top.

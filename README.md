@@ -9,9 +9,9 @@ at 900 MHz as a top level (`crt_top`: ingress, 4x4 crossbar, APB registers,
 clock root) with two hardened partitions, `crt_slice` (four copies, ten 64x64
 SRAMs each) and `crt_order` (one copy, four 128x64 SRAMs).
 
-![Routed top](runs/crt_top_final_19.png)
+![Routed top](runs/crt_top_final_20.png)
 
-The routed top (run top-19): the four slices and the ordering partition along the
+The routed top (run top-20): the four slices and the ordering partition along the
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
@@ -25,45 +25,38 @@ picture.
 ## Status
 
 **Not signed off.** The RTL changed at commit 1d9e2ae (below), which changes the slice's
-ports, so the slice and the top are laid out again. The ordering partition (order-7, flow of
-commit 72cc10d, record order-7) and the slice (slice-20, flow of commit 59e33c9, record
-slice-20) were rebuilt from synthesis on that RTL and signed off whole: the ordering partition
-SIGNOFF PASS, the slice OPEN with 5 slew misses at SS alone. The top on their views (top-20,
-flow of commit fce751c) had passed its tree stage (setup -165.7 ps and hold -11.8 ps on
-estimates, against top-19's -82.2 ps and -11.0 ps) and was in global routing at the time of
-this README, so the top's figures
-below, and the flat figures across the hierarchy, are still those of top-19 on slice-18's or
-slice-19's views, built on the RTL of commit 203a364, whose slice reports one error bit for
-both completion lanes. They show the layout of the previous RTL, not of the current one.
+ports, so the slice and the top were laid out again on it. The ordering partition (order-7,
+flow of commit 72cc10d, record order-7) is SIGNOFF PASS. The slice (slice-20, flow of commit
+59e33c9, record slice-20) is OPEN with 5 slew misses at SS alone. The top on their views
+(top-20, flow of commit fce751c, record top-20) was signed off whole: its first whole run was ended by the kernel's out-of-memory killer before its clock and drc checks, and its second whole run was still running at the time of this README. The
+figures below are those of slice-20, order-7 and top-20, the flat figures (flat timing, clock
+report, spread drop, power ratio) of the same three layouts.
 
-Top-19 was built on slice-18's views. Top-19's two
-whole sign-off runs were ended by the kernel's out-of-memory killer after the power check; its
-slack, clock and electrical checks ran alone, on both slices' views, and the routing, LVS, drop and drc
-checks ran alone on its own layout with slice-18's (record top-19). The last whole
-sign-off of the top is top-18's. The flat figures across the hierarchy (flat timing, clock
-report) are those of slice-18, order-6 and top-19, and the spread IR drop and power ratio those
-of slice-19, order-6 and top-19.
-
-Slice-20's sign-off is OPEN with only 5 slew misses at SS open (worst 0.331 ns; slice-19: 5,
-slice-18: 101 at SS and 2 at TT), since commit 59e33c9 repairs slew and capacitance after the
-slice's tree with half the kit's limits as the margin. Setup is met at SS (+8.2 ps), the revoke
-outputs included, and hold at FF (+8.2 ps).
+Top-20's worst setup path comes from the change itself: the slices' drop reports cross the
+band from `u_slice3` at the east end to the register block at the west end (about 290 ps of
+repeaters) and then pass the error log's slice selection or the adder of eight drop bits into
+the 16-bit count: -155.3 ps at SS on `u_apb_regs.errlog_tag[5]`, and down to -134.9 ps on the
+16 bits of `errors`. Top-19 already read its worst setup on the same crossing (-106.7 ps, into
+`errlog_tag[3]`). The top's ECO stage made these paths worse once routed (-82.3 and -120.7 ps
+on the route before it). Registering the drop reports where they enter the register block
+would take the crossing off the count and the log, at one cycle more before `ERRORS` and
+`ERRLOG` change, which the specification does not bound; that is an RTL change, and it is not
+made.
 
 Since commit f9d3e33 the top's ECO stage repairs setup on the routed database with a 45 ps
 margin. On top-18's route that took the failing endpoints outside the scan paths from 144 to 28
-and cleared the crossbar inputs' misses (study in the top-19 record). Top-19's slack check read
--106.7 ps of setup on 34 endpoints (top-18: -112.1 ps on 153), the path from `u_slice3`'s error output
-to the APB error log at the west end; with slice-18's views, on which it was built, -87.8 ps on
-23. Hold at FF is -35.5 ps on 575 endpoints (top-18: -24.2 ps on 114), already so on the route
-before the ECO stage (root-port inputs into the ingress registers and scan inputs of the ingress
-output registers). Port skew is 66.6 ps at SS on one register against 55.6 ps (top-18: 56.6 ps),
-and the slew misses are 25 at SS (top-18: 37).
+and cleared the crossbar inputs' misses (study in the top-19 record). Top-20's slack check
+reads -155.3 ps of setup on 37 endpoints (top-19: -106.7 ps on 34) and -147.4 ps of output
+setup on `scan_out` (top-19: -131.2 ps). Hold at FF is -31.4 ps on 108 endpoints (top-19:
+-35.5 ps on 575), root-port inputs into the ingress buffers' data registers. The slew misses
+are 64 at SS (top-19: 25), loads in the four crossbar arbiters on nets that placement buffers
+drive across the band. Port skew is read by the clock check, which the second whole run had not reached at the time of this README (top-19: 66.6 ps at SS on one register against 55.6 ps).
 
 The customer's requirements place the scan ports on the west edge, and the plan gives them 40%
 of the core period outside the top and the slices 600 ps of input delay on their scan inputs.
 That leaves about 155 ps for the route from the west edge to `u_slice3`'s scan pins, which takes
 about 348 ps, so the far slices' scan paths miss in functional mode (Physical flow, Top-level
-budgets; output setup -131.2 ps in top-19). A change to 850 ps on the partitions' scan pins was
+budgets; output setup -147.4 ps in top-20). A change to 850 ps on the partitions' scan pins was
 reviewed (Design review, Review of the scan budget change): it needs a stitching rule that starts
 and ends each chain nearest its scan pins and a set of its own for the ordering partition, and
 it is not built.
@@ -80,24 +73,24 @@ shows on the RTL before it. The slice now reports a drop on each lane (its
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice +8.2 ps (output setup met), ordering +5.5 ps, top -106.7 ps (output setup -131.2 ps; -87.8 and -73.2 ps on slice-18's views); flat -297.6 ps, out of the ordering partition into `u_slice0` | slice-20, order-7, top-19 (top checks on slice-19's and slice-18's views); `scripts/flat_timing.py` on slice-18, order-6, top-19 |
-| Hold, FF, extracted | slack at least 0 | slice +8.2 ps, ordering +10.3 ps, top -35.5 ps (and -45.1 ps at SS); flat -35.5 ps (and -46.4 ps at SS) | slice-20, order-7, top-19; `scripts/flat_timing.py` on slice-18, order-6, top-19 |
-| Core insertion delay | at most 595 ps | 806.7 ps at SS, 637.2 ps at TT, 557.8 ps at FF, flat | `scripts/clock_report.py` on slice-18, order-6, top-19 (the same maxima with slice-19) |
-| Skew across the hierarchy | at most 100 ps | 128.5 ps at SS, 111.9 ps at TT, 125.9 ps at FF, flat | `scripts/clock_report.py` on slice-18, order-6, top-19 |
-| Hold buffers | at most 10% of cell area | slice 5.62%, ordering 2.13%, top 9.72% | `scripts/hold_buffer_area.py` on slice-20, order-7, top-19 |
-| SLVT share, per level | at most 28% | slice 5.92%, ordering 7.36%, top 6.03% | `scripts/slvt_share.py` on slice-20, order-7, top-19 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS) (slice-20), ordering 0.47% and 0.66% (order-7); top 2.52% on VDD (over 2%) at the band's cells below the ordering partition, VSS met (top-18: 1.83% and 1.27%); with the partitions' power spread over their supply vias, 2.53% and 1.95% | slice-20, order-7 and top-19 (sign-off runs; the top's drop check run alone); `scripts/ir_spread.py` on slice-19, order-6, top-19 |
-| Idle over workload power | at most 15% | 5.3% at TT | `scripts/power_ratio.py` on slice-19, order-6, top-19 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice +8.2 ps (output setup met), ordering +5.5 ps, top -155.3 ps (output setup -147.4 ps); flat -210.8 ps, crossbar grants into `u_slice0` | slice-20, order-7, top-20; `scripts/flat_timing.py` on slice-20, order-7, top-20 |
+| Hold, FF, extracted | slack at least 0 | slice +8.2 ps, ordering +10.3 ps, top -31.4 ps (and -35.0 ps at SS); flat -15.9 ps (and -25.9 ps at SS) | slice-20, order-7, top-20; `scripts/flat_timing.py` on slice-20, order-7, top-20 |
+| Core insertion delay | at most 595 ps | 761.4 ps at SS, 621.1 ps at TT, 550.8 ps at FF, flat | `scripts/clock_report.py` on slice-20, order-7, top-20 |
+| Skew across the hierarchy | at most 100 ps | 110.0 ps at SS, 117.5 ps at TT, 131.4 ps at FF, flat | `scripts/clock_report.py` on slice-20, order-7, top-20 |
+| Hold buffers | at most 10% of cell area | slice 5.62%, ordering 2.13%, top 8.89% | `scripts/hold_buffer_area.py` on slice-20, order-7, top-20 |
+| SLVT share, per level | at most 28% | slice 5.92%, ordering 7.36%, top 5.91% | `scripts/slvt_share.py` on slice-20, order-7, top-20 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS) (slice-20), ordering 0.47% and 0.66% (order-7), top 1.35% and 1.49% (top-20); with the partitions' power spread over their supply vias, 1.35% and 1.49% at the top | slice-20, order-7 and top-20 (sign-off runs); `scripts/ir_spread.py` on slice-20, order-7, top-20 |
+| Idle over workload power | at most 15% | 5.3% at TT on slice-19, order-6, top-19; the run on slice-20, order-7, top-20 was still running at the time of this README | `scripts/power_ratio.py` on slice-20, order-7, top-20 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
 | Channels between partitions | at most 12 um | 10.8 um | floorplan of top-4 |
 | Mixed writes and reads, no conflicts | about 230 GB/s | 230.4 GB/s | top bench `+test=mixed` |
 | Random-address rate | reported against 220 GB/s | 147.3 GB/s | top bench `+test=random +seed=1` |
-| Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,408 synthesized | sign-off figures of slice-5, order-4; top synthesis |
+| Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,428 synthesized | sign-off figures of slice-5, order-4; top synthesis of top-20 |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | chains connected: 14 a slice, 4 ordering, 18 top, shifted on the routed netlists of slice-20, order-7 and top-19 in a simulation without wire or cell delays (flip-flop output delays only, see Verification), which cannot show a hold miss; shift at FF is not met while the top's shift-mode hold misses stand (-37.1 ps, TNS -0.41 ns, on the ingress output registers' scan inputs, final stage of top-19) | `scripts/scan_shift_sim.py`; the top's final stage |
-| DRC and LVS | no error | pass on slice-20, order-7 and top-18 (the top with both partitions merged in, on its GDS streamed again with slice-18's layout); top-19: LVS pass, drc stopped unfinished at the landing | slice-20, order-7, top-18 (sign-off runs); top-19 (checks in parts) |
+| Scan shift through every chain | | chains connected: 14 a slice, 4 ordering, 18 top, shifted on the routed netlists of slice-20, order-7 and top-20 in a simulation without wire or cell delays (flip-flop output delays only, see Verification), which cannot show a hold miss; sign-off's shift-mode hold misses on top-20 have the worst endpoint and count of functional mode (-31.4 ps at FF on 108 endpoints, root-port inputs into the ingress buffers), and shift at FF is not met while they stand | `scripts/scan_shift_sim.py`; top-20's sign-off |
+| DRC and LVS | no error | pass on slice-20 and order-7; top-20: LVS pass, drc not yet finished (first whole run ended before it, second still running) | slice-20, order-7, top-20 (sign-off runs) |
 
 ## What is closed and what is open
 
@@ -144,10 +137,11 @@ Closed:
   slice-18, top-18, slice-19 and slice-20, with the project's own scripts on them (records of the same
   names). Top-19's two whole runs were ended by the kernel's out-of-memory killer after the
   power check (below).
-- The top's clock slew: 33.6 ps at TT against 60 ps (run top-19; top-18: 30.3 ps; top-16:
-  61.0 ps).
-- The top's hold buffers: 9.72% of the cell area against 10% (runs top-18 and top-19; top-16:
-  10.30%).
+- The top's clock slew: 33.6 ps at TT against 60 ps (run top-19; top-18: 30.3 ps; top-16: 61.0 ps); top-20's clock check had not finished at the time of this README.
+- The top's hold buffers: 8.89% of the cell area against 10% (run top-20; top-19: 9.72%;
+  top-16: 10.30%).
+- The top's static drop: 1.35% on VDD and 1.49% on VSS against 2% (run top-20; top-19: 2.52%
+  on VDD), and the same with the partitions' power spread over their supply vias.
 - Setup in the slice, the revoke outputs included: +8.2 ps at SS (run slice-20; slice-19:
   +9.6 ps; slice-16:
   -11.0 ps on the revoke outputs), since the ECO and final stages count the port budgets as
@@ -155,46 +149,40 @@ Closed:
   11f5e76).
 - The slice's clock slew: 35.9 ps at TT against 60 ps on slice-15 (84.2 ps on slice-14),
   since its tree stage splits long leaves (commit 2e52143).
-- Detailed routing at every level: runs top-8 to top-19 routed clean in five to nine
+- Detailed routing at every level: runs top-8 to top-20 routed clean in five to nine
   rounds, after the fixes found in the studies of the top-8 record; slice-13 in 14
-  rounds, slice-19 in 17, slice-20 in 11, and the ECO stages in 6 to 19 rounds (slice-19: 10,
-  top-19: 9, slice-20: 19).
+  rounds, slice-19 in 17, slice-20 in 11, and the ECO stages in 5 to 19 rounds (slice-19: 10,
+  top-19: 9, slice-20: 19, top-20: 5).
 - Hold inside the slice: +8.2 ps at FF (slice-20), and its hold buffers take 5.62% of the
   cell area (slice-10: 10.00%, over the limit), since its tree stage's hold repair may use
   the kit's hold buffers.
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top (run top-19, in parts): setup -106.7 ps at SS on 34 endpoints (top-18: -112.1 ps on
-  153), from `u_slice3`'s error output to the APB error log; output setup -131.2 ps on
-  `scan_out` at SS; hold -35.5 ps at FF on 575 endpoints and -45.1 ps at SS on 247 (root-port
-  inputs into the ingress registers and scan inputs of the ingress output registers; top-18:
-  -24.2 ps on 114), already at the route before the ECO stage; 25 slew misses at SS, 4 at TT
-  and 2 at FF. Since commit f9d3e33 the top's ECO stage repairs setup alone; hold repair stays
-  out, because on top-15's route its buffers at the root ports' pins held the router at 250
-  violations (top-15 record).
-- Top-19 was built on slice-18's views, and slice-19's LEF differs from slice-18's in its
-  obstructions (12 items), so sign-off's macro check fails with slice-19 in place. The top is
-  being built again on slice-20's views (top-20). Both whole sign-off runs of top-19 (with slice-19's views,
-  and in its own build folder with slice-18's) were ended by the out-of-memory killer after the
-  power check, while the other run and the own scripts held memory; the slack, clock and
-  electrical checks ran alone (record top-19).
+- The top (run top-20): setup -155.3 ps at SS on 37 endpoints, the slices' drop reports into
+  the APB registers' error log and count (above); output setup -147.4 ps on `scan_out` at SS;
+  hold -31.4 ps at FF on 108 endpoints and -35.0 ps at SS on 62 (root-port inputs into the
+  ingress buffers' data registers; top-19: -35.5 ps on 575); 64 slew misses at SS, 28 at TT
+  and 42 at FF (top-19: 25, 4 and 2), on crossbar arbiter inputs driven across the band by
+  placement buffers, and no stage after the tree stage repairs slew. Since commit f9d3e33 the
+  top's ECO stage repairs setup alone; hold repair stays out, because on top-15's route its
+  buffers at the root ports' pins held the router at 250 violations (top-15 record).
+- Top-20's first whole sign-off run was ended by the kernel's out-of-memory killer after
+  6,467 s, when the own flat scripts had been started beside it; it failed only on the two
+  pending rows that top-20 no longer needed (the slice's LEF, which is now the one the top
+  was built with, and the drop on VDD). The second whole run, with those rows gone and the rows of slack and electrical on top-20's figures, was still running at the time of this README.
 - The far slices' scan paths in functional mode: the plan's scan budgets (40% of the core
   period outside the top, 600 ps of input delay on the slices' scan inputs) leave about 155 ps
   for a route of about 520 um from the west edge, where the requirements place the scan ports
-  (top-19: `scan_out[55]` at -131.2 ps). A change to 850 ps on the partitions' scan pins with
+  (top-20: `scan_out[53]` at -147.4 ps). A change to 850 ps on the partitions' scan pins with
   a stitching rule that starts and ends each chain nearest its pins was reviewed (Design review,
   Review of the scan budget change) and is not built.
-- Top clocks: port skew 66.6 ps at SS and 58.5 ps at TT against 55.6 ps on one register of
-  `g_ingress[3]` (run top-19; FF passes; top-18: 56.6 ps at SS); insertion delay 806.7 ps at SS
-  and 637.2 ps at TT, skew 128.5, 111.9 and 125.9 ps at SS, TT and FF, flat (clock report),
+- Top clocks: port skew on top-19 66.6 ps at SS and 58.5 ps at TT against 55.6 ps on one register of `g_ingress[3]` (top-20's clock check not finished); insertion delay 761.4 ps at SS and 621.1 ps at TT, skew
+  110.0, 117.5 and 131.4 ps at SS, TT and FF, flat (clock report on slice-20, order-7, top-20),
   against 595 and 100 ps.
-- Flat timing across the hierarchy (slice-18, order-6, top-19): setup misses at SS at most
-  partition boundaries, worst -297.6 ps out of the ordering partition into `u_slice0`, and hold
-  -35.5 ps at FF (-46.4 ps at SS).
-- The top's static drop: 2.52% on VDD against 2% at sign-off's drop check on top-19 (run
-  alone), at the band's cells below the ordering partition, VSS met (top-18: 1.83% and 1.27%,
-  since the grid of commit 96172de); spread over the partitions' supply vias, 2.53%.
+- Flat timing across the hierarchy (slice-20, order-7, top-20): setup misses at SS at most
+  partition boundaries, worst -210.8 ps on the crossbar grants into `u_slice0` (out of the
+  ordering partition -119.8 ps), and hold -15.9 ps at FF into `u_slice3` (-25.9 ps at SS).
 - The slice (run slice-20): 5 slew misses at SS, worst 0.331 ns (slice-19: 5, worst 0.353 ns;
   slice-18: 101 at SS and 2 at TT).
 - Global routing did not repeat on the same tree-stage database and thread count

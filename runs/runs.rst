@@ -55,7 +55,7 @@ slice-19  crt_slice 203a364    signed +9.6     0.0      +9.1      0        0    
 top-19    crt_top   203a364    routed -106.7   -1.15    -35.5     0        not run 8,773
 order-7   crt_order 1d9e2ae    signed +5.5     0.0      +10.3     0        0       981
 slice-20  crt_slice 1d9e2ae    signed +8.2     0.0      +8.2      0        0       5,764
-top-20    crt_top   1d9e2ae    signed -155.3   -2.83    -31.4     0        running 8,708
+top-20    crt_top   1d9e2ae    signed -155.3   -2.83    -31.4     0        0       8,708
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -159,6 +159,6 @@ completion reported on each lane) with slice-19's flow, built from synthesis in 
 folder and signed off whole: OPEN, with 5 slew misses at SS left open.
 Record top-20 holds run top-20, the top on slice-20's and order-7's views with the flow of
 commit fce751c (14 threads), the paths that miss setup at its tree stage, route and ECO stage,
-and its sign-off: its first whole run was ended by the out-of-memory killer before the clock and drc checks, and the second was still running when this row was written (its DRC column waits for it).
+and its sign-off: the first whole run was ended by the out-of-memory killer before the clock and drc checks, and the second read SIGNOFF FAIL only on the pending row of port skew, which top-20 meets; slack, electrical and levels OPEN, drc and LVS PASS.
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

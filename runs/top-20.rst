@@ -12,7 +12,7 @@ route and later stages ran in a checkout of commit 0dbba10, whose stage keys are
 .. code-block:: text
 
    stage         s      figures
-   synthesis     58     23,428 cells
+   synthesis     58     23,418 cells (sign-off's count)
    floorplan     25 + 2 (scan swap)
    grid          558
    placement     453 + 515 (global, then repair)
@@ -110,7 +110,33 @@ electrical took top-20's figures, and the top was signed off whole again, alone 
 machine apart from the power ratio's simulation, in a folder of its own (``signoff run
 signoff/crt_top.toml -j 7 --record --out build/signoff-20/crt_top``):
 
-The second whole run was still running when this record was written.
+.. code-block:: text
+
+   PASS  lock, size, structure, design, placement, crossings, equiv, rtl, grid, coverage,
+         bench, parasitics, corners, macros, gatesim, power, lvs, ir, routing, mutants, drc,
+         exceptions, constrained, sdc, goals
+   OPEN  slack        21 of 30 items passed (the same misses as in the first run)
+   OPEN  electrical   7 of 13 items passed (the same misses as in the first run)
+   OPEN  levels       1 of 2 items passed: crt_slice: build/signoff/crt_slice/report.json says OPEN
+   FAIL  clocks       16 of 17 items passed
+                      fail pending/port_skew/*: nothing fails under the pending row
+                           crt_top:clocks:port_skew/*: remove the row
+                      port_skew/func/SS/clk: 0.051234 ns (at most 0.05555),
+                           g_ingress[2].u_ingress.g_buffer[0].write_slice_q[1] at 0.7024, mean 0.6511
+                      port_skew/func/TT, FF: 0.046147 and 0.043766 ns
+                      slew/func/TT: 25.245 ps (at most 60)
+   SIGNOFF FAIL crt_top (not signed off): 25 passed; failed: clocks; open: slack, electrical,
+         levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+   figures: synth_cells=23418 cell_area_um2=8708.3 wire_length_um=1.62e+06 power_mw=441.2
+            setup_slack_ns=-0.15525 hold_slack_ns=-0.03497 timed_endpoints=54280
+            exceptions=16 excepted_endpoints=412 (5,659 s)
+
+Port skew, 66.6 ps at SS on top-19, is met on top-20, so the last pending row of top-19's
+misses failed in turn. It went out of the list after the run. The clock check, about 95
+minutes of the run, has not run again with the list as it now stands, so no run has read the
+verdict with that row gone. The drc check ran on 295 of the die's 1,472 windows, as the
+command draws them.
 
 The four worst slew misses are the loads of one net, driven across the band by a BUFx3 of the
 placement stage's repair (``place28251``) into the crossbar logic of all four slices (two of the
@@ -151,7 +177,7 @@ sign-off folders:
 
    ir_spread: VDD worst 9.45 mV (1.35%), VSS 10.45 mV (1.49%), both at place29245
        (275.5, 117.2), against 2%: PASS (top-19: 2.53% and 1.95%)
-   power_ratio: still running when this record was written
+   power_ratio: standard cells 7.824 mW idle, 153.880 mW workload at TT: 5.1% against 15%, PASS (slice-19, order-6, top-19: 5.3%)
 
 ================================ ================================ ================================
 Figure                           top-19 (slice-19's views)        top-20
@@ -162,7 +188,7 @@ Hold, FF / SS                    -35.5 ps (575) / -45.1 ps (247)  -31.4 ps (108)
 Slew misses, SS / TT / FF        25 / 4 / 2                       64 / 28 / 42
 Static IR drop, VDD / VSS        2.52% / met                      1.35% / 1.49%
 Cell area                        8,773 um2                        8,708 um2
-Synthesized cells                23,408                           23,428
+Synthesized cells                23,408                           23,418
 Hold buffers                     9.72%                            8.89%
 SLVT                             6.03%                            5.91%
 Flat setup, SS                   -305.5 ps                        -210.8 ps

@@ -28,7 +28,7 @@ picture.
 ports, so the slice and the top were laid out again on it. The ordering partition (order-7,
 flow of commit 72cc10d, record order-7) is SIGNOFF PASS. The slice (slice-20, flow of commit
 59e33c9, record slice-20) is OPEN with 5 slew misses at SS alone. The top on their views
-(top-20, flow of commit fce751c, record top-20) was signed off whole: its first whole run was ended by the kernel's out-of-memory killer before its clock and drc checks, and its second whole run was still running at the time of this README. The
+(top-20, flow of commit fce751c, record top-20) was signed off whole: SIGNOFF FAIL, only because port skew is now met and its pending row of top-19's miss was still in the list; slack, electrical and levels OPEN, every other check PASS, drc included (record top-20). The
 figures below are those of slice-20, order-7 and top-20, the flat figures (flat timing, clock
 report, spread drop, power ratio) of the same three layouts.
 
@@ -49,8 +49,8 @@ and cleared the crossbar inputs' misses (study in the top-19 record). Top-20's s
 reads -155.3 ps of setup on 37 endpoints (top-19: -106.7 ps on 34) and -147.4 ps of output
 setup on `scan_out` (top-19: -131.2 ps). Hold at FF is -31.4 ps on 108 endpoints (top-19:
 -35.5 ps on 575), root-port inputs into the ingress buffers' data registers. The slew misses
-are 64 at SS (top-19: 25), loads in the four crossbar arbiters on nets that placement buffers
-drive across the band. Port skew is read by the clock check, which the second whole run had not reached at the time of this README (top-19: 66.6 ps at SS on one register against 55.6 ps).
+are 64 at SS (top-19: 25); the worst four are the loads of one net that a placement buffer
+drives across the band into the crossbar logic of all four slices. Port skew is met: 51.2 ps at SS on `g_ingress[2]` against 55.6 ps (top-19: 66.6 ps).
 
 The customer's requirements place the scan ports on the west edge, and the plan gives them 40%
 of the core period outside the top and the slices 600 ps of input delay on their scan inputs.
@@ -80,17 +80,17 @@ shows on the RTL before it. The slice now reports a drop on each lane (its
 | Hold buffers | at most 10% of cell area | slice 5.62%, ordering 2.13%, top 8.89% | `scripts/hold_buffer_area.py` on slice-20, order-7, top-20 |
 | SLVT share, per level | at most 28% | slice 5.92%, ordering 7.36%, top 5.91% | `scripts/slvt_share.py` on slice-20, order-7, top-20 |
 | Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS) (slice-20), ordering 0.47% and 0.66% (order-7), top 1.35% and 1.49% (top-20); with the partitions' power spread over their supply vias, 1.35% and 1.49% at the top | slice-20, order-7 and top-20 (sign-off runs); `scripts/ir_spread.py` on slice-20, order-7, top-20 |
-| Idle over workload power | at most 15% | 5.3% at TT on slice-19, order-6, top-19; the run on slice-20, order-7, top-20 was still running at the time of this README | `scripts/power_ratio.py` on slice-20, order-7, top-20 |
+| Idle over workload power | at most 15% | 5.1% at TT (slice-19, order-6, top-19: 5.3%) | `scripts/power_ratio.py` on slice-20, order-7, top-20 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
 | Channels between partitions | at most 12 um | 10.8 um | floorplan of top-4 |
 | Mixed writes and reads, no conflicts | about 230 GB/s | 230.4 GB/s | top bench `+test=mixed` |
 | Random-address rate | reported against 220 GB/s | 147.3 GB/s | top bench `+test=random +seed=1` |
-| Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,428 synthesized | sign-off figures of slice-5, order-4; top synthesis of top-20 |
+| Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,418 synthesized | sign-off figures of slice-5, order-4; top synthesis of top-20 |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
 | Scan shift through every chain | | chains connected: 14 a slice, 4 ordering, 18 top, shifted on the routed netlists of slice-20, order-7 and top-20 in a simulation without wire or cell delays (flip-flop output delays only, see Verification), which cannot show a hold miss; sign-off's shift-mode hold misses on top-20 have the worst endpoint and count of functional mode (-31.4 ps at FF on 108 endpoints, root-port inputs into the ingress buffers), and shift at FF is not met while they stand | `scripts/scan_shift_sim.py`; top-20's sign-off |
-| DRC and LVS | no error | pass on slice-20 and order-7; top-20: LVS pass, drc not yet finished (first whole run ended before it, second still running) | slice-20, order-7, top-20 (sign-off runs) |
+| DRC and LVS | no error | pass on slice-20, order-7 and top-20 (the top with both partitions merged in) | slice-20, order-7, top-20 (sign-off runs) |
 
 ## What is closed and what is open
 
@@ -134,10 +134,11 @@ Closed:
   misses of the pending list.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9,
   top-10, top-11, slice-13, order-6, order-7, slice-14, top-13, slice-15, top-16, top-17, slice-16,
-  slice-18, top-18, slice-19 and slice-20, with the project's own scripts on them (records of the same
-  names). Top-19's two whole runs were ended by the kernel's out-of-memory killer after the
-  power check (below).
-- The top's clock slew: 33.6 ps at TT against 60 ps (run top-19; top-18: 30.3 ps; top-16: 61.0 ps); top-20's clock check had not finished at the time of this README.
+  slice-18, top-18, slice-19, slice-20 and top-20, with the project's own scripts on them (records of the same
+  names). Top-19's two whole runs and top-20's first were ended by the kernel's out-of-memory killer (records top-19 and top-20); top-20's second ran whole.
+- The top's clock slew: 25.2 ps at TT against 60 ps (run top-20; top-19: 33.6 ps; top-16: 61.0 ps).
+- The top's port skew: 51.2 ps at SS, 46.1 ps at TT and 43.8 ps at FF against 55.6 ps (run
+  top-20; top-19: 66.6 ps at SS).
 - The top's hold buffers: 8.89% of the cell area against 10% (run top-20; top-19: 9.72%;
   top-16: 10.30%).
 - The top's static drop: 1.35% on VDD and 1.49% on VSS against 2% (run top-20; top-19: 2.52%
@@ -163,21 +164,22 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   the APB registers' error log and count (above); output setup -147.4 ps on `scan_out` at SS;
   hold -31.4 ps at FF on 108 endpoints and -35.0 ps at SS on 62 (root-port inputs into the
   ingress buffers' data registers; top-19: -35.5 ps on 575); 64 slew misses at SS, 28 at TT
-  and 42 at FF (top-19: 25, 4 and 2), on crossbar arbiter inputs driven across the band by
-  placement buffers, and no stage after the tree stage repairs slew. Since commit f9d3e33 the
+  and 42 at FF (top-19: 25, 4 and 2), the worst four on one net that a placement buffer drives
+  across the band into the crossbar logic of all four slices; no stage after the tree stage
+  repairs slew. Since commit f9d3e33 the
   top's ECO stage repairs setup alone; hold repair stays out, because on top-15's route its
   buffers at the root ports' pins held the router at 250 violations (top-15 record).
 - Top-20's first whole sign-off run was ended by the kernel's out-of-memory killer after
   6,467 s, when the own flat scripts had been started beside it; it failed only on the two
   pending rows that top-20 no longer needed (the slice's LEF, which is now the one the top
-  was built with, and the drop on VDD). The second whole run, with those rows gone and the rows of slack and electrical on top-20's figures, was still running at the time of this README.
+  was built with, and the drop on VDD). The second whole run, with those rows gone and the rows of slack and electrical on top-20's figures, read SIGNOFF FAIL only on the pending row of port skew, which top-20 meets (51.2 ps at SS against 55.6 ps); that row went out after the run, and the clock check has not run again since.
 - The far slices' scan paths in functional mode: the plan's scan budgets (40% of the core
   period outside the top, 600 ps of input delay on the slices' scan inputs) leave about 155 ps
   for a route of about 520 um from the west edge, where the requirements place the scan ports
   (top-20: `scan_out[53]` at -147.4 ps). A change to 850 ps on the partitions' scan pins with
   a stitching rule that starts and ends each chain nearest its pins was reviewed (Design review,
   Review of the scan budget change) and is not built.
-- Top clocks: port skew on top-19 66.6 ps at SS and 58.5 ps at TT against 55.6 ps on one register of `g_ingress[3]` (top-20's clock check not finished); insertion delay 761.4 ps at SS and 621.1 ps at TT, skew
+- Top clocks: port skew is met (51.2 ps at SS, top-20); insertion delay 761.4 ps at SS and 621.1 ps at TT, skew
   110.0, 117.5 and 131.4 ps at SS, TT and FF, flat (clock report on slice-20, order-7, top-20),
   against 595 and 100 ps.
 - Flat timing across the hierarchy (slice-20, order-7, top-20): setup misses at SS at most

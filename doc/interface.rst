@@ -441,8 +441,12 @@ Offset   Name         Access Fields
 ``port_enable`` bit N holds both bits of ``rpN_ready`` low. A ``CTRL`` write
 acts in the core before ``apb_pready`` rises. ``merge_enable`` allows merges.
 ``gate_enable`` clear holds every partition's root clock gate open. Writing 1
-to any of bits 15:0 of ``ERRORS`` clears the count and ``ERRLOG``. A write to a
-read-only register has no effect and completes without an error.
+to any of bits 15:0 of ``ERRORS`` clears the count and ``ERRLOG``. The count and
+the log take a drop one core cycle after the slice reports it, since the register
+block registers the slices' reports where they enter it; a drop reported in the
+cycle before a clearing write acts in the core is counted and logged after the
+clear. A write to a read-only register has no effect and completes without an
+error.
 
 Partition ports
 ---------------

@@ -111,6 +111,27 @@ module crt_apb_regs
     end
   end
 
+  // Register the drop reports where they enter the block
+  // The reports come from the slices across the band, slice 3 from its far end; the count
+  // and the log work on them one cycle later, so that the band's crossing and the count's adder
+  // or the log's slice selection are not in one cycle. ERRORS and ERRLOG change one cycle after
+  // the report, and a clear of ERRORS acts on the reports registered before it.
+  logic [SLICES-1:0][1:0]          err_valid_q;
+  logic [SLICES-1:0][TAG_BITS-1:0] err_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_valid_q <= '0;
+    end else begin
+      err_valid_q <= err_valid;
+    end
+  end
+
+  // A tag is read only with its valid bits, so it takes no reset
+  always_ff @(posedge clk) begin
+    err_tag_q <= err_tag;
+  end
+
   // Count dropped completions, each lane's drop once, saturating
   logic [15:0] errors;
   logic [15:0] errors_kept;
@@ -120,7 +141,7 @@ module crt_apb_regs
   always_comb begin
     errors_new = '0;
     for (int s = 0; s < SLICES; s++) begin
-      errors_new = errors_new + 4'(err_valid[s][0]) + 4'(err_valid[s][1]);
+      errors_new = errors_new + 4'(err_valid_q[s][0]) + 4'(err_valid_q[s][1]);
     end
   end
 
@@ -148,7 +169,7 @@ module crt_apb_regs
   always_comb begin
     first_slice = '0;
     for (int s = SLICES - 1; s >= 0; s--) begin
-      if (|err_valid[s]) begin
+      if (|err_valid_q[s]) begin
         first_slice = 2'(s);
       end
     end
@@ -162,11 +183,11 @@ module crt_apb_regs
       errlog_slice <= '0;
       errlog_lane <= 1'b0;
       errlog_tag <= '0;
-    end else if (errlog_open && (|err_valid)) begin
+    end else if (errlog_open && (|err_valid_q)) begin
       errlog_valid <= 1'b1;
       errlog_slice <= first_slice;
-      errlog_lane <= ~err_valid[first_slice][0];
-      errlog_tag <= err_tag[first_slice];
+      errlog_lane <= ~err_valid_q[first_slice][0];
+      errlog_tag <= err_tag_q[first_slice];
     end else if (clear_errors) begin
       errlog_valid <= 1'b0;
       errlog_slice <= '0;

@@ -63,10 +63,14 @@ it is not built.
 
 **RTL freeze:** the RTL froze at commit 203a364. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
-The one change since is commit 1d9e2ae: two completions dropped on both lanes of
-one slice in one cycle counted once in `ERRORS`, which the top bench's regs run
-shows on the RTL before it. The slice now reports a drop on each lane (its
-`err_valid` has a bit a lane) and the APB registers add each one.
+Two changes since. Commit 1d9e2ae: the slice reports a drop on each completion
+lane (its `err_valid` has a bit a lane) and the APB registers add each one to
+`ERRORS`; on the RTL before it, two completions dropped on both lanes of one
+slice in one cycle counted once, which the top bench's regs run shows. The
+following RTL commit: the APB registers register the slices' drop reports where
+they enter the block, so that the band's crossing from the far slices and the
+count's adder or the log's slice selection are no longer in one cycle; `ERRORS`
+and `ERRLOG` take a drop one core cycle later (Interface, Registers).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

@@ -599,6 +599,21 @@ proc trunk_arrivals {} {
   return $arrivals
 }
 
+# Lag of each partition's flip-flops behind the top's flip-flops once routed, in ps at SS, that
+# the balance adds to the tap's arrival on placement estimates. Balanced to equal estimates, the
+# routed top-20 read these lags in the clock report (late arrivals at SS, each partition's
+# flip-flops' mean against the top's flip-flops' mean of 697.5 ps): u_slice0 +0.8, u_slice1
+# +14.5, u_slice2 +16.7, u_slice3 +33.3 and u_order -4.3 ps. They grow from west to east: read
+# on top-20's tree-stage database with the stage's estimates and on its final database with
+# its extraction (flow/studies/top_trunk_arrivals.tcl), each trunk stage took 42.9 ps routed
+# against 39.3 ps estimated, u_slice3's clock pin came 10.9 ps later than estimated and
+# u_slice0's 9.3 ps earlier, and the pad buffers' whole steps left u_slice3, the latest tap on
+# estimates, 10.9 ps after u_slice0. With u_slice3 33.3 ps late at SS, 47.4 ps at TT and 57.0 ps
+# at FF (the pads ahead of the western taps speed up more at the fast corners than the trunk
+# does), its flip-flops set the clock report's latest arrival at TT and FF, and the skew read
+# 117.5 ps at TT and 131.4 ps at FF.
+set ::trunk_routed_lag_ps [dict create u_slice0 0.8 u_slice1 14.5 u_slice2 16.7 u_slice3 33.3 u_order -4.3]
+
 # Pad each tap with delay buffers ahead of its tap buffer until its sinks meet the latest tap.
 # A tap gets only as many pads as fit under the latest tap, so none overtakes it, and the
 # spread ends below one pad. The first round assumes 15 ps a pad buffer; later rounds use the
@@ -611,7 +626,13 @@ proc trunk_balance {} {
   set added [dict create]
   set last [dict create]
   for {set round 0} {$round < 10} {incr round} {
-    set arrivals [trunk_arrivals]
+    set estimated [trunk_arrivals]
+    # Balance on the arrivals that the routed layout is expected to give
+    set arrivals [dict create]
+    dict for {name arrival} $estimated {
+      set lag [expr {[dict exists $::trunk_routed_lag_ps $name] ? [dict get $::trunk_routed_lag_ps $name] : 0.0}]
+      dict set arrivals $name [expr {$arrival + $lag}]
+    }
     # Delay per pad buffer, from the taps padded in the last round
     set gains {}
     dict for {name count} $added {
@@ -649,7 +670,7 @@ proc trunk_balance {} {
       }
     }
     set last $arrivals
-    puts [format "clock trunk: round %d, %.1f ps a pad buffer, sinks' arrival at SS in ps: %s; pads added: %s" \
+    puts [format "clock trunk: round %d, %.1f ps a pad buffer, sinks' arrival at SS with the routed lag in ps: %s; pads added: %s" \
       $round $step [join $report {, }] $added]
     if {[dict size $added] == 0} {
       puts "clock trunk: pad buffers in all: $padded"

@@ -616,12 +616,17 @@ set ::trunk_routed_lag_ps [dict create u_slice0 0.8 u_slice1 14.5 u_slice2 16.7 
 
 # Pad each tap with delay buffers ahead of its tap buffer until its sinks meet the latest tap.
 # A tap gets only as many pads as fit under the latest tap, so none overtakes it, and the
-# spread ends below one pad. The first round assumes 15 ps a pad buffer; later rounds use the
+# spread ends below one pad. The first round assumes 18 ps a pad buffer; later rounds use the
 # delay that the last round's pads gave.
 proc trunk_balance {} {
   global trunk_tap trunk_pad
   set block [ord::get_db_block]
-  set step 15.0
+  # The first round counts more than a pad gives, so that no tap overtakes the latest: counted at
+  # 15 ps where the pads gave 16.2 ps, top-21's western register tap took 33 pads for 495.8 ps and
+  # came out 46 ps past u_slice3, and the next round padded every other tap up to it. At 18 ps on
+  # top-21's placement the balance ended at u_slice3 and the top's registers came 64 ps earlier
+  # on the stage's estimates (study in the top-21 record).
+  set step 18.0
   set padded [dict create]
   set added [dict create]
   set last [dict create]

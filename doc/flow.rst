@@ -564,7 +564,12 @@ its registers. Each tap that is earlier than the latest one gets as many
 difference, and the rounds repeat until no tap has room for one more. On the top
 placed in run top-3 the first round read from 294 ps (the register clone) to
 681 ps (the farthest slice), and two rounds and 93 pad buffers brought every tap
-to between 684 and 698 ps.
+to between 684 and 698 ps. Since commit dbf6442 each partition's tap counts its
+arrival with the lag behind the top's registers that the routed top-20 showed
+(``trunk_routed_lag_ps``, u_slice3 +33.3 ps). The first round counts 18 ps a pad
+buffer (commit 96766c0, not yet built) and later rounds the delay that the last round's pads gave; a first round
+at 15 ps, below the pads' 16.2 ps, overshot the latest tap by 46 ps in top-21 and
+set the whole tree later (top-21 record).
 
 Without the trunk, the tree builder balanced the top's registers against the
 partitions' insertion through one tree and clocked them about 1.1 ns after the
@@ -649,14 +654,17 @@ Hook                            What it changes, and why
                                 routed again (top-9b); since those names belong to top-9's
                                 layout, and a name the database does not hold stops the stage,
                                 commit 1b3d2d1 empties the list for the next layout. Since
-                                commit f9d3e33 it repairs setup alone, with a margin of 45 ps:
-                                on top-18's route (study in the top-19 record) it resized 643
-                                cells, added 11, routed clean in six rounds, took the failing
-                                endpoints outside the scan paths from 144 to 28 and the
-                                crossbar inputs' misses from 57 to none, and cost 7 ps of
-                                hold at FF on a root-port input whose wire buffers it sized
-                                up. Hold repair stays out, because at the top its buffers
-                                crowd the root ports' pins (top-10 and top-15 records)
+                                commit a9ba763 it repairs slew and capacitance alone on the
+                                routed nets' extraction, its incremental global route is
+                                resistance-aware (commit 143e87a), and the router runs again,
+                                at most three times, on the nets of the violations that it
+                                leaves. Setup repair (commits f9d3e33 to 143e87a, margin 45
+                                ps) is out: it cut the failing endpoints' total but made the
+                                worst endpoint worse once routed, -123.0 to -155.2 ps on
+                                top-20's route and -98.0 to -119.4 ps on top-21's (top-21
+                                record). Hold repair stays out, because at the top its
+                                buffers crowd the root ports' pins (top-10 and top-15
+                                records)
 ``crt_slice.grt.tcl``           the slice's global routes, first and incremental, take the most
                                 critical tenth of the nets first and keep long nets on the less
                                 resistive layers (``-critical_nets_percentage 10

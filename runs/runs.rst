@@ -56,6 +56,7 @@ top-19    crt_top   203a364    routed -106.7   -1.15    -35.5     0        not r
 order-7   crt_order 1d9e2ae    signed +5.5     0.0      +10.3     0        0       981
 slice-20  crt_slice 1d9e2ae    signed +8.2     0.0      +8.2      0        0       5,764
 top-20    crt_top   1d9e2ae    signed -155.3   -2.83    -31.4     0        0       8,708
+top-21    crt_top   fdfa2ca    signed -98.6    -3.88    -38.4     0        0       8,724
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -160,5 +161,11 @@ folder and signed off whole: OPEN, with 5 slew misses at SS left open.
 Record top-20 holds run top-20, the top on slice-20's and order-7's views with the flow of
 commit fce751c (14 threads), the paths that miss setup at its tree stage, route and ECO stage,
 and its sign-off: the first whole run was ended by the out-of-memory killer before the clock and drc checks, and the second read SIGNOFF FAIL only on the pending row of port skew, which top-20 meets; slack, electrical and levels OPEN, drc and LVS PASS.
+Record top-21 holds run top-21, the top on the RTL of commit fdfa2ca (the drop reports
+registered where they enter the APB registers) on slice-20's and order-7's views with the flow
+of commit a9ba763 (the trunk balanced on top-20's routed lags, slew repair alone at the ECO
+stage), the ECO stage's study on top-20's route and its two starts, a study of the balance's
+first round on top-21's placement, and its whole sign-off: SIGNOFF FAIL on port skew alone,
+slack, electrical and levels OPEN, drc and LVS PASS.
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -135,6 +135,16 @@ database and report, the wrapper took the wires off 433 of the 435 nets named. T
 start repaired slew and capacitance alone and routed clean in its first start, so the wrapper
 did not act.
 
+The slew misses that the second start left were read in a study after the run: an STA session
+on top-21's route (``5_2_route.odb``) with the ECO stage's extraction, the constraints read
+again after the parasitics, ``est::set_parasitics_src placement`` and the stage's
+``repair_design -slew_margin 10 -cap_margin 10``. Before the repair 44 pins read over their
+limit on the extraction, ``place24349/A`` at 424.0 ps; the repair reported 64 violations,
+inserted 37 buffers in 62 nets and resized 2 cells, and left 22 pins over, ``place24349/A`` at
+424.0 ps on its net from ``place24350`` as routed. The repair did not change that net, which
+points to a judgement on placement estimates, where its 128 um read as a short net on the
+average layer; that was not checked further.
+
 The paths that miss setup
 -------------------------
 
@@ -212,8 +222,7 @@ from the project's light own scripts (floorplan, SLVT, hold buffers, scan shift,
 
 Port skew, met in top-20 (51.2 ps at SS), fails again, on two of the 6,884 port registers, the
 worst ``write_hdr_q[0]`` of ``g_ingress[3]``'s second buffer, 82.7 ps after the port registers'
-mean at SS; the later one's clock path is read below (Own scripts), the other's was not
-traced. It has no pending row, so the clock check
+mean at SS; their clock paths are read below (Own scripts). It has no pending row, so the clock check
 fails; a row with these figures was added to the pending list after the run, and no run has
 read the verdict with it. The slack, electrical and hold rows took top-21's figures after the
 run.
@@ -264,7 +273,8 @@ sign-off's port skew. Read with an STA session on the final database and its ext
 one in the second buffer hangs alone on a split leaf (``clk_split_buf_25``) behind a repeater
 (``clk_repeat_buf_8``), 70.0 and 26.7 ps after the 16-load branch
 ``clkbuf_2_3__f_g_ingress[3].u_ingress.g_buffer[1].u_write_gate.gated_clk`` (29.9 ps, 73.8
-fF). The earliest top registers (704.3 ps, ``g_ingress[1]``'s read registers) and the whole
+fF); the one in the first buffer likewise hangs alone on ``clk_split_buf_20`` behind
+``clk_repeat_buf_7`` (60.3 and 28.8 ps after its buffer's branch). The earliest top registers (704.3 ps, ``g_ingress[1]``'s read registers) and the whole
 tree's 46 ps overshoot (above) set insertion and skew at SS and TT.
 
 Against top-19 and top-20

@@ -58,8 +58,8 @@ the top's registers clock at 757.2 ps on average at SS (top-20: 697.5 ps), and t
 delay is 846.5 ps at SS (top-20: 761.4 ps). A first round at 18 ps a pad (study on
 top-21's placement, record top-21) ends at u_slice3 and brings the registers' mean on the
 stage's estimates from 742.7 to 678.6 ps; that change is in commit 96766c0 and not yet built.
-Port skew fails again (82.7 ps at SS, top-20: 51.2 ps) on two registers of `g_ingress[3]`; the
-later of them hangs alone on a split leaf behind a clock repeater, and the other was not traced.
+Port skew fails again (82.7 ps at SS, top-20: 51.2 ps) on two registers of `g_ingress[3]`, each
+alone on a split leaf of the tree stage behind a clock repeater.
 
 The customer's requirements place the scan ports on the west edge, and the plan gives them 40%
 of the core period outside the top and the slices 600 ps of input delay on their scan inputs.
@@ -185,7 +185,7 @@ Open, each miss with its figure in `signoff/pending` and `runs/`:
   registers; top-19: -35.5 ps on 575 at FF); 19 slew misses at SS, 13 at TT and 15 at FF
   (top-19: 25, 4 and 2), the worst on nets between placement-stage repeaters that the router
   laid on thin layers; port skew 82.7 ps at SS against 55.6 ps (top-19: 66.6 ps, top-20: met),
-  on two registers of `g_ingress[3]`, the later alone on a split leaf behind a clock repeater. Hold
+  on two registers of `g_ingress[3]`, each alone on a split leaf behind a clock repeater. Hold
   repair stays out of the top's ECO stage, because on top-15's route its buffers at the root
   ports' pins held the router at 250 violations (top-15 record).
 - Against the figures stated before the drop reports' repair (top-19), top-21 is worse on slew

@@ -280,4 +280,4 @@ lock,design,bench,mutants,coverage` at every level, the slice flow through globa
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 4eadf41 in a fresh clone with an empty HOME, passed all 9 steps in 31 minutes, beside the top's tree stage; coverage takes about 2 minutes of that at each partition and 4 at the top.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 37d8b60 in a fresh clone with an empty HOME, passed all 9 steps in 20 minutes, beside two STA study sessions; coverage takes about 2 minutes of that at each partition and 4 at the top.

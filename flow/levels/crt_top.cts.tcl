@@ -60,6 +60,17 @@ set ::trunk_split_group_um 25.0
 # longest unrepeated clock wire of an upper-level register (111.8 um) read 61.0 ps at TT against
 # sign-off's 60 ps.
 set ::trunk_repeat_um 100.0
+# A split or upper-register buffer that needs repeaters hangs one level higher in the tree: on
+# the input net of the tree builder's buffer that drove it, with the repeaters counted from that
+# net's driver, so that the repeaters take the place of that buffer's stage. Hung beside the leaf
+# buffers, a lone register of a split leaf got the repeater's stage on top of the leaf's: in
+# top-21, write_hdr_q[0] of both of g_ingress[3]'s buffers, each alone on a split leaf 126 to
+# 128 um from its driver behind one repeater, came last at sign-off (82.7 ps after the port
+# registers' mean at SS) and failed its port skew. On top-22's tree-stage database, on the
+# stage's estimates at SS, they clocked 63.0 and 71.9 ps after the mean of the registers on port
+# paths; with this rule (study on top-22's placement, top-22 record) seven split buffers moved
+# up, 5 repeaters were left where 9 had been, the two registers came 12.4 and 12.5 ps after
+# that mean and the latest register on a port path 49.4 ps after it.
 # Registers on upper-level tree nets: the tree builder hangs some registers on a net that drives
 # leaf buffers, beside them, and on top-16 one such register lay 46 um from its driver on 111.8
 # um of wire and read 61.0 ps at TT (sign-off's clock slew limit is 60 ps). Registers on such a
@@ -189,6 +200,36 @@ proc trunk_repeaters {repeat_um} {
     set d [expr {abs($bx - $dx) + abs($by - $dy)}]
     set count [expr {int(ceil($d / $repeat_um)) - 1}]
     if {$count < 1} continue
+    # A split or upper-register buffer that needs repeaters takes its clock one level up, from
+    # the input net of the tree builder's buffer that drives it, so that the repeaters stand in
+    # for that buffer's stage and its registers keep their siblings' count of stages
+    set up ""
+    if {[regexp {^clk_(split|upper)_buf_} [$inst getName]] && [string match clkbuf_* [$driver getName]] \
+      && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set up [$iterm getNet]
+        }
+      }
+    }
+    if {$up ne "" && $up ne "NULL"} {
+      set up_driver ""
+      foreach iterm [$up getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set up_driver [$iterm getInst]
+        }
+      }
+      if {$up_driver ne ""} {
+        $in_iterm disconnect
+        $in_iterm connect $up
+        lappend report [format "%s up from %s to %s" [$inst getName] [$driver getName] [$up getName]]
+        set driver $up_driver
+        lassign [trunk_centre $driver] dx dy
+        set d [expr {abs($bx - $dx) + abs($by - $dy)}]
+        set count [expr {int(ceil($d / $repeat_um)) - 1}]
+        if {$count < 1} continue
+      }
+    }
     # A gate gets repeaters of its driver's kind
     set master [[$inst getMaster] getName]
     if {![regexp {^BUF} $master]} {

@@ -24,19 +24,26 @@ foreach p $::env(STUDY_PINS) {
     set cell [get_property [get_cells -of_objects $drv] ref_name]
   }
   set loads [get_pins -of_objects $net -filter direction==input]
-  set dbnet [$block findNet $nname]
-  if {$dbnet eq "NULL"} { set dbnet [$block findNet [string map {\\ {}} $nname]] }
+  set dbnet [sta::sta_to_db_net $net]
   set bbox [$dbnet getTermBBox]
   set hpwl [expr {([$bbox dx] + [$bbox dy]) / double($dbu)}]
   puts [format "study: net %s driver %s (%s) loads %d hpwl %.1f um slew %.3f" $nname $drvname $cell [llength $loads] $hpwl [get_property $pin slew_max]]
+  # A pin without a database pin (a partition's, on some nets) is listed without its place
   foreach l $loads {
-    set inst [[$block findITerm [get_full_name $l]] getInst]
+    set iterm [sta::sta_to_db_pin $l]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      puts [format "study:    load %s slew_max %.3f" [get_full_name $l] [get_property $l slew_max]]
+      continue
+    }
+    set inst [$iterm getInst]
     set b [$inst getBBox]
     puts [format "study:    load %s (%s) at %.1f %.1f slew_max %.3f" [get_full_name $l] [[$inst getMaster] getName] [expr {[$b xMin]/double($dbu)}] [expr {[$b yMin]/double($dbu)}] [get_property $l slew_max]]
   }
   if {[llength $drv] > 0} {
-    set inst [[$block findITerm $drvname] getInst]
-    set b [$inst getBBox]
-    puts [format "study:    driver at %.1f %.1f" [expr {[$b xMin]/double($dbu)}] [expr {[$b yMin]/double($dbu)}]]
+    set iterm [sta::sta_to_db_pin $drv]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      set b [[$iterm getInst] getBBox]
+      puts [format "study:    driver at %.1f %.1f" [expr {[$b xMin]/double($dbu)}] [expr {[$b yMin]/double($dbu)}]]
+    }
   }
 }

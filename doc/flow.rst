@@ -545,6 +545,15 @@ far cell, driven from the driver's input net, read worse on placement estimates 
 top-17's placement (latest register 920.2 ps against a mean of 807.2 ps, 1,020
 registers over 55.6 ps from the mean, 8,820 hold buffers) and was not taken.
 
+A split or upper-register buffer that needs repeaters hangs one level higher in the tree
+(commit 3a5d15c, not yet built): on the input net of the tree builder's buffer that drove it,
+with the repeaters counted from that net's driver, so that they take that buffer's stage. In
+top-21 and top-22 the two ``write_hdr_q[0]`` registers of ``g_ingress[3]``, each alone on a
+split leaf behind one repeater, set the latest arrival and failed sign-off's port skew (88.2
+ps at SS in top-22). On top-22's placement, on the tree stage's estimates, the rule moved
+seven split buffers up, left 5 repeaters of 9, and brought the two registers from 71.9 and
+63.0 ps after the mean of the registers on port paths to 12.5 ps after it (top-22 record).
+
 After the balance the top's tree stage repairs slew and capacitance on placement
 estimates with half the kit's limits as the margin (``trunk_repair_design``, commit
 15d7edd), because nothing repairs them at the top after this stage. Run top-17 signed
@@ -567,9 +576,10 @@ placed in run top-3 the first round read from 294 ps (the register clone) to
 to between 684 and 698 ps. Since commit dbf6442 each partition's tap counts its
 arrival with the lag behind the top's registers that the routed top-20 showed
 (``trunk_routed_lag_ps``, u_slice3 +33.3 ps). The first round counts 18 ps a pad
-buffer (commit 96766c0, not yet built) and later rounds the delay that the last round's pads gave; a first round
+buffer (commit 96766c0) and later rounds the delay that the last round's pads gave; a first round
 at 15 ps, below the pads' 16.2 ps, overshot the latest tap by 46 ps in top-21 and
-set the whole tree later (top-21 record).
+set the whole tree later (top-21 record). With 18 ps, top-22's balance ended at u_slice3's
+arrival and its insertion at SS came down from 846.5 to 784.2 ps (top-22 record).
 
 Without the trunk, the tree builder balanced the top's registers against the
 partitions' insertion through one tree and clocked them about 1.1 ns after the
@@ -662,7 +672,11 @@ Hook                            What it changes, and why
                                 ps) is out: it cut the failing endpoints' total but made the
                                 worst endpoint worse once routed, -123.0 to -155.2 ps on
                                 top-20's route and -98.0 to -119.4 ps on top-21's (top-21
-                                record). Hold repair stays out, because at the top its
+                                record). Since commit 88103bc (not yet built into a layout)
+                                it puts one buffer on each net that the slew repair leaves
+                                with a standard cell's input over 288 ps; on top-22's route
+                                no such input was left over 320 ps on the stage's extraction
+                                (top-22 record). Hold repair stays out, because at the top its
                                 buffers crowd the root ports' pins (top-10 and top-15
                                 records)
 ``crt_slice.grt.tcl``           the slice's global routes, first and incremental, take the most

@@ -57,6 +57,7 @@ order-7   crt_order 1d9e2ae    signed +5.5     0.0      +10.3     0        0    
 slice-20  crt_slice 1d9e2ae    signed +8.2     0.0      +8.2      0        0       5,764
 top-20    crt_top   1d9e2ae    signed -155.3   -2.83    -31.4     0        0       8,708
 top-21    crt_top   fdfa2ca    signed -98.6    -3.88    -38.4     0        0       8,724
+top-22    crt_top   fdfa2ca    signed -77.2    -2.55    -33.2     0        0       8,697
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -167,5 +168,10 @@ of commit a9ba763 (the trunk balanced on top-20's routed lags, slew repair alone
 stage), the ECO stage's study on top-20's route and its two starts, a study of the balance's
 first round on top-21's placement, and its whole sign-off: SIGNOFF FAIL on port skew alone,
 slack, electrical and levels OPEN, drc and LVS PASS.
+Record top-22 holds run top-22, the top on top-21's RTL and views with the flow of commit
+10a9e0f (the balance's first round at 18 ps a pad), its whole sign-off (SIGNOFF OPEN: slack,
+clocks, electrical and levels open on their pending rows, drc and LVS PASS), the own scripts,
+a study of the tree stage for the lone split-leaf registers (commit 3a5d15c) and studies of the
+ECO stage with a buffer on each net left over the slew threshold (commit 88103bc).
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

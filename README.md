@@ -9,9 +9,9 @@ at 900 MHz as a top level (`crt_top`: ingress, 4x4 crossbar, APB registers,
 clock root) with two hardened partitions, `crt_slice` (four copies, ten 64x64
 SRAMs each) and `crt_order` (one copy, four 128x64 SRAMs).
 
-![Routed top](runs/crt_top_final_21.png)
+![Routed top](runs/crt_top_final_22.png)
 
-The routed top (run top-21): the four slices and the ordering partition along the
+The routed top (run top-22): the four slices and the ordering partition along the
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
@@ -28,38 +28,45 @@ picture.
 the slice's ports, so the slice and the top were laid out again on it, and the second changes
 the top alone. The ordering partition (order-7, flow of commit 72cc10d, record order-7) is
 SIGNOFF PASS. The slice (slice-20, flow of commit 59e33c9, record slice-20) is OPEN with 5 slew
-misses at SS alone. The top on their views (top-21, RTL of commit fdfa2ca, flow of commit
-a9ba763, record top-21) was signed off whole: SIGNOFF FAIL on the clock check alone (port skew, 82.7 ps at SS against 55.6 ps, on two registers, with no pending row after top-20 had met it); slack, electrical and levels OPEN, every other check PASS, drc and LVS included (record top-21). The figures below are those of
-slice-20, order-7 and top-21, the flat figures (flat timing, clock report, spread drop, power
-ratio) of the same three layouts.
+misses at SS alone. The top on their views (top-22, RTL of commit fdfa2ca, flow of commit
+10a9e0f, record top-22) was signed off whole: SIGNOFF OPEN, with slack, clocks (port skew),
+electrical and levels open on their pending rows and every other check PASS, drc and LVS
+included. The figures below are those of slice-20, order-7 and top-22, the flat figures (flat
+timing, clock report, spread drop, power ratio) of the same three layouts.
 
 The APB registers register the slices' drop reports where they enter the block, so the band's
 crossing from the far slices and the count's adder or the log's slice selection are in
-separate cycles. In top-21 the count's worst setup is +81.3 ps and the log's -11.7 ps, from the
+separate cycles. In top-22 the count's worst setup is +77.7 ps and the log's -21.7 ps, from the
 entry registers (`u_apb_regs.err_valid_q`); top-20, without them, read -155.3 ps on that
 crossing.
 
-Top-21's slack check reads -98.6 ps of setup at SS on 173 endpoints (top-19: -106.7 ps on 34):
-the far slices' scan inputs (`scan_in[46]` into `u_slice3/scan_in[4]`) and the crossbar grants
-into `u_slice0` (-97.8 ps), each about -98 ps. Output setup is -71.4 ps on `scan_out[53]`
-(top-19: -131.2 ps). Hold is -38.4 ps at FF on 254 endpoints and -44.2 ps at SS on 136 (top-19:
--35.5 ps on 575 and -45.1 ps on 247), root-port inputs into the ingress buffers' registers.
-The slew misses are 19 at SS, 13 at TT and 15 at FF (top-19: 25, 4 and 2); the four worst are
-loads of nets of about 130 um between placement-stage repeaters, which the router laid on thin
-layers (place24350 to place24349: 6.65 kohm, 48.9 fF) and the ECO stage's slew repair left as
-they were. The top's ECO stage repairs slew and capacitance on the routed database (commit
-a9ba763); its setup repair is out, because on top-20's and top-21's routes it made the worst
-endpoint worse once routed (record top-21).
+Top-22's slack check reads -77.2 ps of setup at SS on 130 endpoints (top-19: -106.7 ps on 34):
+the far slices' scan inputs (`scan_in[43]` into `u_slice3/scan_in[1]`), then the crossbar grants
+into `u_slice0` (-68.9 ps). Output setup is -93.3 ps on `scan_out[53]` (top-19: -131.2 ps). Hold
+is -33.2 ps at FF on 202 endpoints and -30.1 ps at SS on 101 (top-19: -35.5 ps on 575 and
+-45.1 ps on 247), root-port inputs into the ingress buffers' registers. The slew misses are 14
+at SS, 8 at TT and 6 at FF (top-19: 25, 4 and 2), the worst `place24230/A` at 0.400 ns at SS:
+mostly loads of long nets from placement-stage repeaters, which the router laid on thin layers
+and the ECO stage's slew repair leaves as routed, since it judges the nets that it rebuffers on
+placement estimates. The top's ECO stage repairs slew and capacitance on the routed database
+(commit a9ba763); its setup repair is out, because on top-20's and top-21's routes it made the
+worst endpoint worse once routed (record top-21). Commit 88103bc adds a step after the slew
+repair: one buffer on each net that still has a standard cell's input over 288 ps. Run as the ECO
+stage on top-22's route in a study folder (record top-22), it left no standard-cell input over
+320 ps on the stage's extraction, where top-22's own stage left 12, with setup -92.8 ps against
+-91.9 ps; no layout is built with it yet.
 
 The clock tree stage balances the trunk's taps on the lags that top-20's routed layout showed
-(commit dbf6442). In top-21 its first round counted 15 ps a pad buffer where the pads gave
-16.2 ps, so the western register tap overshot u_slice3 by 46 ps and every tap was padded up to it:
-the top's registers clock at 757.2 ps on average at SS (top-20: 697.5 ps), and the insertion
-delay is 846.5 ps at SS (top-20: 761.4 ps). A first round at 18 ps a pad (study on
-top-21's placement, record top-21) ends at u_slice3 and brings the registers' mean on the
-stage's estimates from 742.7 to 678.6 ps; that change is in commit 96766c0 and not yet built.
-Port skew fails again (82.7 ps at SS, top-20: 51.2 ps) on two registers of `g_ingress[3]`, each
-alone on a split leaf of the tree stage behind a clock repeater.
+(commit dbf6442), and its first round counts 18 ps a pad buffer (commit 96766c0): in top-22 the
+balance ended at u_slice3's arrival, the top's registers clock at 688.7 ps on average at SS
+(top-21: 757.2 ps) and the insertion delay is 784.2 ps at SS (top-21: 846.5 ps; top-19:
+806.7 ps). Port skew fails (88.2 ps at SS; top-21: 82.7 ps) on the two `write_hdr_q[0]`
+registers of `g_ingress[3]`, each alone on a split leaf of the tree stage behind a clock
+repeater, which also set the latest arrival. Commit 3a5d15c hangs such a split buffer one level
+higher in the tree, so that its repeater takes a tree stage's place; at the tree stage, on its
+estimates (study on top-22's placement, record top-22), the two registers came from 63.0 and
+71.9 ps after the mean of the registers on port paths to 12.5 ps after it. No layout is built
+with it yet.
 
 The customer's requirements place the scan ports on the west edge, and the plan gives them 40%
 of the core period outside the top and the slices 600 ps of input delay on their scan inputs.
@@ -67,7 +74,7 @@ That leaves about 155 ps for the route from the west edge to `u_slice3`'s scan p
 about 348 ps, so the far slices' scan paths miss in functional mode (Physical flow, Top-level
 budgets). How the miss splits between the scan inputs and outputs follows `u_slice3`'s clock
 against the top's registers: top-20 read -38.5 ps on the inputs and -147.4 ps on the outputs,
-top-21 -98.6 and -71.4 ps. A change to 850 ps on the partitions' scan pins was
+top-21 -98.6 and -71.4 ps, top-22 -77.2 and -93.3 ps. A change to 850 ps on the partitions' scan pins was
 reviewed (Design review, Review of the scan budget change): it needs a stitching rule that starts
 and ends each chain nearest its scan pins and a set of its own for the ordering partition, and
 it is not built.
@@ -88,24 +95,24 @@ and `ERRLOG` take a drop one core cycle later (Interface, Registers).
 | Sustained inbound rate, four slices | at least 230 GB/s | 230.4 GB/s | top bench `+test=workload` |
 | Snoop response, slice pins to pins | at most 5 cycles | 4 cycles | slice bench, sign-off figure of slice-5 |
 | Conflict check | one cycle, sees the entry allocated the cycle before | holds | slice bench `+test=conflict` |
-| Setup at 900 MHz, SS, extracted | slack at least 0 | slice +8.2 ps (output setup met), ordering +5.5 ps, top -98.6 ps (output setup -71.4 ps); flat -265.2 ps, crossbar grants into `u_slice0` | slice-20, order-7, top-21; `scripts/flat_timing.py` on slice-20, order-7, top-21 |
-| Hold, FF, extracted | slack at least 0 | slice +8.2 ps, ordering +10.3 ps, top -38.4 ps (and -44.2 ps at SS); flat -27.5 ps (and -44.0 ps at SS) | slice-20, order-7, top-21; `scripts/flat_timing.py` on slice-20, order-7, top-21 |
-| Core insertion delay | at most 595 ps | 846.5 ps at SS, 666.5 ps at TT, 571.7 ps at FF, flat | `scripts/clock_report.py` on slice-20, order-7, top-21 |
-| Skew across the hierarchy | at most 100 ps | 142.2 ps at SS, 122.2 ps at TT, 116.0 ps at FF, flat | `scripts/clock_report.py` on slice-20, order-7, top-21 |
-| Hold buffers | at most 10% of cell area | slice 5.62%, ordering 2.13%, top 9.12% | `scripts/hold_buffer_area.py` on slice-20, order-7, top-21 |
-| SLVT share, per level | at most 28% | slice 5.92%, ordering 7.36%, top 5.05% | `scripts/slvt_share.py` on slice-20, order-7, top-21 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS) (slice-20), ordering 0.47% and 0.66% (order-7), top 1.30% and 1.47% (top-21); with the partitions' power spread over their supply vias, 1.30% and 1.47% at the top | slice-20, order-7 and top-21 (sign-off runs); `scripts/ir_spread.py` on slice-20, order-7, top-21 |
+| Setup at 900 MHz, SS, extracted | slack at least 0 | slice +8.2 ps (output setup met), ordering +5.5 ps, top -77.2 ps (output setup -93.3 ps); flat -269.2 ps, crossbar grants into `u_slice0` | slice-20, order-7, top-22; `scripts/flat_timing.py` on slice-20, order-7, top-22 |
+| Hold, FF, extracted | slack at least 0 | slice +8.2 ps, ordering +10.3 ps, top -33.2 ps (and -30.1 ps at SS); flat -20.7 ps (and -24.2 ps at SS) | slice-20, order-7, top-22; `scripts/flat_timing.py` on slice-20, order-7, top-22 |
+| Core insertion delay | at most 595 ps | 784.2 ps at SS, 621.8 ps at TT, 537.1 ps at FF, flat | `scripts/clock_report.py` on slice-20, order-7, top-22 |
+| Skew across the hierarchy | at most 100 ps | 147.9 ps at SS, 128.8 ps at TT, 123.5 ps at FF, flat | `scripts/clock_report.py` on slice-20, order-7, top-22 |
+| Hold buffers | at most 10% of cell area | slice 5.62%, ordering 2.13%, top 8.88% | `scripts/hold_buffer_area.py` on slice-20, order-7, top-22 |
+| SLVT share, per level | at most 28% | slice 5.92%, ordering 7.36%, top 5.04% | `scripts/slvt_share.py` on slice-20, order-7, top-22 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS) (slice-20), ordering 0.47% and 0.66% (order-7), top 1.30% and 1.40% (top-22); with the partitions' power spread over their supply vias, 1.30% and 1.39% at the top | slice-20, order-7 and top-22 (sign-off runs); `scripts/ir_spread.py` on slice-20, order-7, top-22 |
 | Idle over workload power | at most 15% | 5.2% at TT (slice-20, order-7, top-20: 5.1%) | `scripts/power_ratio.py` on slice-20, order-7, top-21 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |
 | Channels between partitions | at most 12 um | 10.8 um | floorplan of top-4 |
 | Mixed writes and reads, no conflicts | about 230 GB/s | 230.4 GB/s | top bench `+test=mixed` |
 | Random-address rate | reported against 220 GB/s | 147.3 GB/s | top bench `+test=random +seed=1` |
-| Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,468 synthesized | sign-off figures of slice-5, order-4; top synthesis of top-21 |
+| Cells, planned 115,000 | slice 20,000, ordering 18,000, top 17,000 | slice 26,716, ordering 6,345, top 23,468 synthesized | sign-off figures of slice-5, order-4; top synthesis of top-21 (top-22 reused it) |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.6% to 100% | `signoff --only coverage` |
 | Four-state: no control output unknown after reset | | pass at every level | `scripts/fourstate_sim.py` |
-| Scan shift through every chain | | chains connected: 14 a slice, 4 ordering, 18 top, shifted on the routed netlists of slice-20, order-7 and top-21 in a simulation without wire or cell delays (flip-flop output delays only, see Verification), which cannot show a hold miss; sign-off's shift-mode hold misses on top-21 have the worst endpoint and count of functional mode (-38.4 ps at FF on 254 endpoints, root-port inputs into the ingress buffers), and shift at FF is not met while they stand | `scripts/scan_shift_sim.py`; top-21's sign-off |
-| DRC and LVS | no error | pass on slice-20, order-7 and top-21 (the top with both partitions merged in) | slice-20, order-7, top-21 (sign-off runs) |
+| Scan shift through every chain | | chains connected: 14 a slice, 4 ordering, 18 top, shifted on the routed netlists of slice-20, order-7 and top-22 in a simulation without wire or cell delays (flip-flop output delays only, see Verification), which cannot show a hold miss; sign-off's shift-mode hold misses on top-22 have the worst endpoint and count of functional mode (-33.2 ps at FF on 202 endpoints, root-port inputs into the ingress buffers), and shift at FF is not met while they stand | `scripts/scan_shift_sim.py`; top-22's sign-off |
+| DRC and LVS | no error | pass on slice-20, order-7 and top-22 (the top with both partitions merged in) | slice-20, order-7, top-22 (sign-off runs) |
 
 ## What is closed and what is open
 
@@ -125,8 +132,8 @@ Closed:
   the top bench's regs run on one lane, both lanes of a slice and all eight lanes in one cycle.
   No other place was found where one signal stands for two events that are counted. The APB
   registers take the slices' drop reports through registers of their own (commit fdfa2ca), so
-  the count and the log no longer sit behind the band's crossing in one cycle: +81.3 and
-  -11.7 ps at SS in top-21, against -155.3 ps in top-20.
+  the count and the log no longer sit behind the band's crossing in one cycle: +77.7 and
+  -21.7 ps at SS in top-22 (top-21: +81.3 and -11.7 ps), against -155.3 ps in top-20.
 - The Murphi message and pipeline models (`make model`, outside CI), whose four
   findings are in the specification (Protocol models).
 - The RTL of every level at full size, frozen at commit 203a364 and changed twice since
@@ -152,13 +159,13 @@ Closed:
   misses of the pending list.
 - Whole sign-off runs, drc included, on the layouts of slice-10, order-5, top-9,
   top-10, top-11, slice-13, order-6, order-7, slice-14, top-13, slice-15, top-16, top-17, slice-16,
-  slice-18, top-18, slice-19, slice-20, top-20 and top-21, with the project's own scripts on them (records of the same
-  names). Top-19's two whole runs and top-20's first were ended by the kernel's out-of-memory killer (records top-19 and top-20); top-20's second and top-21's ran whole.
-- The top's clock slew: 27.3 ps at TT against 60 ps (run top-21; top-20: 25.2 ps; top-19: 33.6 ps; top-16: 61.0 ps).
-- The top's hold buffers: 9.12% of the cell area against 10% (run top-21; top-20: 8.89%;
+  slice-18, top-18, slice-19, slice-20, top-20, top-21 and top-22, with the project's own scripts on them (records of the same
+  names). Top-19's two whole runs and top-20's first were ended by the kernel's out-of-memory killer (records top-19 and top-20); top-20's second, top-21's and top-22's ran whole.
+- The top's clock slew: 24.1 ps at TT against 60 ps (run top-22; top-21: 27.3 ps; top-19: 33.6 ps; top-16: 61.0 ps).
+- The top's hold buffers: 8.88% of the cell area against 10% (run top-22; top-21: 9.12%;
   top-19: 9.72%; top-16: 10.30%).
-- The top's static drop: 1.30% on VDD and 1.47% on VSS against 2% (run top-21; top-20: 1.35%
-  and 1.49%; top-19: 2.52% on VDD), and the same with the partitions' power spread
+- The top's static drop: 1.30% on VDD and 1.40% on VSS against 2% (run top-22; top-21: 1.30%
+  and 1.47%; top-19: 2.52% on VDD), and 1.30% and 1.39% with the partitions' power spread
   over their supply vias.
 - Setup in the slice, the revoke outputs included: +8.2 ps at SS (run slice-20; slice-19:
   +9.6 ps; slice-16:
@@ -167,10 +174,10 @@ Closed:
   11f5e76).
 - The slice's clock slew: 35.9 ps at TT against 60 ps on slice-15 (84.2 ps on slice-14),
   since its tree stage splits long leaves (commit 2e52143).
-- Detailed routing at every level: runs top-8 to top-21 routed clean in five to nine
+- Detailed routing at every level: runs top-8 to top-22 routed clean in five to nine
   rounds, after the fixes found in the studies of the top-8 record; slice-13 in 14
   rounds, slice-19 in 17, slice-20 in 11, and the ECO stages in 5 to 19 rounds (slice-19: 10,
-  top-19: 9, slice-20: 19, top-20: 5, top-21: 5). The first start of top-21's ECO stage, with
+  top-19: 9, slice-20: 19, top-20: 5, top-21: 5, top-22: 6). The first start of top-21's ECO stage, with
   setup repair, left 594 violations after the router stopped on DRT-1231 (record top-21); the
   top's ECO stage now routes again the nets of any violation that the router leaves.
 - Hold inside the slice: +8.2 ps at FF (slice-20), and its hold buffers take 5.62% of the
@@ -179,35 +186,33 @@ Closed:
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top (run top-21): setup -98.6 ps at SS on 173 endpoints, the far slices' scan inputs and
-  the crossbar grants into `u_slice0`; output setup -71.4 ps on `scan_out` at SS; hold -38.4 ps
-  at FF on 254 endpoints and -44.2 ps at SS on 136 (root-port inputs into the ingress buffers'
-  registers; top-19: -35.5 ps on 575 at FF); 19 slew misses at SS, 13 at TT and 15 at FF
-  (top-19: 25, 4 and 2), the worst on nets between placement-stage repeaters that the router
-  laid on thin layers; port skew 82.7 ps at SS against 55.6 ps (top-19: 66.6 ps, top-20: met),
-  on two registers of `g_ingress[3]`, each alone on a split leaf behind a clock repeater. Hold
-  repair stays out of the top's ECO stage, because on top-15's route its buffers at the root
-  ports' pins held the router at 250 violations (top-15 record).
-- Against the figures stated before the drop reports' repair (top-19), top-21 is worse on slew
-  at TT and FF, skew at SS and TT, port skew, insertion at SS and hold at FF (record top-21,
-  Against top-19 and top-20). The tree's first-round overshoot, one cause, has a change in
-  commit 96766c0 that no layout has been built with yet.
-- Top-21's whole sign-off run read SIGNOFF FAIL on the clock check (port skew, which had no
-  pending row after top-20 met it); a row with its figures went into the pending list after
-  the run, and no run has read the verdict with it.
+- The top (run top-22): setup -77.2 ps at SS on 130 endpoints, the far slices' scan inputs and
+  the crossbar grants into `u_slice0`; output setup -93.3 ps on `scan_out` at SS; hold -33.2 ps
+  at FF on 202 endpoints and -30.1 ps at SS on 101 (root-port inputs into the ingress buffers'
+  registers; top-19: -35.5 ps on 575 at FF); 14 slew misses at SS, 8 at TT and 6 at FF
+  (top-19: 25, 4 and 2), mostly loads of long nets from placement-stage repeaters; port skew
+  88.2 ps at SS against 55.6 ps (top-19: 66.6 ps, top-20: met), on two registers of
+  `g_ingress[3]`, each alone on a split leaf behind a clock repeater. Hold repair stays out of
+  the top's ECO stage, because on top-15's route its buffers at the root ports' pins held the
+  router at 250 violations (top-15 record).
+- Against the figures stated before the drop reports' repair (top-19), top-22 is worse on slew
+  at TT and FF, port skew, and skew at SS and TT (record top-22, Against top-19, top-20 and
+  top-21). Commit 3a5d15c, for the port skew and the latest arrival, is studied at the tree
+  stage and not built; commit 88103bc, for the slew misses, is studied at the ECO stage on
+  top-22's route and not built.
 - The far slices' scan paths in functional mode: the plan's scan budgets (40% of the core
   period outside the top, 600 ps of input delay on the slices' scan inputs) leave about 155 ps
   for a route of about 520 um from the west edge, where the requirements place the scan ports
-  (top-21: `u_slice3/scan_in[4]` at -98.6 ps, `scan_out[53]` at -71.4 ps). A change to 850 ps on the partitions' scan pins with
+  (top-22: `u_slice3/scan_in[1]` at -77.2 ps, `scan_out[53]` at -93.3 ps). A change to 850 ps on the partitions' scan pins with
   a stitching rule that starts and ends each chain nearest its pins was reviewed (Design review,
   Review of the scan budget change) and is not built.
-- Top clocks: port skew 82.7 ps at SS (top-21); insertion delay 846.5 ps at SS and 666.5 ps at
-  TT, skew 142.2, 122.2 and 116.0 ps at SS, TT and FF, flat (clock report on slice-20, order-7,
-  top-21), against 595 and 100 ps.
-- Flat timing across the hierarchy (slice-20, order-7, top-21): setup misses at SS at most
-  partition boundaries, worst -265.2 ps on the crossbar grants into `u_slice0` (out of the
-  ordering partition -144.3 ps), and hold -27.5 ps at FF (-44.0 ps at SS) on the root-port
-  inputs, -4.9 ps at FF into `u_slice3`.
+- Top clocks: port skew 88.2 ps at SS (top-22); insertion delay 784.2 ps at SS and 621.8 ps at
+  TT, skew 147.9, 128.8 and 123.5 ps at SS, TT and FF, flat (clock report on slice-20, order-7,
+  top-22), against 595 and 100 ps.
+- Flat timing across the hierarchy (slice-20, order-7, top-22): setup misses at SS at most
+  partition boundaries, worst -269.2 ps on the crossbar grants into `u_slice0` (out of the
+  ordering partition -113.9 ps), and hold -20.7 ps at FF (-24.2 ps at SS) on the root-port
+  inputs, -4.5 ps at FF into `u_slice3`.
 - The slice (run slice-20): 5 slew misses at SS, worst 0.331 ns (slice-19: 5, worst 0.353 ns;
   slice-18: 101 at SS and 2 at TT).
 - Global routing did not repeat on the same tree-stage database and thread count
@@ -270,6 +275,8 @@ that commit:
 | `top_place.tcl` | 6d4c072 |
 | `top_trunk_arrivals.tcl` | dbf6442 |
 | `top_slew.tcl` | 143e87a |
+| `top_clock_paths.tcl`, `top_port_registers.tcl`, `top_slew_bins.tcl` | a005328 |
+| `top_slew_nets.tcl` | deb9a53 |
 
 `build/` may be a link to a folder outside the checkout, made by hand (for
 example `ln -s /var/cache/terceira-crt/build build`). The flow skips a stage

@@ -47,8 +47,7 @@ is -33.2 ps at FF on 202 endpoints and -30.1 ps at SS on 101 (top-19: -35.5 ps o
 -45.1 ps on 247), root-port inputs into the ingress buffers' registers. The slew misses are 14
 at SS, 8 at TT and 6 at FF (top-19: 25, 4 and 2), the worst `place24230/A` at 0.400 ns at SS:
 mostly loads of long nets from placement-stage repeaters, which the router laid on thin layers
-and the ECO stage's slew repair leaves as routed, since it judges the nets that it rebuffers on
-placement estimates. The top's ECO stage repairs slew and capacitance on the routed database
+and the ECO stage's slew repair leaves as routed (records top-21 and top-22). The top's ECO stage repairs slew and capacitance on the routed database
 (commit a9ba763); its setup repair is out, because on top-20's and top-21's routes it made the
 worst endpoint worse once routed (record top-21). Commit 88103bc adds a step after the slew
 repair: one buffer on each net that still has a standard cell's input over 288 ps. Run as the ECO
@@ -60,7 +59,7 @@ The clock tree stage balances the trunk's taps on the lags that top-20's routed 
 (commit dbf6442), and its first round counts 18 ps a pad buffer (commit 96766c0): in top-22 the
 balance ended at u_slice3's arrival, the top's registers clock at 688.7 ps on average at SS
 (top-21: 757.2 ps) and the insertion delay is 784.2 ps at SS (top-21: 846.5 ps; top-19:
-806.7 ps). Port skew fails (88.2 ps at SS; top-21: 82.7 ps) on the two `write_hdr_q[0]`
+806.7 ps). Port skew misses (88.2 ps at SS; top-21: 82.7 ps) on the two `write_hdr_q[0]`
 registers of `g_ingress[3]`, each alone on a split leaf of the tree stage behind a clock
 repeater, which also set the latest arrival. Commit 3a5d15c hangs such a split buffer one level
 higher in the tree, so that its repeater takes a tree stage's place; at the tree stage, on its
@@ -287,4 +286,4 @@ lock,design,bench,mutants,coverage` at every level, the slice flow through globa
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 37d8b60 in a fresh clone with an empty HOME, passed all 9 steps in 20 minutes, beside two STA study sessions; coverage takes about 2 minutes of that at each partition and 4 at the top.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 99aa3e5 in a fresh clone with an empty HOME, passed all 9 steps in 19 minutes, beside a run of the top's clock tree and global route stages; coverage takes about 2 minutes of that at each partition and 4 at the top.

@@ -354,6 +354,29 @@ partitions' sides. The corners of the halo, beside a partition's south and north
 edges, stay open: the project's own drop check puts its worst cells there (top-8
 record, study E), and two ways of covering them failed (study F).
 
+The M5 straps stand at 5.4 um, the partitions' pitch, since run top-23. A cell's current runs
+along the M1 and M2 rails to the nearest M2 to M5 via stack, and the rails are the grid's most
+resistive part. A band row that ends at a partition's side is fed from its other end only, so
+its first strap must stand close to that end. At 10.8 um the rows east of ``u_slice1``'s
+south-east corner started at x = 274.97 um and met their first strap at 282.12 um, and
+sign-off's drop check put its worst cell at that corner (2.52% on VDD in run top-19). At 5.4 um
+their first strap stands at 276.72 um. A grid study on a placed top
+(``flow/studies/top_grid_cells.tcl``: each cell's power from the timer at a switching activity
+of 0.1, each partition's at its supply terminals, and the same placement under both grids)
+gave:
+
+============================================ ============== ==============
+Figure                                       M5 at 10.8 um  M5 at 5.4 um
+============================================ ============== ==============
+worst drop on VDD                            20.6 mV        9.9 mV
+worst drop on VSS                            13.1 mV        8.5 mV
+End cap at (275.02, 117.45), VDD resistance  233 ohm        81 ohm
+============================================ ============== ==============
+
+The end cap stands at the west end of a row beside the corner. Its resistance is the added drop
+at that cell when it draws a test current of its own (1 mW). The study's activity is not the
+workload's, so its drops are not sign-off's figures.
+
 Scan
 ----
 

@@ -58,6 +58,7 @@ slice-20  crt_slice 1d9e2ae    signed +8.2     0.0      +8.2      0        0    
 top-20    crt_top   1d9e2ae    signed -155.3   -2.83    -31.4     0        0       8,708
 top-21    crt_top   fdfa2ca    signed -98.6    -3.88    -38.4     0        0       8,724
 top-22    crt_top   fdfa2ca    signed -77.2    -2.55    -33.2     0        0       8,697
+slice-21  crt_slice 1d9e2ae    signed -1.0     -0.001   +9.6      0        0       5,764
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -173,5 +174,10 @@ Record top-22 holds run top-22, the top on top-21's RTL and views with the flow 
 clocks, electrical and levels open on their pending rows, drc and LVS PASS), the own scripts,
 a study of the tree stage for the lone split-leaf registers (commit 3a5d15c) and studies of the
 ECO stage with a buffer on each net left over the slew threshold (commit 88103bc).
+Record slice-21 holds run slice-21, the slice's flow of slice-20 built again from synthesis in
+an empty build folder on a new machine beside order-7 built again (order-7's figures to the
+digit, SIGNOFF PASS again), a second build of its stages to the global route in a study folder,
+which did not repeat that stage's figures, and its whole sign-off: OPEN, with setup -1.0 ps at
+SS on one endpoint and 3 slew misses at SS on their pending rows.
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

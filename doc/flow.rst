@@ -569,7 +569,7 @@ top-17's placement (latest register 920.2 ps against a mean of 807.2 ps, 1,020
 registers over 55.6 ps from the mean, 8,820 hold buffers) and was not taken.
 
 A split or upper-register buffer that needs repeaters hangs one level higher in the tree
-(commit 3a5d15c, not yet built): on the input net of the tree builder's buffer that drove it,
+(commit 3a5d15c, built since run top-23): on the input net of the tree builder's buffer that drove it,
 with the repeaters counted from that net's driver, so that they take that buffer's stage. In
 top-21 and top-22 the two ``write_hdr_q[0]`` registers of ``g_ingress[3]``, each alone on a
 split leaf behind one repeater, set the latest arrival and failed sign-off's port skew (88.2
@@ -695,11 +695,12 @@ Hook                            What it changes, and why
                                 ps) is out: it cut the failing endpoints' total but made the
                                 worst endpoint worse once routed, -123.0 to -155.2 ps on
                                 top-20's route and -98.0 to -119.4 ps on top-21's (top-21
-                                record). Since commit 88103bc (not yet built into a layout)
-                                it puts one buffer on each net that the slew repair leaves
-                                with a standard cell's input over 288 ps; on top-22's route
-                                no such input was left over 320 ps on the stage's extraction
-                                (top-22 record). Hold repair stays out, because at the top its
+                                record). A step that put one buffer on each net that the
+                                slew repair leaves with a standard cell's input over 288 ps
+                                (commit 88103bc) is out: on top-22's route it left no such
+                                input over 320 ps, but in top-23's first ECO stage its
+                                buffers sat among the band's buses and the router held 768
+                                violations (top-23 record). Hold repair stays out, because at the top its
                                 buffers crowd the root ports' pins (top-10 and top-15
                                 records)
 ``crt_slice.grt.tcl``           the slice's global routes, first and incremental, take the most

@@ -59,6 +59,7 @@ top-20    crt_top   1d9e2ae    signed -155.3   -2.83    -31.4     0        0    
 top-21    crt_top   fdfa2ca    signed -98.6    -3.88    -38.4     0        0       8,724
 top-22    crt_top   fdfa2ca    signed -77.2    -2.55    -33.2     0        0       8,697
 slice-21  crt_slice 1d9e2ae    signed -1.0     -0.001   +9.6      0        0       5,764
+top-23    crt_top   fdfa2ca    signed -80.5    -2.52    -28.2     0        0       8,728
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -179,5 +180,10 @@ an empty build folder on a new machine beside order-7 built again (order-7's fig
 digit, SIGNOFF PASS again), a second build of its stages to the global route in a study folder,
 which did not repeat that stage's figures, and its whole sign-off: OPEN, with setup -1.0 ps at
 SS on one endpoint and 3 slew misses at SS on their pending rows.
+Record top-23 holds run top-23, the top with its M5 straps at 5.4 um (commit 123fa04) and the
+tree stage's split-buffer rule (commit 3a5d15c) on slice-21's and order-7's views, its ECO
+stage's two starts (the first with commit 88103bc's step, taken out by commit 2a5a878), the grid
+study, and its whole sign-off: FAIL only on the stale pending row of port skew, which top-23
+meets; drop 0.82%, routing, drc and LVS PASS.
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -34,16 +34,16 @@ crt_top,bench_snoop_response_cycles,4
 crt_top,bench_throughput_gbps,230.4
 crt_top,bench_workload_end_ns,799.4
 crt_top,bench_workload_start_ns,188.3
-crt_top,cell_area_um2,8696.91
+crt_top,cell_area_um2,8728.32
 crt_top,core_area_um2,139950
 crt_top,die_area_um2,141794
 crt_top,excepted_endpoints,412
 crt_top,exceptions,16
-crt_top,hold_slack_ns,-0.033228
+crt_top,hold_slack_ns,-0.028186
 crt_top,max_delays_ns,1.111
 crt_top,period_ns,1.111
-crt_top,power_mw,441.31
-crt_top,setup_slack_ns,-0.09327
+crt_top,power_mw,441.222
+crt_top,setup_slack_ns,-0.080456
 crt_top,synth_cells,23468
 crt_top,timed_endpoints,54408
-crt_top,wire_length_um,1.62062e+06
+crt_top,wire_length_um,1.62887e+06

@@ -9,9 +9,9 @@ at 900 MHz as a top level (`crt_top`: ingress, 4x4 crossbar, APB registers,
 clock root) with two hardened partitions, `crt_slice` (four copies, ten 64x64
 SRAMs each) and `crt_order` (one copy, four 128x64 SRAMs).
 
-![Routed top](runs/crt_top_final_22.png)
+![Routed top](runs/crt_top_final_23.png)
 
-The routed top (run top-22): the four slices and the ordering partition along the
+The routed top (run top-23): the four slices and the ordering partition along the
 north edge, the band's logic below the ordering partition, and the root ports' pins
 on the south edge. Fillers, decaps and taps are left out of the picture.
 
@@ -24,15 +24,18 @@ picture.
 
 ## Status
 
-**Not signed off.** The RTL changed at commits 1d9e2ae and fdfa2ca (below); the first changes
-the slice's ports, so the slice and the top were laid out again on it, and the second changes
-the top alone. The ordering partition (order-7, flow of commit 72cc10d, record order-7) is
-SIGNOFF PASS. The slice (slice-20, flow of commit 59e33c9, record slice-20) is OPEN with 5 slew
-misses at SS alone. The top on their views (top-22, RTL of commit fdfa2ca, flow of commit
-10a9e0f, record top-22) was signed off whole: SIGNOFF OPEN, with slack, clocks (port skew),
-electrical and levels open on their pending rows and every other check PASS, drc and LVS
-included. The figures below are those of slice-20, order-7 and top-22, the flat figures (flat
-timing, clock report, spread drop, power ratio) of the same three layouts.
+**Not signed off.** Figures below are from runs slice-21, order-7 and top-23 (commit 2a5a878)
+where the row names them, and from slice-20, order-7 and top-22 otherwise. The ordering
+partition (order-7, built again from synthesis with the same figures) is SIGNOFF PASS. The slice
+built again from synthesis with slice-20's flow (run slice-21) is OPEN: setup -1.0 ps at SS on one
+endpoint and 3 slew misses at SS, both on pending rows. Its global route stage did not repeat
+on the same inputs (record slice-21), so a build whose slice meets setup, as slice-20 did at
++8.2 ps, finds that row stale. The top (top-23, M5 straps at 5.4 um, commit 123fa04) was signed
+off whole: the drop check passes at 0.82% against 2%, where a clean build of commit e5f1b10 read
+2.27% on VSS beside `u_slice1`'s south-east corner; port skew is met at 43.4 ps, so its pending
+row was stale and the run read FAIL on it alone. The row is removed. Slack, electrical and
+levels are OPEN on their rows, and routing, drc and LVS pass. Flat timing, the clock report,
+the power ratio and the spread drop have not been run on top-23.
 
 The APB registers register the slices' drop reports where they enter the block, so the band's
 crossing from the far slices and the count's adder or the log's slice selection are in
@@ -100,7 +103,7 @@ and `ERRLOG` take a drop one core cycle later (Interface, Registers).
 | Skew across the hierarchy | at most 100 ps | 147.9 ps at SS, 128.8 ps at TT, 123.5 ps at FF, flat | `scripts/clock_report.py` on slice-20, order-7, top-22 |
 | Hold buffers | at most 10% of cell area | slice 5.62%, ordering 2.13%, top 8.88% | `scripts/hold_buffer_area.py` on slice-20, order-7, top-22 |
 | SLVT share, per level | at most 28% | slice 5.92%, ordering 7.36%, top 5.04% | `scripts/slvt_share.py` on slice-20, order-7, top-22 |
-| Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS) (slice-20), ordering 0.47% and 0.66% (order-7), top 1.30% and 1.40% (top-22); with the partitions' power spread over their supply vias, 1.30% and 1.39% at the top | slice-20, order-7 and top-22 (sign-off runs); `scripts/ir_spread.py` on slice-20, order-7, top-22 |
+| Static IR drop | 3% (1% a partition, 2% top) | slice 0.69% (VDD) and 0.70% (VSS) (slice-20), ordering 0.47% and 0.66% (order-7), top 0.82% on the worse net (top-23; top-22: 1.30% and 1.40%) | slice-20, order-7 and top-23 (sign-off runs) |
 | Idle over workload power | at most 15% | 5.2% at TT (slice-20, order-7, top-20: 5.1%) | `scripts/power_ratio.py` on slice-20, order-7, top-21 |
 | Starting utilization | 53% slices, 54% ordering | 52.9%, 53.8% | floorplans of slice-5, order-4 |
 | Top outline | about 3:1 | 631.2 x 224.6 um (2.8:1), the `die_area_um2` goal | floorplan of top-4 |

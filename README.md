@@ -289,4 +289,4 @@ lock,design,bench,mutants,coverage` at every level, the slice flow through globa
 placement, scan stitching and detailed placement, `signoff run --early` at
 every level on its most advanced database (the placed slice, the other levels'
 synthesized netlists), and the floorplan and scan check
-`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 99aa3e5 in a fresh clone with an empty HOME, passed all 9 steps in 19 minutes, beside a run of the top's clock tree and global route stages; coverage takes about 2 minutes of that at each partition and 4 at the top.
+`scripts/check_floorplan.py` on the placed slice. The last dry run, of commit 49fa7e1 in a fresh clone with an empty HOME, passed all 9 steps in 23 minutes, beside the top's whole sign-off run (later commits change records, documents and pending rows only); coverage takes about 2 minutes of that at each partition and 4 at the top.

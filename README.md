@@ -188,27 +188,28 @@ Closed:
 
 Open, each miss with its figure in `signoff/pending` and `runs/`:
 
-- The top (run top-22): setup -77.2 ps at SS on 130 endpoints, the far slices' scan inputs and
-  the crossbar grants into `u_slice0`; output setup -93.3 ps on `scan_out` at SS; hold -33.2 ps
-  at FF on 202 endpoints and -30.1 ps at SS on 101 (root-port inputs into the ingress buffers'
-  registers; top-19: -35.5 ps on 575 at FF); 14 slew misses at SS, 8 at TT and 6 at FF
-  (top-19: 25, 4 and 2), mostly loads of long nets from placement-stage repeaters; port skew
-  88.2 ps at SS against 55.6 ps (top-19: 66.6 ps, top-20: met), on two registers of
-  `g_ingress[3]`, each alone on a split leaf behind a clock repeater. Hold repair stays out of
-  the top's ECO stage, because on top-15's route its buffers at the root ports' pins held the
-  router at 250 violations (top-15 record).
-- Against the figures stated before the drop reports' repair (top-19), top-22 is worse on slew
-  at TT and FF, port skew, and skew at SS and TT (record top-22, Against top-19, top-20 and
-  top-21). Commit 3a5d15c, for the port skew and the latest arrival, is studied at the tree
-  stage and not built; commit 88103bc, for the slew misses, is studied at the ECO stage on
-  top-22's route and not built.
+- The top (run top-23): setup -80.5 ps at SS on 148 endpoints, the crossbar grants into
+  `u_slice0` and the far slices' scan inputs; output setup -60.2 ps on `scan_out` at SS; hold
+  -28.2 ps at SS, -23.0 ps at TT and -23.9 ps at FF (root-port inputs into the ingress buffers'
+  registers); 8 slew misses at SS and 1 at TT, loads of long nets that the ECO stage's slew
+  repair leaves as routed. Hold repair stays out of the top's ECO stage, because on top-15's
+  route its buffers at the root ports' pins held the router at 250 violations (top-15 record).
+- The top's ECO stage: its router stopped with DRT-1231 (a pin without an access point, under a
+  pair of M5 straps) and, in each later start, held the 557 violations that it had at the stop;
+  sign-off's routing, drc and LVS checks pass on the result (record top-23). Commit 88103bc's
+  slew step is out since commit 2a5a878.
+- The slice's global route stage did not repeat on the same inputs (record slice-21): slice-21
+  misses setup by 1.0 ps on one endpoint, where slice-20 met it by 8.2 ps, and its pending row
+  is stale in a build whose slice meets setup.
+- Flat timing, the clock report, the power ratio and the spread drop have not been run on
+  top-23; their rows give top-22's figures.
 - The far slices' scan paths in functional mode: the plan's scan budgets (40% of the core
   period outside the top, 600 ps of input delay on the slices' scan inputs) leave about 155 ps
   for a route of about 520 um from the west edge, where the requirements place the scan ports
   (top-22: `u_slice3/scan_in[1]` at -77.2 ps, `scan_out[53]` at -93.3 ps). A change to 850 ps on the partitions' scan pins with
   a stitching rule that starts and ends each chain nearest its pins was reviewed (Design review,
   Review of the scan budget change) and is not built.
-- Top clocks: port skew 88.2 ps at SS (top-22); insertion delay 784.2 ps at SS and 621.8 ps at
+- Top clocks: port skew met in top-23 (43.4 ps); insertion delay 784.2 ps at SS and 621.8 ps at
   TT, skew 147.9, 128.8 and 123.5 ps at SS, TT and FF, flat (clock report on slice-20, order-7,
   top-22), against 595 and 100 ps.
 - Flat timing across the hierarchy (slice-20, order-7, top-22): setup misses at SS at most

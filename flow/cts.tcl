@@ -46,11 +46,6 @@ if {[catch {repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS) -max_bu
   puts "hold repair stopped: $message"
 }
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
-write_db $build/4_cts.odb
+# Mirroring, the reports and 4_cts.odb follow in a session of their own (flow/mirror.tcl)
+write_db $build/4_cts_unmirrored.odb

@@ -134,8 +134,9 @@ flow-$(1)-stitch: flow-$(1)-gpl
 
 flow-$(1)-place: flow-$(1)-stitch
 	$$($(1)_ENV) $(FLOW_STAGE) --name 3_3_place --dir $$($(1)_DIR) --outputs 3_3_place.odb \
-	  --inputs $(FLOW_DIR)/place.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
-	  --after $$($(1)_STAMPS)/3_2_scan_stitch.sha --env $$($(1)_ENV_NAMES) -- $(OPENROAD) $(FLOW_DIR)/place.tcl
+	  --inputs $(FLOW_DIR)/place.tcl $(FLOW_DIR)/mirror.tcl $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
+	  --after $$($(1)_STAMPS)/3_2_scan_stitch.sha --env $$($(1)_ENV_NAMES) \
+	  -- sh -c '$(OPENROAD) $(FLOW_DIR)/place.tcl && FLOW_STAGE_NAME=3_3_place $(OPENROAD) $(FLOW_DIR)/mirror.tcl'
 
 flow-$(1)-report: flow-$(1)-place
 	$$($(1)_ENV) $(FLOW_STAGE) --name 3_4_report --dir $$($(1)_DIR) --outputs 3_place_timing.txt \
@@ -146,7 +147,8 @@ flow-$(1)-cts: flow-$(1)-place
 	$$($(1)_ENV) $(FLOW_STAGE) --name 4_cts --dir $$($(1)_DIR) --outputs 4_cts.odb \
 	  --inputs $(FLOW_DIR)/cts.tcl $(wildcard $(FLOW_DIR)/levels/$(1).cts.tcl) \
 	  $(if $(wildcard $(FLOW_DIR)/levels/$(1).cts.tcl),$(FLOW_DIR)/levels/clock_leaves.tcl) $(FLOW_DIR)/sdc/$(1).func.sdc $$($(1)_SETUP) \
-	  --after $$($(1)_STAMPS)/3_3_place.sha --env $$($(1)_BACK_NAMES) -- $(OPENROAD) $(FLOW_DIR)/cts.tcl
+	  $(FLOW_DIR)/mirror.tcl --after $$($(1)_STAMPS)/3_3_place.sha --env $$($(1)_BACK_NAMES) \
+	  -- sh -c '$(OPENROAD) $(FLOW_DIR)/cts.tcl && FLOW_STAGE_NAME=4_cts $(OPENROAD) $(FLOW_DIR)/mirror.tcl'
 
 flow-$(1)-grt: flow-$(1)-cts
 	$$($(1)_ENV) $(FLOW_STAGE) --name 5_1_grt --dir $$($(1)_DIR) --outputs 5_1_grt.odb \
@@ -177,6 +179,11 @@ flow-$(1): flow-$(1)-final
 .PHONY: flow-$(1)-run
 flow-$(1)-run:
 	$$($(1)_ENV) $(OPENROAD) $$(FLOW_SCRIPT)
+
+# Run a shell script in the level's environment, such as a stage's command in a study folder
+.PHONY: flow-$(1)-sh
+flow-$(1)-sh:
+	$$($(1)_ENV) sh $$(FLOW_SHELL_SCRIPT)
 endef
 
 $(foreach level,crt_slice crt_order crt_top,$(eval $(call flow_level,$(level))))

@@ -23,10 +23,6 @@ estimate_parasitics -placement
 # Repair setup at the slow corner with both corners loaded
 repair_timing -setup -setup_margin 0 -max_passes 200 -repair_tns 100
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns
 
-write_db $build/3_3_place.odb
+# Mirroring, the reports and 3_3_place.odb follow in a session of their own (flow/mirror.tcl)
+write_db $build/3_3_place_unmirrored.odb

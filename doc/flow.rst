@@ -41,6 +41,19 @@ folder that is restored beside a fresh checkout stays valid. A stage holds a loc
 level's folder while it runs, so a second make of the same level waits for it and
 then finds the stage done.
 
+A stage repeats: run again from the same inputs with the same thread count, it writes
+the same database. ``optimize_mirroring``, which ends the placement and clock tree
+stages, therefore runs in a session of its own (``flow/mirror.tcl``) on the database
+that the stage's first session wrote (``STAGE_unmirrored.odb``), since in the session
+that had repaired the slice's tree its result did not repeat (record slice-22). The
+repeat check runs one stage twice, side by side in a study folder, from a copy of the
+same input, and compares the two databases (as DEF) and logs line by line; it prints
+REPEATS or DIFFERS:
+
+.. code-block:: sh
+
+   flow/studies/repeat_stage.sh crt_slice cts build/study/repeat-cts
+
 Each level runs its OpenROAD sessions on a thread count pinned in ``flow/flow.mk``
 (``FLOW_THREADS_LEVEL``: 8 for the slice, 3 for the ordering partition, 14 for the
 top), so that the two partitions fit the 15 cores side by side, and the top, which
@@ -71,9 +84,11 @@ Stage          Script               Output                                      
 2.3 power grid ``pdn.tcl``          ``2_3_pdn.odb``                              32 s   taps, end caps, grid
 3.1 placement  ``global_place.tcl`` ``3_1_gpl.odb``                              267 s  timing-driven global placement
 3.2 stitching  ``scan_stitch.py``   ``3_2_scan_stitch.odb``                      2 s    chains by location
-3.3 repair     ``place.tcl``        ``3_3_place.odb``                            90 s   port buffers, repair_design, detailed placement, repair_timing
+3.3 repair     ``place.tcl``        ``3_3_place.odb``                            90 s   port buffers, repair_design, detailed placement, repair_timing,
+                                                                                        then ``mirror.tcl``
 3.4 report     ``report.tcl``       ``3_place_timing.txt``                       35 s   setup at SS, hold at FF, both modes
-4 clock tree   ``cts.tcl``          ``4_cts.odb``                                726 s  clock gates to SLVT, tree, setup and hold repair
+4 clock tree   ``cts.tcl``          ``4_cts.odb``                                726 s  clock gates to SLVT, tree, setup and hold repair, then
+                                                                                        ``mirror.tcl``
 5.1 routing    ``global_route.tcl`` ``5_1_grt.odb``                              1352 s global route, repair on its estimates, fill
 5.2 routing    ``detail_route.tcl`` ``5_2_route.odb``                            2850 s detailed route, antenna check
 5.3 ECO        ``eco.tcl``          ``5_3_eco.odb``                              207 s  repair on extracted parasitics, reroute

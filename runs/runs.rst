@@ -60,6 +60,8 @@ top-21    crt_top   fdfa2ca    signed -98.6    -3.88    -38.4     0        0    
 top-22    crt_top   fdfa2ca    signed -77.2    -2.55    -33.2     0        0       8,697
 slice-21  crt_slice 1d9e2ae    signed -1.0     -0.001   +9.6      0        0       5,764
 top-23    crt_top   fdfa2ca    signed -80.5    -2.52    -28.2     0        0       8,728
+slice-22  crt_slice 1d9e2ae    signed +15.7    0.0      +9.0      0        0       5,767
+order-8   crt_order 1d9e2ae    signed +5.5     0.0      +10.3     0        0       981
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -185,5 +187,11 @@ tree stage's split-buffer rule (commit 3a5d15c) on slice-21's and order-7's view
 stage's two starts (the first with commit 88103bc's step, taken out by commit 2a5a878), the grid
 study, and its whole sign-off: FAIL only on the stale pending row of port skew, which top-23
 meets; drop 0.82%, routing, drc and LVS PASS.
+Record slice-22 holds run slice-22 with order-8, the partitions built from placement with
+the flow of commit a77028e, whose placement and clock tree stages mirror cells in a session of
+their own, in ``make signoff`` from a clean checkout of that commit; why slice-21 did not repeat
+slice-20, and the repeat check of each stage before and after the change; and their sign-off:
+slice OPEN on 4 slew misses at SS under their pending row, setup +15.7 ps; ordering PASS with
+order-7's figures.
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

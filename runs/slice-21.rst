@@ -25,16 +25,15 @@ Order-7's rebuild gave order-7's figures to the digit, and its whole sign-off pa
                         (slice-20: before -101.2 ps, after +8.2 ps and +8.2 ps)
    final         175    func: setup -1.1 ps, hold +9.6 ps
 
-The stages are the same to the clock tree stage's end, and the global route stage's first
-route already differs. That stage ran a second time from synthesis in a study build folder on
-the same machine, at the lowest priority beside the top's flow: its clock tree stage gave the
-same figures again, its first route read setup -32.0 ps and hold -18.3 ps against slice-21's
--38.4 and -17.1 ps, and the stage ended at setup -28.3 ps, TNS -0.24 ns and hold -2.1 ps against
--23.1 ps, -0.18 ns and +3.4 ps. The slice's global route stage did not repeat on the same
-inputs, so the slice's slack at sign-off is not fixed by them: slice-20 signed off at +8.2 ps
-and slice-21 at -1.0 ps. The cause was not traced. The stage's hook routes the critical tenth of
-the nets first and is resistance-aware (``flow/levels/crt_slice.grt.tcl``), which the ordering
-partition's stage, which did repeat, does not use.
+The stages' reports are the same to the clock tree stage's end, and the global route stage's
+first route already differs. That stage ran a second time from synthesis in a study build
+folder on the same machine, at the lowest priority beside the top's flow: its clock tree stage
+gave the same figures again, its first route read setup -32.0 ps and hold -18.3 ps against
+slice-21's -38.4 and -17.1 ps, and the stage ended at setup -28.3 ps, TNS -0.24 ns and hold
+-2.1 ps against -23.1 ps, -0.18 ns and +3.4 ps. The two clock tree databases were not the same:
+the clock tree stage's mirroring step did not repeat in the session that built the tree, and
+the global route stage repeats on one database (record slice-22). So slice-20 signed off at
++8.2 ps and slice-21 at -1.0 ps from the same inputs.
 
 Sign-off
 --------

@@ -2,7 +2,7 @@
 # Repeat check of one flow stage: the stage runs twice, side by side, from a copy of the same
 # input database, each in a study build folder of its own with the level's pinned thread
 # count, and the two runs' databases (as DEF) and logs (paths and run times taken out) are
-# compared line by line. It prints REPEATS and exits 0 when both match to the digit, prints
+# compared line by line, with run times in seconds taken out. It prints REPEATS and exits 0 when both match to the digit, prints
 # DIFFERS with the first differing lines and exits 1 when they do not, and exits 2 when a run
 # cannot be made or compared. It is a study outside CI and the sign-off run.
 #
@@ -88,7 +88,8 @@ fi
 
 # The logs without the study folders' paths and the lines that tell run time or memory
 normalize() {
-  sed -e "s#$1#STUDY#g" -e '/[Ee]lapsed\|[Rr]untime\|[Mm]emory\|peak\|cpu time\|CPU time\| sec\b\|seconds/d' "$2"
+  sed -e "s#$1#STUDY#g" -e '/[Ee]lapsed\|[Rr]untime\|[Mm]emory\|peak\|cpu time\|CPU time\| sec\b\|seconds/d' \
+    -e 's/\b[0-9][0-9]* s\b/N s/g' "$2"
 }
 differs=0
 for pair in "stage.log:log" "$output.def:database"; do

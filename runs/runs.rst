@@ -62,6 +62,7 @@ slice-21  crt_slice 1d9e2ae    signed -1.0     -0.001   +9.6      0        0    
 top-23    crt_top   fdfa2ca    signed -80.5    -2.52    -28.2     0        0       8,728
 slice-22  crt_slice 1d9e2ae    signed +15.7    0.0      +9.0      0        0       5,767
 order-8   crt_order 1d9e2ae    signed +5.5     0.0      +10.3     0        0       981
+top-24    crt_top   fdfa2ca    signed -76.1    -2.11    -31.2     0        0       n/a
 ========= ========= ========== ====== ======== ======== ========= ======== ======= ===============
 
 Records
@@ -193,5 +194,10 @@ their own, in ``make signoff`` from a clean checkout of that commit; why slice-2
 slice-20, and the repeat check of each stage before and after the change; and their sign-off:
 slice OPEN on 4 slew misses at SS under their pending row, setup +15.7 ps; ordering PASS with
 order-7's figures.
+Record top-24 holds run top-24, the top on slice-22's and order-8's views with the flow of
+commit a77028e in ``make signoff`` from a clean checkout, its ECO stage's held violations, the
+checks of its whole sign-off that had reported when the record was written (slack and
+electrical OPEN; routing, LVS and the drop PASS) and the own scripts on it. Record signoff-3
+holds that ``make signoff`` run; top-24's drc and verdict are not in it.
 From order-3 on, slack is sign-off's on extracted parasitics with the built
 clock tree where the stage is "signed", and the flow's own estimate otherwise.

@@ -12,18 +12,18 @@ crt_order,synth_cells,6345
 crt_order,timed_endpoints,3460
 crt_order,wire_length_um,51168.5
 crt_slice,bench_snoop_response_cycles,4
-crt_slice,cell_area_um2,5764.36
+crt_slice,cell_area_um2,5766.51
 crt_slice,core_area_um2,12893.9
 crt_slice,die_area_um2,13392.1
 crt_slice,excepted_endpoints,0
 crt_slice,exceptions,2
-crt_slice,hold_slack_ns,0.009579
+crt_slice,hold_slack_ns,0.009009
 crt_slice,period_ns,1.111
-crt_slice,power_mw,91.9216
-crt_slice,setup_slack_ns,-0.001009
+crt_slice,power_mw,91.9052
+crt_slice,setup_slack_ns,0.015728
 crt_slice,synth_cells,26685
 crt_slice,timed_endpoints,29832
-crt_slice,wire_length_um,498115
+crt_slice,wire_length_um,498241
 crt_top,bench_cycles,1160
 crt_top,bench_idle_end_ns,3026.9
 crt_top,bench_idle_start_ns,249.4
